@@ -1,0 +1,805 @@
+=============
+cfr interface
+=============
+
+The crest-factor reduction block ``cfr`` takes one APSK symbol every four
+``clk_core`` cycles, shapes it into four samples and returns one corrected
+complex sample per cycle to the predistorter on ``clk_dac``. Firmware sets it
+up and reads its status and the capture buffers through a register port on
+``clk_reg``. This document gives what is seen at the ports and registers,
+including the bit-exact arithmetic. The design behind it is described in the
+plan (``doc/plan.rst``).
+
+A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
+is the cycle, one in four, in which the block can take a symbol. ``DEPTH`` is
+the delay-line depth, 47 cycles in this design, and reads back from
+``DELAY_DEPTH``. ``N_CPG`` is the number of cancellation pulse generators
+(CPGs), 4 in this design.
+
+Ports
+=====
+
+Every functional output is driven straight from a flip-flop. Edges are
+those of the floorplan. Samples are two's complement on all ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 10 54
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - north
+     - datapath, core registers, SRAM write ports, 75 MHz
+   * - ``clk_dac``
+     - in
+     - 1
+     - 
+     - east
+     - FIFO read side and ``pd_`` port, 75 MHz, same rate as ``clk_core``
+       at an unknown phase
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - north
+     - register port and capture reads, 20 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - reset of the ``clk_core`` domain, active low
+   * - ``rst_dac_n``
+     - in
+     - 1
+     - async
+     - east
+     - reset of the ``clk_dac`` domain, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - north
+     - reset of the ``clk_reg`` domain, active low
+   * - ``sym_i``, ``sym_q``
+     - in
+     - 10 each
+     - clk_core
+     - west
+     - symbol I and Q
+   * - ``sym_ring``
+     - in
+     - 2
+     - clk_core
+     - west
+     - ring index of the symbol, selects its clip target
+   * - ``sym_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - a symbol is offered
+   * - ``sym_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - the block takes a symbol in this cycle
+   * - ``pd_data``
+     - out
+     - 32
+     - clk_dac
+     - east
+     - output sample ``{q[15:0], i[15:0]}``, 0 while ``pd_valid`` is low
+   * - ``pd_valid``
+     - out
+     - 1
+     - clk_dac
+     - east
+     - ``pd_data`` holds a sample
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - north
+     - access request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - clk_reg
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - clk_reg
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - north
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - north
+     - read data, valid in the ``reg_ack`` cycle
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - north
+     - one-cycle pulse that ends an access
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 in both scan modes, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - tester
+     - north
+     - 1 while the chains shift, holds all SRAMs deselected
+   * - ``scan_in``
+     - in
+     - 8
+     - tester
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - tester
+     - north
+     - chain outputs, tied low until the chains are stitched
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Symbol port
+===========
+
+A free-running counter marks one slot every four cycles. Slots fall in
+cycles 0, 4, 8 and so on, counted from the first cycle after the core reset
+is released. ``sym_ready`` is high in a slot cycle if ``CTRL.ENABLE`` was 1 in
+the cycle before, and low in all other cycles. A symbol is transferred at
+the rising edge of
+``clk_core`` that ends a cycle in which ``sym_valid`` and ``sym_ready`` are
+both high. The source may raise or drop ``sym_valid`` in any cycle, and
+``sym_i``, ``sym_q`` and ``sym_ring`` are sampled only at a transfer.
+
+While the block is enabled the stream does not stop, because the DAC cannot
+wait. A slot with ``sym_ready`` high and ``sym_valid`` low is an underrun. A
+zero symbol (I = Q = 0, ring 0) then enters the shaper in place of the missing
+one and ``UNDERRUN_COUNT`` counts it. While ``CTRL.ENABLE`` is 0 each slot
+enters a zero symbol, uncounted. A symbol transferred in a slot in which
+``ENABLE`` is cleared is still processed.
+
+Output port
+===========
+
+``pd_data`` carries ``{q[15:0], i[15:0]}`` of one output sample per
+``clk_dac`` cycle while ``pd_valid`` is high, in stream order with no gap and
+no repeat. ``pd_data`` is 0 whenever ``pd_valid`` is 0. Both are
+launched by ``clk_dac`` flops, so the predistorter takes them at its next
+rising ``clk_dac`` edge.
+
+The samples reach ``clk_dac`` through a 16-entry FIFO. Its two sides run a
+*session* handshake, so that neither side is ever cleared by the other
+domain's reset:
+
+1. The writer offers a session while ``ENABLE`` is 1 and its write pointer has
+   been cleared.
+2. The reader sees the session, checks that the write pointer it sees is 0
+   and answers *ready*.
+3. The writer then writes each output sample, one per cycle. Samples that
+   are not written while ``ENABLE`` is 1 (before the session runs, or while
+   it is being cleared) are counted in ``DISCARD_COUNT``.
+4. The reader waits until it sees four entries, raises ``pd_valid`` and then
+   reads one entry per ``clk_dac`` cycle. ``STATUS.FIFO_RUNNING`` reads 1
+   while the writer streams.
+
+At equal clock rates ``pd_valid`` then stays high. It falls only on one of
+these events, each of which ends the session:
+
+- ``ENABLE`` is cleared
+- overflow, when the writer sees 16 entries held and cannot write a sample
+  (``STATUS.FIFO_OVERFLOW``)
+- underflow, when the reader finds the FIFO empty (``STATUS.FIFO_UNDERFLOW``)
+- a reset of either domain
+
+After any of them both sides stop and clear their pointers through the
+handshake, and, while ``ENABLE`` is 1, a new session starts and the reader
+again waits for four entries. The FIFO therefore regains its full margin after
+every stop. The restart passes five synchronizer crossings and four writes and
+takes about 30 cycles, so ``pd_valid`` must rise again within 48 ``clk_dac``
+cycles of falling. The same bound holds from the ``reg_ack`` of the write that
+sets ``ENABLE``, or from cycle ``DEPTH + 2`` after a core reset (see
+`Resets`_), whichever is later. When ``pd_valid`` falls, the samples still
+held in the FIFO are dropped, and the next session starts with the sample
+that is current when it starts. Neither flag is set by a disable or a
+reset.
+
+At equal rates neither overflow nor underflow occurs in streaming. A
+``clk_dac`` a little faster than ``clk_core`` ends in underflow, and a slower
+one in overflow.
+
+Latency
+-------
+
+The specification bounds the latency at 80 cycles from the edge that
+transfers a symbol to the edge that writes its centre sample into the FIFO.
+The centre sample of symbol ``s[j]`` is ``y[4(j+3)]`` (see `Arithmetic`_).
+The plan derives the pipeline's own figure.
+
+The FIFO write is not visible at the ports. A word written at a ``clk_core``
+edge reaches ``pd_data`` no sooner than 3 ``clk_core`` periods later, because
+the reader waits for four entries and the rates are equal. At the ports we
+measure from the transfer edge of a symbol to the ``clk_dac`` edge that puts
+its centre sample on ``pd_data``, in ``clk_core`` periods rounded up, and
+subtract 3. The result bounds the internal latency from above and is held to
+80.
+
+Register port
+=============
+
+An access starts when ``reg_req`` is seen high at a rising ``clk_reg`` edge.
+``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay stable, and ``reg_req``
+high, up to and including the edge at which ``reg_ack`` is seen high. The
+block drives ``reg_ack`` high for exactly one cycle. It ignores ``reg_req`` in
+the ``reg_ack`` cycle, so the requester may drop ``reg_req`` at that edge or
+present the next access at once. Only one access is outstanding at a time.
+
+``reg_rdata`` changes only at the edge that raises ``reg_ack``. For a read it
+holds the data in the ``reg_ack`` cycle and keeps it until the next
+``reg_ack``. After a write its value has no meaning. ``reg_rdata`` and
+``reg_ack`` are 0 during and after ``rst_reg_n``.
+
+Registers of the ``clk_reg`` domain are answered directly. Registers of the
+``clk_core`` domain are reached through a four-phase level handshake into
+``clk_core``. Outside resets, each access is acknowledged within 24
+``clk_reg`` cycles of the edge at which ``reg_req`` is first seen high. A
+pulse-table write that waits for the CPGs may take 48. A write to ``CTRL`` is
+acknowledged only once a new ``CAPTURE_RUN`` value has crossed to
+``clk_reg``, so a capture read that follows the acknowledge sees it.
+
+Register map
+============
+
+Addresses are word addresses on ``reg_addr``. Bits not listed read 0 and
+ignore writes. An address not listed reads 0, ignores writes and is
+answered in the ``clk_reg`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 22 32
+
+   * - address
+     - name
+     - domain
+     - access
+     - contents
+   * - 0x000
+     - ``CTRL``
+     - core
+     - read/write
+     - enables
+   * - 0x001
+     - ``STATUS``
+     - core
+     - read, write 1 to clear
+     - live and sticky status
+   * - 0x002
+     - ``UNDERRUN_COUNT``
+     - core
+     - read, any write clears
+     - underrun slots
+   * - 0x003
+     - ``PEAK_COUNT``
+     - core
+     - read, any write clears
+     - peaks that started a CPG
+   * - 0x004
+     - ``DROP_COUNT``
+     - core
+     - read, any write clears
+     - peaks dropped with all CPGs busy
+   * - 0x005
+     - ``DISCARD_COUNT``
+     - core
+     - read, any write clears
+     - samples not written to the FIFO while enabled
+   * - 0x006
+     - ``DELAY_DEPTH``
+     - core
+     - read
+     - ``DEPTH``
+   * - 0x007
+     - ``CAPTURE_POINTER``
+     - core
+     - read
+     - next capture entry
+   * - 0x008
+     - ``ID``
+     - reg
+     - read
+     - block identifier
+   * - 0x009
+     - ``SCRATCH``
+     - reg
+     - read/write
+     - firmware scratch word
+   * - 0x020 to 0x023
+     - ``RING_T[0..3]``
+     - core
+     - read/write
+     - clip target of each ring
+   * - 0x040 to 0x057
+     - ``SHAPER_TAP[0..23]``
+     - core
+     - read/write
+     - shaper coefficients
+   * - 0x200 to 0x3FF
+     - ``PULSE_TABLE``
+     - core
+     - write (reads 0)
+     - cancellation pulse, 8 phases of 64 taps
+   * - 0x800 to 0xFFF
+     - ``CAPTURE``
+     - reg
+     - read
+     - last 2,048 output samples
+
+CTRL (0x000)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 0
+     - ``ENABLE``
+     - 0
+     - take symbols and stream to the predistorter
+   * - 1
+     - ``CANCEL_EN``
+     - 0
+     - start CPGs on detected peaks
+   * - 2
+     - ``CAPTURE_RUN``
+     - 0
+     - write output samples to the capture buffers. A write that takes it
+       from 0 to 1 clears ``CAPTURE_POINTER`` and ``CAPTURE_WRAPPED``.
+
+STATUS (0x001)
+--------------
+
+A write of 1 clears a sticky bit. An event in the same cycle as the clear
+wins, so the bit stays set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 10 52
+
+   * - bits
+     - field
+     - reset
+     - kind
+     - meaning
+   * - 0
+     - ``CPG_IDLE``
+     - 1
+     - live
+     - no CPG is reading its pulse table
+   * - 1
+     - ``PULSE_WRITE_ERROR``
+     - 0
+     - sticky
+     - a pulse-table write arrived while ``CANCEL_EN`` was 1
+   * - 2
+     - ``FIFO_OVERFLOW``
+     - 0
+     - sticky
+     - the FIFO writer found 16 entries held
+   * - 3
+     - ``FIFO_UNDERFLOW``
+     - 0
+     - sticky
+     - the FIFO reader found the FIFO empty
+   * - 4
+     - ``FIFO_RUNNING``
+     - 0
+     - live
+     - the FIFO writer is streaming
+   * - 5
+     - ``CAPTURE_WRAPPED``
+     - 0
+     - live
+     - 2,048 or more entries written since capture started
+   * - 6
+     - ``DELAY_FILLED``
+     - 0
+     - live
+     - the delay line has been filled since the core reset
+
+Counters (0x002 to 0x005)
+-------------------------
+
+Each counter holds its count in bits [15:0], reset 0, and stops at 0xFFFF. A
+write of any value clears it. An event in the same cycle as the clear is not
+counted. The core cycle of the clear is not visible at the port, so a
+testbench must accept a count that is one lower for each event that falls
+between the request and its ``reg_ack``.
+
+Read-only words (0x006 to 0x008)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - register
+     - bits
+     - value
+     - meaning
+   * - ``DELAY_DEPTH``
+     - [7:0]
+     - ``DEPTH``
+     - delay-line depth in cycles, fixed by the design
+   * - ``CAPTURE_POINTER``
+     - [10:0]
+     - reset 0
+     - entry that the next captured sample will be written to
+   * - ``ID``
+     - [31:0]
+     - 0x0CF2_0001
+     - block identifier
+
+SCRATCH (0x009)
+---------------
+
+Bits [31:0], reset 0, read and write, no effect on the block.
+
+RING_T (0x020 to 0x023)
+-----------------------
+
+``RING_T[r]`` at address 0x020 + r holds the clip target ``T`` of ring ``r``
+in bits [15:0], an unsigned magnitude in output sample units, reset 0xFFFF.
+Firmware writes only ``T``. With each entry the hardware keeps two derived
+values (see `Arithmetic`_):
+
+- ``T2 = T * T``, 32 bits unsigned, reset 0xFFFE_0001
+- ``TK = (T * 19898) >> 15``, 17 bits unsigned, reset 39795
+
+A write computes both and then updates ``T``, ``T2`` and ``TK`` of the entry
+at one clock edge. The peak detector reads ``T2`` and ``TK`` of one entry in
+the same cycle, and ``TK`` travels with the peak to the error unit, so each
+peak uses a single version of the entry. At the reset value no sample can be
+a peak, because ``I^2 + Q^2`` cannot exceed ``T2``.
+
+A sample is compared against the ring of its nearest symbol. The midpoint
+sample, halfway between two symbols, takes the later symbol's ring.
+
+SHAPER_TAP (0x040 to 0x057)
+---------------------------
+
+``SHAPER_TAP[k]`` at address 0x040 + k holds coefficient ``h[k]`` as a signed
+16-bit value in bits [15:0], reset 0. With all taps at 0 the shaper output
+is 0.
+
+PULSE_TABLE (0x200 to 0x3FF)
+----------------------------
+
+The pulse table holds the cancellation pulse (the shaping response cascaded
+with its matched response) at eight fractional phases of 64 taps. The word at
+address ``0x200 + 64 * p + tap`` holds phase ``p`` (0 to 7) at ``tap`` (0 to
+63). Bits [15:0] hold the tap as a signed Q1.15 value. Bits [31:16] are
+stored and unused.
+
+Phase ``p`` holds the pulse delayed by ``(p - 4)/8`` sample, with its centre
+at tap 32. A peak that lies ``(p - 4)/8`` sample after its sample ``n`` uses
+phase ``p``, and tap 32 meets sample ``n``. Phase 4 is a peak on its sample,
+phase 0 a peak half a sample before it, and phase 7 a peak 3/8 sample after
+it.
+
+Each write goes to all copies of the table at once. Reads return 0. The
+table has no reset value, and no reset changes its contents, so firmware must
+load it before it sets ``CANCEL_EN``. The rules for writes while pulses run
+are given in `Outcomes where requests meet`_.
+
+CAPTURE (0x800 to 0xFFF)
+------------------------
+
+The capture buffers hold 2,048 entries of ``{q[15:0], i[15:0]}``. Entry ``k``
+is read at address ``0x800 + k``. While ``CAPTURE_RUN`` and ``ENABLE`` are
+both 1, each output sample offered to the FIFO is written to entry
+``count mod 2048``, where ``count`` starts at 0 with the write that sets
+``CAPTURE_RUN``. ``CAPTURE_POINTER`` shows the next entry. Once
+``CAPTURE_WRAPPED`` is set, the oldest entry is the one at
+``CAPTURE_POINTER``.
+
+A capture read returns the entry only while capture is stopped and returns 0
+while ``CAPTURE_RUN`` is 1. Writes to the window are ignored. The contents
+survive all resets and are undefined after power-up.
+
+Arithmetic
+==========
+
+This section is bit exact, and the reference model implements it. ``>>>`` is
+an arithmetic shift right, which rounds towards minus infinity, and
+``sat16(v)`` limits ``v`` to the range -32768 to 32767.
+
+Shaper
+------
+
+Let ``s[M]`` be the symbol entered in slot ``M`` (zero for an underrun or
+while disabled). Output sample ``n = 4M + p`` (``p`` = 0 to 3) is formed for
+I and Q separately as::
+
+    acc  = sum over k = 0..5 of  h[4k + p] * s[M - k]      (h 16-bit, s 10-bit)
+    y[n] = sat16((acc + 512) >>> 10)
+
+The centre sample of symbol ``s[j]`` is ``y[4(j + 3)]``, formed with tap
+``h[12]``. The ring of sample ``4M + p`` is the ring of ``s[M - 3]`` for ``p``
+= 0 or 1 and the ring of ``s[M - 2]`` for ``p`` = 2 or 3.
+
+Peak detector
+-------------
+
+``P[n] = yI[n]^2 + yQ[n]^2``, 32 bits unsigned. Sample ``n`` is a peak when
+all of these hold, with ``T2`` of the ring of sample ``n``::
+
+    P[n] > T2     and     P[n] > P[n-1]     and     P[n] >= P[n+1]
+
+The fractional position comes from a parabola through the three powers::
+
+    a     = P[n+1] - P[n-1]                        (signed)
+    b     = 2 * (2 * P[n] - P[n-1] - P[n+1])       (always > 0 at a peak)
+    k     = number of j in {1, 3, 5, 7} with 16 * |a| >= j * b
+    o     = -k if a < 0, else k
+    phase = min(o + 4, 7)
+
+``k`` is ``8|a|/b`` rounded half up, so ``o`` is the offset ``a/b`` in eighths
+of a sample, rounded. An offset of +4/8 is limited to +3/8.
+
+Error unit
+----------
+
+The input is the peak sample ``x = (I, Q) = y[n]`` and ``TK`` of its ring.
+All internal values are 22-bit signed and wraps at that width. The unit folds
+``x`` into the right half-plane, runs a vectoring CORDIC on it and, in
+lockstep, rotates ``(TK, 0)`` with the opposite sense on the same direction
+bits, so the rotator turns by ``+angle(x)``::
+
+    f  = (I < 0)
+    X0 = (f ? -I : I) << 2      Y0 = (f ? -Q : Q) << 2
+    U0 = TK << 2                V0 = 0
+
+    for i = 0 .. 15, all right-hand sides using the values before the step:
+        if Y >= 0:  X += Y >>> i;  Y -= X >>> i;  U -= V >>> i;  V += U >>> i
+        else:       X -= Y >>> i;  Y += X >>> i;  U += V >>> i;  V -= U >>> i
+
+    (RU, RV) = f ? (-U16, -V16) : (U16, V16)
+    ru = (RU + 2) >>> 2         rv = (RV + 2) >>> 2
+    eI = sat16(I - ru)          eQ = sat16(Q - rv)
+
+The constant 19898 in ``TK`` is ``round(2^15 / K16)``, with
+``K16 = 1.6467602581`` the gain of 16 CORDIC iterations, so ``(ru, rv)`` is
+``T`` in the direction of ``x`` and ``e = x(1 - T/|x|)`` without a divider.
+
+Cancellation pulse generators
+-----------------------------
+
+A peak at sample ``n`` with error ``e`` and phase ``p`` that starts a CPG
+produces, for I and Q separately::
+
+    c[tap] = (e * pulse[p][tap] + 16384) >>> 15     (17-bit signed, tap 0..63)
+
+and ``c[tap]`` is subtracted from output sample ``n - 32 + tap``.
+
+A peak starts the lowest-numbered free CPG if ``CANCEL_EN`` is 1 at its start
+decision, and ``PEAK_COUNT`` counts it. A CPG started for the peak at sample
+``n`` is free again for a peak at ``n' >= n + 64``. A peak that finds all
+``N_CPG`` busy is dropped and counted in ``DROP_COUNT``. So at most ``N_CPG``
+pulses overlap, and which CPG runs a pulse is not visible at the ports. While
+``CANCEL_EN`` is 0 no CPG starts and no peak is counted.
+
+Cancellation
+------------
+
+``S[n]`` is the sum of all ``c`` that fall on sample ``n``, 19-bit signed.
+The output sample is::
+
+    out[n] = sat16(y[n] - S[n])        (I and Q separately)
+
+where ``y[n]`` is the shaper output delayed by ``DEPTH`` cycles.
+
+Resets
+======
+
+Each domain has its own reset. It is asserted asynchronously and released
+through a two-flop synchronizer in its own clock (bypassed while
+``test_mode`` is 1). No asynchronous clear crosses from one domain to
+another. Where the domains share state (the FIFO pointers and the register
+handshake), each side is cleared by its own reset and the other side follows
+through the handshake.
+
+Every reset must be held low for at least 200 ns with all three clocks
+running. That is four ``clk_reg`` periods. A flag that a reset changes is seen
+in ``clk_reg`` within three periods (150 ns), and the handshakes that answer
+it on the 75 MHz clocks take under 60 ns, so the handshakes behind the reset
+have settled before the domain leaves reset. At power-up all three resets are
+asserted together for that time.
+
+rst_core_n alone
+----------------
+
+- The core registers return to their reset values. ``ENABLE`` is 0, so
+  ``sym_ready`` is 0 from the assertion on. The shaper, detector, CPGs,
+  counters, capture pointer, delay fill and FIFO writer are cleared, and
+  started pulses are abandoned.
+- The pulse table, the delay-line rows and the capture buffers keep their
+  contents.
+- The FIFO reader sees the session end and lowers ``pd_valid`` within 4
+  ``clk_dac`` cycles of the assertion. The samples it puts out before then
+  were written before the reset, in order.
+- A core register access is not performed while the core is in reset. It is
+  held and performed once the core has left reset (see
+  `Outcomes where requests meet`_).
+- ``clk_reg`` registers, capture reads and unmapped addresses are answered as
+  usual.
+- ``ENABLE`` stays 0 after the release until firmware sets it, so a symbol
+  offered in the first cycles after the release waits for a slot with
+  ``sym_ready`` high.
+
+After the release, cycle 0 is the first cycle in which the core is out of
+reset. The shaper output of cycle 0 is formed from zero symbols only, and it
+is the first sample that can be offered to the FIFO and the capture buffers.
+It reaches the cancellation output in cycle ``DEPTH + 2`` (49), once the delay
+line has been written to its depth. Samples before it are neither written
+nor counted as discards. ``DELAY_FILLED`` reads 1 from cycle ``DEPTH`` on. The
+output stream after a core reset is therefore the model's stream for a slot
+sequence that starts with zero symbols.
+
+rst_dac_n alone
+---------------
+
+- ``pd_valid`` and ``pd_data`` are 0 from the assertion on.
+- The writer sees the reader stop and ends the session. Samples are discarded
+  and counted while ``ENABLE`` is 1, and a new session starts once the reader
+  is out of reset, with ``pd_valid`` rising within 48 ``clk_dac`` cycles of
+  the release.
+- Core and register state is unchanged, and no status bit is set.
+
+rst_reg_n alone
+---------------
+
+- ``SCRATCH``, the register port, the register side of the handshake and the
+  capture read side are cleared. ``reg_ack`` and ``reg_rdata`` are 0.
+- Core state is unchanged. A pending core write is handled as given under
+  `Outcomes where requests meet`_.
+- The port takes requests again at most 8 ``clk_reg`` cycles after the
+  release.
+
+No port accepts a transfer while the logic behind it is in reset:
+``sym_ready`` is 0 during the core reset, ``reg_ack`` is 0 during the
+register reset and for core registers during the core reset (apart from the
+case below), and ``pd_valid`` is 0 during the ``clk_dac`` reset.
+
+Outcomes where requests meet
+============================
+
+Each case gives the outcome, or says that the order is free and which
+outcomes are allowed.
+
+Pulse-table writes and CPG reads
+--------------------------------
+
+- ``CANCEL_EN`` is 1: the write is acknowledged without effect and sets
+  ``PULSE_WRITE_ERROR``.
+- ``CANCEL_EN`` is 0 and a CPG still runs a pulse that started before the
+  disable: the write waits, unacknowledged, until ``CPG_IDLE`` is 1, at most
+  64 cycles. It then writes all copies in one cycle and is acknowledged. The
+  running pulse finishes with the old table.
+- ``CANCEL_EN`` is 0 and all CPGs are idle: the write is performed at once.
+
+Because no CPG starts while ``CANCEL_EN`` is 0, a waiting write cannot be
+overtaken by a new pulse.
+
+Capture reads and writes
+------------------------
+
+- A read raised after the ``reg_ack`` of the write that clears
+  ``CAPTURE_RUN`` returns the entry.
+- A read raised after the ``reg_ack`` of the write that sets ``CAPTURE_RUN``
+  returns 0.
+- Reads do not disturb the writer. The writer is stopped whenever a read
+  returns data, so a read cannot meet a write of the same row.
+- After a core reset ``CAPTURE_RUN`` is 0. A read raised in the first three
+  ``clk_reg`` cycles of the reset may still return 0. Later reads return
+  the entry.
+
+Coefficient and ring-table changes in mid-stream
+------------------------------------------------
+
+A write to ``SHAPER_TAP`` or ``RING_T`` takes effect at one ``clk_core``
+edge between the request and its ``reg_ack``. Each sample uses the values
+present when its products are formed or when it is compared. Which sample is
+the first to use the new value is free. A testbench accepts any single
+switch point between the sample formed when ``reg_req`` rises and the one
+formed when ``reg_ack`` is seen, and no sample after the switch uses the old
+value. A peak always uses ``T2`` and ``TK`` of one version.
+
+``CANCEL_EN`` changes in the same way. A peak whose start decision falls
+after the change follows the new value. Pulses that have started run to
+their end when it is cleared.
+
+Register accesses and resets
+----------------------------
+
+- During ``rst_reg_n``: no access is acknowledged. A request raised during
+  the reset or in its first cycles is served when the port is ready.
+- During ``rst_core_n``: core register accesses wait. An access that the core
+  performed before the reset may still be acknowledged in the first three
+  ``clk_reg`` cycles of the reset. Its write took effect before the reset
+  cleared the registers.
+- An unacknowledged core access that was pending when ``rst_core_n`` fell is
+  performed after the core leaves reset. If the core had performed it just
+  before the reset edge without the acknowledge reaching ``clk_reg``, it is
+  performed a second time. Each write in the map gives the same result when
+  repeated, and a repeated read returns the value after the reset.
+- A core access raised in the first cycle after ``rst_core_n`` rises is held
+  until the core is out of reset and then performed.
+- ``rst_reg_n`` during a pending core write: the write is performed once or
+  abandoned, and its address and data are not mixed with another access.
+- ``rst_dac_n`` has no effect on the register port.
+
+FIFO start, overflow and underflow
+----------------------------------
+
+The start, stop and restart sequence is given under `Output port`_. Its
+outcomes where events meet:
+
+- ``ENABLE`` set while the previous session is still being cleared: the new
+  session starts once both sides are clear. Samples until then are discarded
+  and counted.
+- ``ENABLE`` cleared: writing stops at that edge. The reader puts out the
+  entries it reads before it sees the session end (at most 4) and then lowers
+  ``pd_valid``, dropping the rest.
+- Overflow: the sample that found the FIFO full is not written and
+  ``FIFO_OVERFLOW`` is set. The session ends and restarts.
+- Underflow: ``pd_valid`` falls in the cycle after the last entry, and
+  ``FIFO_UNDERFLOW`` is set in the core a few cycles later. The session ends
+  and restarts.
+
+Symbol underrun
+---------------
+
+A slot with ``sym_ready`` high and ``sym_valid`` low enters a zero symbol of
+ring 0 and increments ``UNDERRUN_COUNT``. A ``sym_valid`` raised outside a
+slot waits for the next slot, and one dropped before it is not transferred.
+
+More peaks than CPGs
+--------------------
+
+Peaks are taken in sample order. Each takes the lowest-numbered free CPG. A
+CPG is free for a peak 64 samples or more after its own. A peak that finds
+all CPGs busy is dropped and counted in ``DROP_COUNT``, and the samples
+around it are corrected only by the pulses already running. At most
+``N_CPG`` peaks are cancelled in any 64 consecutive samples.

@@ -1,0 +1,495 @@
+========
+cfr plan
+========
+
+``cfr`` is the crest-factor reduction block of the modem's single transmit
+chain. It sits between the modulator and the predistorter. It takes 16-, 32-
+and 64-APSK symbols, shapes them with a 4x root-raised-cosine interpolator,
+finds the samples whose power rises above a clip target chosen per ring, and
+subtracts band-limited cancellation pulses from a delayed copy of the stream.
+The result crosses to the DAC clock through a FIFO, and the last 2,048
+output samples are kept for the predistortion firmware.
+
+We build it flat, as one level named ``cfr``, in sky130hd with seven sky130
+SRAM macros. It runs at 75 MHz at the slow corner (ss, 1.60 V, 100 C) and is
+estimated at about 38,000 instances. The ports, registers and arithmetic are
+specified in ``doc/interface.rst``. The sizes and margins below are derived
+from the kit's views and from this plan's estimates. No figure in this
+document comes from a synthesis or layout run yet.
+
+Units and pipeline
+==================
+
+The block puts out one complex sample per cycle, 75 MS/s at 18.75 Msym/s.
+Samples are 16-bit I and Q from the shaper output on. While the block is
+enabled the stream does not stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - function
+   * - symbol input
+     - ``cfr_symbol_in``
+     - slot handshake, zero symbol on underrun
+   * - shaper
+     - ``cfr_shaper``
+     - 24 programmable taps, 6 per phase, 12 multipliers (10 x 16)
+   * - peak detector
+     - ``cfr_peak_detect``
+     - power against ``T2`` of the ring, local maximum over three samples,
+       phase to 1/8 sample
+   * - error unit
+     - ``cfr_error``
+     - folded vectoring CORDIC with a lockstep rotator of ``T/K``, two
+       iterations a stage
+   * - CPG pool
+     - ``cfr_cpg_pool``, ``cfr_cpg``
+     - allocate a free CPG, read the chosen phase one tap a cycle, scale by
+       ``e`` (two 16 x 16 multipliers), sum the CPGs
+   * - delay line
+     - ``cfr_delay``
+     - delays the shaper output by ``DEPTH``
+   * - cancellation
+     - ``cfr_cancel``
+     - delayed sample minus CPG sum, saturate
+   * - output FIFO
+     - ``cfr_out_fifo``
+     - 16 entries of 32 bits in flops, Gray pointers, session handshake
+   * - capture
+     - ``cfr_capture``
+     - write pointer on ``clk_core``, reads on ``clk_reg``
+   * - registers
+     - ``cfr_regs``, ``cfr_reg_bridge``, ``cfr_core_regs``
+     - ``clk_reg`` registers and capture read mux, four-phase bridge into
+       ``clk_core``, core registers
+
+Every kit cell stands in a wrapper: ``cfr_sram_256x32``,
+``cfr_sram_512x32``, ``cfr_clock_gate``, ``cfr_sync`` and
+``cfr_reset_sync``.
+
+Latency and delay-line depth
+----------------------------
+
+The specification allows 80 cycles from the edge that transfers a symbol to
+the FIFO write of its centre sample. The delay line must hold each sample for
+as long as the detection path takes to bring the first tap of its pulse to
+the cancellation input, plus the 32 taps that lie ahead of the peak, so
+``DEPTH`` is the detection path plus 32. The table gives the budget that we
+planned and the pipeline as the RTL builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - segment
+     - planned
+     - RTL
+   * - symbol input
+     - 1
+     - 1
+   * - shaper, to the centre tap (12) and through its stages (3)
+     - 15
+     - 15
+   * - detection path: peak detector, error unit, CPG start
+     - 4 + 10 + 6 = 20
+     - 3 + 7 + 5 = 15
+   * - pulse alignment, the peak's own sample meets tap 32
+     - 32
+     - 32
+   * - cancellation
+     - 2
+     - 2
+   * - FIFO write
+     - in the 2 above
+     - 1
+   * - ``DEPTH`` = detection path + 32
+     - 52
+     - 47
+   * - latency = symbol input + shaper + ``DEPTH`` + cancellation + write
+     - 70
+     - 66
+
+In the RTL the detector takes 3 cycles from the shaper output to the peak
+strobe, the error unit 7 to the pulse start, and the CPG start 5 to the first
+product in the sum at the cancellation input. These figures are counted from
+the RTL's registers, not measured in a simulation, and leave 14 cycles of the
+80. The workload bench run measures the latency at the ports.
+
+- A stage added on the detection path costs one cycle of latency and one
+  delay-line entry. The detection path can grow to 29 cycles (depth 61)
+  before the bound is reached.
+- A stage added on the stream path between the shaper and the cancellation
+  costs nothing, because the delay line gives up one entry for it.
+- The delay line holds 256 entries, so its capacity does not limit the depth.
+
+Sizing
+------
+
+``N_CPG`` is the sizing parameter, planned at 4 and accepted from 3 to 5 after
+trial synthesis. Each pulse-table copy has two read ports and serves two
+CPGs, so there are ``(N_CPG + 1)/2`` copies (2 at 3 or 4, 3 at 5). Up to
+``N_CPG`` peaks are cancelled per 64-sample pulse. At 5 the third copy does
+not fit west of the keep-out (see `Floorplan`_), so the outline is fixed only
+after trial synthesis has chosen ``N_CPG``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 36 14
+
+   * - instance
+     - macro
+     - ports and clocks
+     - count
+   * - delay line
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - port 0 writes, port 1 reads, both on ``clk_core``
+     - 1
+   * - pulse table
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - port 0 and port 1 each feed one CPG on ``clk_core``, port 0 also takes
+       register writes
+     - 2
+   * - capture buffer
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - port 0 writes on ``clk_core``, port 1 reads on ``clk_reg``
+     - 4
+
+The macros occupy 6 x 683.1 x 416.54 um plus 479.78 x 397.5 um, which is
+1.898 mm2 (the areas in their LEF and Liberty views agree). Every macro is
+deselected while ``scan_en`` is 1, so shifting leaves the contents alone.
+
+SRAM read margin
+----------------
+
+The macros return read data after the falling edge of their clock. Every
+read port is registered in its wrapper at the next rising edge, with no logic
+ahead of the flop. The typical Liberty view of each macro (TT, 1.8 V, 25 C)
+gives the clock-to-output delay from the falling edge on ``dout0`` and
+``dout1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro
+     - at 1.7 fF
+     - at 27.6 fF (largest)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 0.383 ns
+     - 0.529 ns
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 0.339 ns
+     - 0.484 ns
+
+At ``clk_core`` (13.333 ns), with the 10% derate that we give the macros for
+their typical-only views:
+
+.. list-table::
+   :header-rows: 0
+   :widths: 70 30
+
+   * - falling edge
+     - 6.667 ns
+   * - clock to output, 0.529 ns plus 10%
+     - 0.582 ns
+   * - data valid at the macro pin
+     - 7.249 ns
+   * - left to the next rising edge
+     - 6.084 ns
+   * - less setup uncertainty (0.4 ns)
+     - 5.684 ns
+   * - less flop setup at ss (0.26 to 0.30 ns for ``dfxtp_1`` in the kit's
+       ss 1.60 V 100 C Liberty)
+     - about 5.4 ns
+
+About 5.4 ns is left for the wire from the macro pin to the registering flop
+and for skew between the macro's clock pin and the flop's. This is an
+estimate, because the macros have a typical view only and their slow-corner
+delay is not known. Data change half a cycle after the edge, so hold at the
+registering flop is not a concern. Capture reads on ``clk_reg`` (50 ns) have
+more than 20 ns.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 30 8 8 8
+
+   * - clock
+     - source
+     - period
+     - drives
+     - setup unc.
+     - insertion
+     - skew
+   * - ``clk_core``
+     - SoC system PLL
+     - 13.333 ns
+     - datapath, core registers, all SRAM ports 0, ports 1 of the delay
+       line and pulse tables, FIFO write side
+     - 0.4 ns
+     - 3.5 ns
+     - 0.6 ns
+   * - ``clk_dac``
+     - transmit synthesizer
+     - 13.333 ns
+     - FIFO read side, ``pd_`` outputs
+     - 0.4 ns
+     - 3.0 ns
+     - 0.6 ns
+   * - ``clk_reg``
+     - control fabric
+     - 50 ns
+     - register port, capture read ports
+     - 1.5 ns
+     - 3.5 ns
+     - 0.6 ns
+
+The three clocks are asynchronous to each other. ``clk_dac`` has the rate of
+``clk_core`` at an unknown phase. Hold uncertainty is 50 ps on all clocks.
+Insertion and skew are limits, measured at each corner from the clock pin to
+each register and macro clock pin.
+
+Each domain has its own reset (``rst_core_n``, ``rst_dac_n``, ``rst_reg_n``),
+asserted asynchronously and released through ``cfr_reset_sync`` in its own
+clock. In test mode the synchronizer is bypassed by a mux in the wrapper. No
+asynchronous clear crosses domains. The FIFO and the register bridge are
+cleared through their handshakes instead. The interface specification gives
+what each reset does and its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - mode
+     - clocks
+     - period
+     - case analysis
+   * - ``func``
+     - ``clk_core``, ``clk_dac``, ``clk_reg``
+     - 13.333, 13.333, 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``scan_shift``
+     - the same three names on their pins, one tester waveform
+     - 40 ns each
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``scan_capture``
+     - as in shift
+     - 40 ns each
+     - ``test_mode`` 1, ``scan_en`` timed as an input
+
+Constraints
+-----------
+
+Setup is checked at ss with 5% OCV, hold at ss, tt and ff (1.95 V, -40 C), in
+all three modes.
+
+- ``func``: each crossing between the three clocks gets ``set_max_delay
+  -ignore_clock_latency`` of one ``clk_core`` period (13.333 ns) and
+  ``set_false_path -hold``. There are no clock groups and no blanket false
+  paths.
+- ``func`` ports: ``sym_`` inputs have 6.0 ns input delay and 0.3 ns input
+  hold, ``sym_ready`` 5.3 ns output delay. ``pd_`` outputs have 5.3 ns output
+  delay and must hold 0.4 ns after the clock edge at the neighbour. ``reg_``
+  inputs have 25 ns input delay and ``reg_`` outputs 20 ns output delay.
+  Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load
+  10 fF.
+- Scan modes: the tester drives all three clock pins from one clock, so all
+  cross-domain paths are timed for setup and hold. Ports have 25% of the period
+  (10 ns) as input and output delay.
+
+Clock trees
+===========
+
+``clk_core`` enters at the north centre. Its trunk is placed by script, with
+large clock buffers and double-width, double-spacing wires on met3 and met4.
+Each leaf group hangs below one clock-gate level at the trunk taps.
+Groups without an enable get a gate that is always enabled, so gated and free
+branches see the same delay. The gated groups are the shaper taps, the ring
+table and the CPGs, which idle between peaks. The tap nets are listed to the
+tree builder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``clk_core`` insertion at ss
+     - budget
+   * - pin and entry buffer
+     - 0.3 ns
+   * - trunk
+     - 1.5 ns
+   * - clock gate
+     - 0.5 ns
+   * - leaves
+     - 0.8 ns
+   * - total, against 3.5 ns
+     - 3.1 ns
+
+The trunk budget holds for sinks within about 2.7 mm of wire from the pin.
+On the outline below, the logic beside the ``sym_`` pins lies at about
+2.7 mm and the south-west corner at 3.4 mm. No ``clk_core`` sink may
+therefore be placed in the south-west triangle where x + y is under about
+680 um.
+
+- ``clk_reg`` runs along the register channel and the capture row, where
+  all of its sinks lie.
+- ``clk_dac`` is a short tree from the east edge to the FIFO read side and
+  the ``pd_`` flops. We leave it short and do not pad it towards
+  ``clk_core``.
+- In the scan modes, where one clock feeds both trees, the seven bits that
+  cross from ``clk_dac`` into the later ``clk_core`` (the read pointer, the
+  reader's ready flag and the underflow flag) take hold delay cells. The
+  reverse direction has hold slack, and chain crossings are covered by their
+  lockup latches.
+
+Macro clock pins are balanced against the address and select registers of
+their own pin groups, each group on a leaf of its own, so hold at the macro
+pins needs few buffers.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization counts standard cells and macros over the placeable core, which
+is the core less the keep-out and its guard. It starts at 48%. The width
+follows from the capture row, which spans the core from edge to edge, and the
+height from the area. The cell area is an estimate of about 0.5 mm2, with
+flops counted at their scan size, until synthesis gives a figure. The
+floorplan script repeats this derivation from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - quantity
+     - value
+   * - capture row, 4 x 683.1 um + 3 channels of 60.26 um
+     - 2,913.2 um core width
+   * - core margin, 10 sites each side, 2 rows top and bottom
+     - 4.6 um, 5.44 um
+   * - die width ``W``
+     - 2,922.4 um
+   * - keep-out side ``W/4``
+     - 730.6 um
+   * - keep-out and 20 um guard, inside the core
+     - 746.1 x 745.3 um, 0.556 mm2
+   * - cells and macros, 0.5 + 1.898 mm2, at 48%
+     - 4.996 mm2 placeable
+   * - core height, (4.996 + 0.556) / 2.913
+     - 1,906.7 um
+   * - die
+     - 2,922.4 x 1,917.6 um
+   * - utilization of the whole core (sign-off's figure)
+     - 43.2%
+
+Sign-off counts the whole core, keep-out included, and will read about 43%.
+Our floorplan script reports both figures, and the target is the 48% of the
+placeable core.
+
+The keep-out is the south-east square of side ``W/4`` plus a 20 um guard on
+its north and west sides. It gets a hard placement blockage and routing
+blockages on met1 to met5, the power grid stops at it, and the hand-off LEF
+leaves it free for the transmit synthesizer.
+
+Macro arrangement
+-----------------
+
+Macros are placed R0 (MX is allowed), on the manufacturing grid, with 60 um
+channels. The arrangement follows the data flow from west to east.
+
+- North: a channel of 80 um under the north edge holds ``cfr_regs``, the
+  bridge and the capture read mux. Below it the four capture buffers stand in
+  one row, so their port 1 pins (north and east) face the register channel
+  and their port 0 pins (south and west) face the datapath.
+- West: ``cfr_symbol_in`` and ``cfr_shaper`` next to the ``sym_`` pins, then
+  the detector and the error unit, in a band of about 680 um west of the
+  pulse tables.
+- Middle: the two pulse tables side by side, their east edge one channel
+  west of the keep-out guard, centred between the core's south edge and the
+  capture row. CPG 0 and 2 sit south of them on port 0, CPG 1 and 3 north of
+  them on port 1, with about 495 um on each side.
+- East, north of the keep-out: the delay line stands on the guard's west
+  edge, one channel above it, and leaves 204 um below the capture row.
+  ``cfr_cancel`` and ``cfr_out_fifo`` sit between it and the ``pd_`` pins.
+
+At ``N_CPG`` = 5 the three pulse tables would need 2,170 um west of the
+guard, 58 um more than the core has there.
+
+Pin sides come from the LEFs, not from the port names. On the 32x512 macro,
+port 0's clock, select and write enable sit low on the west edge and its data
+on the south edge. Port 1's data and clock are on the north edge, but five of
+its address bits sit low on the east edge and two on the south edge near the
+east corner. Soft blockages keep logic out of the channel mouths, except in
+the lowest 200 um of each channel, where the address pins are.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 10 20
+
+   * - edge
+     - pins
+     - count
+     - layer, pitch
+   * - north
+     - ``clk_core`` at the centre, ``clk_reg`` and ``rst_reg_n`` west of it,
+       then the ``reg_`` port, and ``rst_core_n``, ``test_mode``,
+       ``scan_en`` and the ``scan_`` pins east of it
+     - 101
+     - met2, 5.52 um
+   * - east
+     - from the guard northwards: ``clk_dac``, ``rst_dac_n``, ``pd_valid``,
+       ``pd_data[0]`` to ``pd_data[31]``
+     - 35
+     - met3, 5.44 um
+   * - west
+     - ``sym_`` port, centred on the middle band
+     - 24
+     - met3, 5.44 um
+   * - south
+     - none
+     - 0
+     -
+
+Power grid
+----------
+
+- met1 rails along the standard-cell rows
+- met4 vertical straps, 1.6 um wide at a 27.14 um pitch, cut at the macros
+- met5 horizontal straps, 1.6 um wide at a 27.2 um pitch, the chip's pitch.
+  They are the block's power pins (``vccd1``, ``vssd1``) and reach the
+  macros' met4 power pins.
+
+The grid stops at the keep-out guard. Signal routing uses met1 to met4 only.
+The static drop limit is 3% of the supply on each rail. The seven SRAMs
+draw 5 mW each while active, 35 mW or about 19 mA at 1.8 V. The logic's share
+will come from the workload run's activity on the routed design.
+
+Test
+====
+
+- Eight scan chains, stitched by location after the first global placement,
+  with lengths within 5% of each other.
+- Each chain is ordered by domain, with a ``dlxtn`` lockup latch at each
+  change of domain.
+- No chain ends on the first stage of a synchronizer, to avoid driving a
+  ``scan_out`` pin from a flop that can go metastable.
+- Shift runs at 25 MHz from one tester clock on all three clock pins.
+  ``test_mode`` bypasses the reset synchronizers, ``scan_en`` enables all
+  clock gates and deselects all SRAMs, and ``scan_en`` gets a buffer tree of
+  its own.
+
+The scan ports stand in the RTL from the start, with the outputs tied low
+until the chains are stitched.
