@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+LAYOUT = ROOT / "build/layout/results/sky130hd/cfr/base"
+MODES = ["func", "scan_shift", "scan_capture"]
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+MAX_SKEW_NS = 0.6
+MAX_INSERTION_NS = {"clk_core": 3.5, "clk_reg": 3.5, "clk_dac": 3.0}
+
+
+class ReportError(Exception):
+    pass
+
+
+def kit_files(flow_home, pdk_root):
+    platform = Path(flow_home) / "platforms/sky130hd"
+    lefs = [platform / "lef/sky130_fd_sc_hd.tlef", platform / "lef/sky130_fd_sc_hd_merged.lef"]
+    lefs += [Path(pdk_root) / f"sky130A/libs.ref/sky130_sram_macros/lef/{macro}.lef" for macro in MACROS]
+    macro_libs = [Path(pdk_root) / f"sky130A/libs.ref/sky130_sram_macros/lib/{macro}_TT_1p8V_25C.lib"
+                  for macro in MACROS]
+    return lefs, macro_libs
+
+
+def run_session(args, mode, corner, lefs, macro_libs, work, inject=None):
+    cell_lib = Path(os.environ["PDK_ROOT"]) / f"sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"
+    sdc = Path(args.sdc.format(mode=mode))
+    spef = Path(args.spef.format(corner=corner, mode=mode)) if args.spef != "none" else None
+    for path in [cell_lib, sdc, Path(args.def_file), *lefs, *macro_libs] + ([spef] if spef else []):
+        if not path.is_file():
+            raise ReportError(f"{mode} {corner}: {path} does not exist")
+    tag = f"{mode}.{corner}" + (".injected" if inject else "")
+    out = work / f"{tag}.sinks"
+    log = work / f"{tag}.log"
+    env = dict(os.environ)
+    env.update({
+        "CLOCK_LEFS": " ".join(str(path) for path in lefs),
+        "CLOCK_LIBS": " ".join(str(path) for path in [cell_lib, *macro_libs]),
+        "CLOCK_DEF": str(Path(args.def_file).resolve()),
+        "CLOCK_SDC": str(sdc.resolve()),
+        "CLOCK_SPEF": str(spef.resolve()) if spef else "",
+        "CLOCK_RC": str(Path(os.environ["FLOW_HOME"]) / "platforms/sky130hd/setRC.tcl"),
+        "CLOCK_OUT": str(out),
+        "CLOCK_INJECT": str(Path(inject).resolve()) if inject else "",
+        "SIGNOFF_MODE": mode,
+        "SIGNOFF_CORNER": corner,
+    })
+    command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/clock_report.tcl")]
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise ReportError(f"{mode} {corner}: timing session timed out, see {log}")
+    if result.returncode != 0:
+        raise ReportError(f"{mode} {corner}: timing session exit {result.returncode}, see {log}")
+    lines = log.read_text(errors="replace").splitlines()
+    errors = [line for line in lines if line.startswith("[ERROR")]
+    if errors:
+        raise ReportError(f"{mode} {corner}: {errors[0]}")
+    # A SPEF line that the timer cannot place leaves its net without parasitics.
+    unplaced = [line for line in lines if line.startswith("[WARNING") and ".spef" in line.lower()]
+    if unplaced:
+        raise ReportError(f"{mode} {corner}: {len(unplaced)} parasitic warnings, first: {unplaced[0]}")
+    return parse_sinks(out, mode, corner)
+
+
+def parse_sinks(path, mode, corner):
+    if not path.is_file():
+        raise ReportError(f"{mode} {corner}: no sink file written")
+    clocks = {}
+    sinks = []
+    unclocked = []
+    count = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "CLOCK" and len(words) == 4:
+                clocks[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "SINK" and len(words) == 8:
+                arrivals = [None if value == "none" else float(value) for value in words[4:8]]
+                sinks.append((words[1].split(","), words[2], words[3], arrivals))
+            elif words[0] == "UNCLOCKED" and len(words) == 3:
+                unclocked.append(words[1])
+            elif words[0] == "END" and len(words) == 2:
+                count = int(words[1])
+            else:
+                raise ValueError
+        except ValueError:
+            raise ReportError(f"{path}:{number}: cannot read {line!r}")
+    if count is None:
+        raise ReportError(f"{path}: no END line, the session stopped early")
+    if count == 0 or count != len(sinks) + len(unclocked):
+        raise ReportError(f"{path}: {count} sinks announced, {len(sinks) + len(unclocked)} read")
+    return clocks, sinks, unclocked
+
+
+def insertion(rise, fall, rise_edge):
+    # Latency of the source's rising edge at the pin. Behind an odd number of inverters that edge
+    # arrives as a fall, and the rise at the pin then belongs to the source's falling edge half a period
+    # later, so the earlier of the two transitions is taken.
+    values = [value - rise_edge for value in (rise, fall) if value is not None]
+    values = [value for value in values if value >= 0]
+    return min(values) if values else None
+
+
+def summarize(mode, corner, clocks, sinks, unclocked, max_skew, max_insertion):
+    rows = []
+    findings = [f"{mode} {corner}: {pin} has no clock" for pin in unclocked[:10]]
+    if len(unclocked) > 10:
+        findings.append(f"{mode} {corner}: {len(unclocked) - 10} more sinks without a clock")
+    per_clock = {}
+    for names, pin, master, arrivals in sinks:
+        if len(names) != 1:
+            findings.append(f"{mode} {corner}: {pin} is reached by {len(names)} clocks ({','.join(names)})")
+            continue
+        name = names[0]
+        if name not in clocks:
+            raise ReportError(f"{mode} {corner}: {pin} names an unknown clock {name}")
+        rise_edge = clocks[name][1]
+        late = insertion(arrivals[0], arrivals[1], rise_edge)
+        early = insertion(arrivals[2], arrivals[3], rise_edge)
+        if late is None or early is None:
+            findings.append(f"{mode} {corner}: {pin} has no arrival for {name}")
+            continue
+        per_clock.setdefault(name, []).append((late, pin, early))
+    for name in sorted(clocks):
+        if name not in per_clock:
+            findings.append(f"{mode} {corner}: clock {name} reaches no sink")
+            continue
+        values = sorted(per_clock[name])
+        earliest, latest = values[0], values[-1]
+        skew = latest[0] - earliest[0]
+        ocv_skew = latest[0] - min(value[2] for value in values)
+        limit = max_insertion.get(name)
+        verdict = "pass"
+        if skew > max_skew:
+            verdict = "FAIL"
+            findings.append(f"{mode} {corner} {name}: skew {skew:.3f} ns over {max_skew} ns "
+                            f"(earliest {earliest[1]}, latest {latest[1]})")
+        if limit is None:
+            verdict = "FAIL"
+            findings.append(f"{mode} {corner} {name}: no insertion limit for this clock")
+        elif latest[0] > limit:
+            verdict = "FAIL"
+            findings.append(f"{mode} {corner} {name}: insertion {latest[0]:.3f} ns over {limit} ns at {latest[1]}")
+        rows.append((mode, corner, name, len(values), earliest[0], latest[0], skew, latest[0], verdict, ocv_skew))
+    return rows, findings
+
+
+def self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
+    # The first mode and corner are run as they are and with one clk_core leaf slowed. The check passes
+    # only when the slowed run fails on clk_core and its skew has grown.
+    mode = args.modes.split(",")[0]
+    corner = args.corners.split(",")[0]
+    results = {}
+    try:
+        for label, inject in (("as built", None), ("slowed", args.self_test)):
+            clocks, sinks, unclocked = run_session(args, mode, corner, lefs, macro_libs, work, inject)
+            rows, findings = summarize(mode, corner, clocks, sinks, unclocked, max_skew, max_insertion)
+            core = [row for row in rows if row[2] == "clk_core"]
+            if not core:
+                raise ReportError(f"{label}: no clk_core row")
+            results[label] = core[0]
+            print(f"{label:8} clk_core skew {core[0][6]:.3f} ns, insertion {core[0][7]:.3f} ns, {core[0][8]}")
+    except ReportError as error:
+        print(f"  cannot judge: {error}")
+        print("CLOCK SELF-TEST FAIL: the slowed leaf was not judged")
+        return 1
+    if results["slowed"][8] == "FAIL" and results["slowed"][6] > results["as built"][6] + 0.3:
+        print("CLOCK SELF-TEST PASS: the slowed leaf fails")
+        return 0
+    print("CLOCK SELF-TEST FAIL: the slowed leaf was not caught")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock skew and insertion delay per mode, corner and clock.")
+    parser.add_argument("--def", dest="def_file", default=str(LAYOUT / "6_final.def"))
+    parser.add_argument("--spef", default=str(LAYOUT / "6_final.spef"),
+                        help="may contain {corner} and {mode}; none estimates the wires from the placement")
+    parser.add_argument("--sdc", default=str(ROOT / "constraints/cfr_{mode}.sdc"))
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--sta", default=os.environ.get("STA_EXE", "openroad"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--work", default=str(ROOT / "build/checks/clock"))
+    parser.add_argument("--max-skew", type=float, default=MAX_SKEW_NS)
+    parser.add_argument("--max-insertion", action="append", default=[], metavar="CLOCK=NS",
+                        help="tighten one clock's insertion limit")
+    parser.add_argument("--self-test", nargs="?", const=str(ROOT / "tests/cases/clock_slow_leaf.tcl"),
+                        metavar="TCL", help="inject a slow clock leaf and expect a failure")
+    args = parser.parse_args()
+
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        if variable not in os.environ:
+            print(f"CLOCK FAIL: {variable} is not set")
+            return 1
+    if shutil.which(args.sta) is None:
+        print(f"CLOCK FAIL: {args.sta} is not installed")
+        return 1
+
+    max_insertion = dict(MAX_INSERTION_NS)
+    for item in args.max_insertion:
+        name, _, value = item.partition("=")
+        max_insertion[name] = min(float(value), max_insertion.get(name, float("inf")))
+    max_skew = min(args.max_skew, MAX_SKEW_NS)
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    lefs, macro_libs = kit_files(os.environ["FLOW_HOME"], os.environ["PDK_ROOT"])
+    if args.self_test:
+        return self_test(args, lefs, macro_libs, work, max_skew, max_insertion)
+    sessions = [(mode, corner) for mode in args.modes.split(",") for corner in args.corners.split(",")]
+    rows = []
+    findings = []
+    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
+        futures = {session: pool.submit(run_session, args, *session, lefs, macro_libs, work) for session in sessions}
+        for (mode, corner), future in futures.items():
+            try:
+                clocks, sinks, unclocked = future.result()
+            except ReportError as error:
+                findings.append(f"cannot judge: {error}")
+                rows.append((mode, corner, "-", 0, None, None, None, None, "ERROR", None))
+                continue
+            session_rows, session_findings = summarize(mode, corner, clocks, sinks, unclocked,
+                                                       max_skew, max_insertion)
+            rows.extend(session_rows)
+            findings.extend(session_findings)
+
+    lines = [f"{'mode':13} {'corner':13} {'clock':9} {'sinks':>6} {'min ns':>7} {'max ns':>7} "
+             f"{'skew ns':>7} {'insert ns':>9}  {'verdict':7} {'OCV skew':>8}"]
+    for mode, corner, clock, count, earliest, latest, skew, insert, verdict, ocv_skew in rows:
+        def number(value):
+            return "-" if value is None else f"{value:.3f}"
+        lines.append(f"{mode:13} {corner:13} {clock:9} {count:6} {number(earliest):>7} {number(latest):>7} "
+                     f"{number(skew):>7} {number(insert):>9}  {verdict:7} {number(ocv_skew):>8}")
+    lines.append("Arrivals are late (max) rise arrivals with the mode's derates. OCV skew, the latest late arrival "
+                 "less the earliest early one, is shown for information and not judged.")
+    lines.append(f"design {args.def_file}, parasitics "
+                 + (args.spef if args.spef != "none" else "estimated from the placement"))
+    lines.append(f"limits: skew {max_skew} ns, insertion "
+                 + ", ".join(f"{name} {value} ns" for name, value in sorted(max_insertion.items())))
+    lines += [f"  {finding}" for finding in findings]
+    (work / "clock_report.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    if findings:
+        print(f"CLOCK FAIL: {len(findings)} findings")
+        return 1
+    print("CLOCK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
