@@ -1,6 +1,6 @@
 // Crest-factor reduction block: shaper, peak cancellation, output FIFO, capture and registers.
 module cfr #(
-  parameter int N_CPG = 4
+  parameter int N_CPG = 5
 ) (
   // clocks and resets
   input  logic        clk_core,

@@ -18,6 +18,7 @@ TAIL_SLOTS = 24            # zero slots after the last symbol
 APSK_RADII = (1.0, 2.4, 4.3, 7.0)
 APSK_POINTS = (4, 12, 20, 28)
 OUTER_AMPLITUDE = 450
+N_CPG = 5                  # the RTL default, chosen at trial synthesis
 META_WORDS = 16
 
 # Meta word positions
@@ -159,7 +160,7 @@ def plain_case(name, symbols, taps, ring_t, table, gaps=(), cancel=True):
     slots = [(symbol, False) for symbol in symbols]
     for position, length in gaps:
         slots[position:position] = [(ZERO, True)] * length
-    out, peaks = model.stream(model_slots(slots), taps, ring_t, table, cancel=cancel)
+    out, peaks = model.stream(model_slots(slots), taps, ring_t, table, n_cpg=N_CPG, cancel=cancel)
     write_case(name, slots, taps, ring_t, out, peaks)
     return out, peaks
 
@@ -185,7 +186,7 @@ def switch_case(name, symbols, taps, ring_t, table, first, width, trigger, tap_c
     for switch in range(first, first + width):
         taps_at = (lambda n, s=switch: new_taps if n >= s else taps)
         ring_at = (lambda n, s=switch: new_ring if n >= s else ring_t)
-        candidates.append(model.stream(full, taps_at, ring_t, table, ring_at=ring_at))
+        candidates.append(model.stream(full, taps_at, ring_t, table, n_cpg=N_CPG, ring_at=ring_at))
 
     reference = candidates[0][0]
     differing = [n for n in range(len(reference))
@@ -423,7 +424,7 @@ def pulse_case(rng):
     symbols += [(-150, -430, 2)] + quiet(60) + [(-380, 300, 1), (-200, 140, 1)] + quiet(80)
     slots = [(symbol, False) for symbol in symbols]
     full = model_slots(slots)
-    _, peaks = model.stream(full, taps, ring_t, table)
+    _, peaks = model.stream(full, taps, ring_t, table, n_cpg=N_CPG)
     if len(peaks) != 3 or any(peak.cpg is None for peak in peaks):
         raise ValueError("pulse case needs exactly three started peaks, got %r" % (peaks,))
     peak_a, peak_b, peak_c = peaks
@@ -438,7 +439,7 @@ def pulse_case(rng):
         new_table[address] = value
 
     boundary = (peak_a.n + peak_b.n) // 2
-    out, peaks = model.stream(full, taps, ring_t, table,
+    out, peaks = model.stream(full, taps, ring_t, table, n_cpg=N_CPG,
                               pulse_at=lambda n: table if n < boundary else new_table)
     rejected = (peak_c.phase * model.PULSE_TAPS + 32, 0x1234)
     extra = {META_TRIGGER: peak_a.n - 32, META_PARAM_A: peak_a.n, META_PARAM_B: peak_b.n,
@@ -450,7 +451,7 @@ def pulse_case(rng):
     # Show that the guard word matters to peak A's tail
     early = list(table)
     early[guard] = 0x5000
-    early_out, _ = model.stream(full, taps, ring_t, early)
+    early_out, _ = model.stream(full, taps, ring_t, early, n_cpg=N_CPG)
     if early_out[peak_a.n + 31] == out[peak_a.n + 31]:
         raise ValueError("guard word does not change peak A's tail")
 

@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 2922.38 1781.6
+export CORE_AREA = 4.6 5.44 2917.78 1776.16
