@@ -6,23 +6,32 @@ The plan was reviewed before design work started, against the requirements
 alone. Every fault below was shown with a concrete failing case, worked step
 by step through the plan. The changes that followed went through a second
 review of the same kind, whose faults are S1 to S6. The fix of each is now
-part of the specification (``doc/plan.rst`` and ``doc/interface.rst``).
+part of the specification (*cfr plan* and *cfr interface*).
 
-The last column names the test or run that must cover each case. None of
-them has run yet.
+The last two columns name the tests and runs that cover each case and their
+result. Bench runs are those of the top-level testbench, selected by
+``+test=``. Unit benches are in ``tests/unit/``. ``run.sh`` runs the datapath
+benches, ``cfr_cpg_pool_tb`` and ``cfr_chain_tb`` at ``N_CPG`` = 3, 4 and 5,
+and ``run_control.sh`` runs ``fifo_tb`` and ``bridge_tb``, each also with a
+synchronizer model that lets a bit cross one cycle late. Results are from the
+RTL with ``N_CPG`` = 5: the eleven bench runs through the sign-off bench
+check, and both unit runners (34 and 18 items), all passing. The layout
+checks ran on the first routed database, which was built at ``N_CPG`` = 4.
+Gate-level simulation has not run yet.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 20 16
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result
    * - R1
      - The ``T`` rotator used the vectoring direction bits unchanged and
        turned by minus ``angle(x)``, so ``x = (0, 1.5T)`` gave ``(0, -T)``.
@@ -31,9 +40,10 @@ First review
      - high
      - Fold ``x`` into the right half-plane, rotate ``(T/K, 0)`` with the
        opposite sense on the same bits, undo the fold on the result.
-     - ``tests/unit/cfr_error_tb.sv`` at 0, 45, 90, 135, 180, -45, -90 and
-       -135 degrees and at full scale, and ``+test=peaks`` with peaks in all
-       four quadrants
+     - ``cfr_error_tb`` at 0, 45, 90, 135, 180, -45, -90 and -135 degrees
+       and at full scale. ``+test=peaks`` with full-scale peaks on the axes,
+       the diagonals and at 166 degrees, and CORDIC ties.
+     - Passed.
    * - R2
      - The FIFO was cleared by one side's reset only. With read pointer 3
        and write pointer 9, ``rst_dac_n`` alone made the reader send 8, 9,
@@ -45,9 +55,11 @@ First review
      - 16 entries, writer discards and counts until the reader runs, start
        at four entries, sticky overflow and underflow. Clearing both sides
        through reset synchronizers was later replaced (S1, S2).
-     - ``+test=resets`` with each reset alone in mid-traffic and the
-       ``clk_dac`` phase swept, zero included, and
-       ``tests/unit/fifo_tb.sv`` at the phase extremes
+     - ``+test=reset_core``, ``reset_dac`` and ``reset_all`` in mid-traffic.
+       ``+test=phase`` with ``clk_dac`` at 0, 3 ps, a quarter, half and a
+       period less 3 ps after ``clk_core``. ``fifo_tb`` at the same
+       extremes and with the phase drifting.
+     - Passed.
    * - R3
      - The toggle bridge replayed the last held write after ``rst_core_n``
        alone when the number of accesses since power-up was odd, so
@@ -56,9 +68,11 @@ First review
      - high
      - Four-phase level handshake whose idle state is what either reset
        leaves. ``reg_ack`` is held off while the core is in reset.
-     - ``+test=resets`` with each domain reset alone after an odd and an
-       even number of accesses, ``+test=access`` with an access in the first
-       cycle after each reset, and ``tests/unit/bridge_tb.sv``
+     - ``+test=reset_core`` and ``reset_reg`` after an odd and an even
+       number of accesses, with a write at each of 32 core-cycle offsets
+       of its transfer and an access in the first cycle after the reset.
+       ``+test=reset_all`` at 24 offsets. ``bridge_tb``.
+     - Passed.
    * - R4
      - After every core reset the delay line returned about 52 unwritten
        rows, random in gate simulation, and they reached the predistorter
@@ -67,9 +81,10 @@ First review
      - A fill flag keeps samples from the FIFO and the capture until the
        line has been written to its depth. The interface names the first
        valid sample.
-     - Gate-level runs of the bench from random starts and from all ones,
-       comparing all valid outputs, and ``+test=resets`` with a core reset in
-       mid-traffic
+     - ``+test=reset_core`` and ``reset_all`` from a random start state,
+       with a core reset in mid-traffic after which every sample must be
+       zero. Gate-level runs of the bench from random starts.
+     - Bench runs passed. Gate-level runs not yet run.
    * - R5
      - A pulse-table write just after cancellation was cleared took port 0
        while a CPG still read its pulse (tap 19 of 64), or cut a pulse near
@@ -78,17 +93,21 @@ First review
      - Started pulses finish. ``CPG_IDLE`` status. A write while enabled has
        no effect and sets ``PULSE_WRITE_ERROR``. A write after disabling
        waits until all CPGs are idle.
-     - ``+test=pulse_write``, disabling during a pulse and writing at once,
-       then checking the finished pulse and the new table
+     - ``+test=pulse``, disabling during a pulse and writing at once, then
+       comparing the finished pulse and the new table in the output.
+       ``cfr_cpg_pool_tb`` checks ``CPG_IDLE`` and that no write meets a
+       read.
+     - Passed.
    * - R6
      - At ``N_CPG`` = 5 the third pulse table does not fit beside the other
        two west of the keep-out, and the outline derived for 4 no longer
        gives 48%.
      - medium
-     - The outline and macro arrangement are derived after trial synthesis
-       has chosen ``N_CPG``.
-     - Floorplan check in CI (utilization of the placeable core, macro
-       arrangement)
+     - Trial synthesis chose ``N_CPG`` = 5. The floorplan script derives the
+       outline and the macro arrangement for that count.
+     - ``scripts/check_floorplan.py`` in CI (utilization of the placeable
+       core, macro arrangement).
+     - Open. Awaits the floorplan at ``N_CPG`` = 5.
    * - R7
      - A ``clk_core`` tree built by the tool from the north centre to the
        far south-west sink reaches 3.3 to 3.5 ns at ss. Clock gates on some
@@ -98,8 +117,11 @@ First review
      - Placed trunk with wide wires and large buffers, each leaf group
        below one gate level with always-enabled gates for free groups,
        sinks within 2.7 mm of the pin, budget 3.1 ns.
-     - Skew and insertion script on the routed design, at each corner and
-       in each mode
+     - ``scripts/clock_report.py`` on the routed design, at each corner and
+       in each mode.
+     - Open. Failed on the first routed database: ``clk_core`` skew
+       2.33 ns and insertion 5.01 ns at ss, with the CPG flops below two
+       gate levels. The RTL now gives the CPG gates the ungated clock.
    * - R8
      - Padding ``clk_dac`` to within 0.5 ns of ``clk_core`` left 0 to
        0.2 ns under its 3.0 ns limit, although only the read pointer and a
@@ -107,7 +129,10 @@ First review
      - medium
      - ``clk_dac`` left short. Those bits take hold delay cells. The
        integration notes state the ``clk_dac`` insertion.
-     - Hold-buffer report by mode, corner and cause on the routed design
+     - ``scripts/hold_report.py`` by mode, corner and cause on the routed
+       design.
+     - Passed on the first routed database at 0.65% of standard-cell area.
+       To be repeated at ``N_CPG`` = 5.
    * - R9
      - The plan put port 1's pins on the north and east edges, but five
        address bits of the 32x512 macro sit low on its east edge and two on
@@ -119,7 +144,8 @@ First review
        on leaves of their own, soft blockages kept out of the lowest 200 um
        of each channel.
      - Routed timing at the macro pins in each mode and corner, and the
-       macro-pin hold buffers in the hold-buffer report
+       macro-pin hold buffers in ``scripts/hold_report.py``.
+     - Open. Awaits the floorplan at ``N_CPG`` = 5.
    * - R10
      - Sign-off's utilization counts the whole core, keep-out included, so
        48% of the placeable core reads about 43% there. Sized on the whole
@@ -127,20 +153,22 @@ First review
      - medium
      - None to the target: it stays 48% of the placeable core. Our script
        reports both figures, and the plan derives the outline.
-     - Floorplan check in CI
+     - ``scripts/check_floorplan.py`` in CI.
+     - Open. Awaits the floorplan at ``N_CPG`` = 5.
 
 Second review
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 20 16
 
    * - id
      - failing case
      - severity
      - fix in the specification
      - covered by
+     - result
    * - S1
      - A reset of one domain cleared the other domain's running FIFO flops
        asynchronously through a reset synchronizer. ``pd_valid`` could then
@@ -151,8 +179,11 @@ Second review
        own reset and follows the other through the session handshake. FIFO
        storage and the pointers that cross have no reset, and are cleared
        only through the handshake.
-     - ``+test=resets`` with each reset alone at its minimum length and in
-       each cycle of the handshake, and ``tests/unit/fifo_tb.sv``
+     - ``+test=reset_dac`` with a second reset at each ``clk_dac`` cycle of
+       the restart, ``+test=reset_core`` and ``reset_all`` at the minimum
+       length. ``fifo_tb`` with resets of either side and both at random
+       times.
+     - Passed.
    * - S2
      - After an underflow, an overflow or a disable the FIFO kept running
        with what was left and never regained its four-entry margin.
@@ -160,8 +191,9 @@ Second review
      - Every stop ends the session. Both sides are cleared through the
        handshake, reading restarts at four entries, and ``pd_valid`` is low
        meanwhile.
-     - ``+test=fifo`` with ``clk_dac`` a little fast and a little slow, and
-       with disable and enable in mid-stream
+     - ``+test=fifo`` with ``clk_dac`` stopped, ``clk_dac`` 10% fast, and a
+       disable and enable in a row. ``fifo_tb``.
+     - Passed.
    * - S3
      - A register-domain reset during a pending core write cleared the held
        address bits at different times, so the core could perform the write
@@ -170,8 +202,9 @@ Second review
      - Held address, data and write enable have no reset and load only when
        the handshake is idle. Only the request resets. The minimum reset
        length covers the core's completion or abandonment of the access.
-     - ``+test=resets`` with ``rst_reg_n`` in each cycle of a pending core
-       write, and ``tests/unit/bridge_tb.sv``
+     - ``+test=reset_reg`` with ``rst_reg_n`` at each of 32 core-cycle
+       offsets of a pending ring-table write. ``bridge_tb``.
+     - Passed.
    * - S4
      - A ring-table write in mid-stream could detect a peak with the old
        ``T^2`` and compute its error with the new ``T``, so the correction
@@ -179,21 +212,28 @@ Second review
      - high
      - Firmware writes ``T`` only. ``T^2`` and ``T/K`` are derived and
        updated with it at one edge, and ``T/K`` travels with the peak.
-     - ``+test=coefficients`` with ring-table writes in mid-stream
+     - ``+test=coeffs`` with a ring-table write in mid-stream, the output
+       matched against every allowed switch point. ``cfr_peak_detect_tb``
+       with a table change in mid-run.
+     - Passed.
    * - S5
      - The eight pulse phases did not say where a peak before or after its
        sample lies, so the model and the RTL could pick different pulses.
      - medium
      - Phase ``p`` is an offset of ``(p - 4)/8`` sample. The index is the
        rounded offset plus 4, and +4/8 is limited to +3/8.
-     - ``+test=phase`` with peaks at each offset from -4/8 to +4/8
+     - ``cfr_peak_detect_tb``, with peaks at all eight phases and at ties,
+       each compared with the model. ``+test=peaks``.
+     - Passed.
    * - S6
      - The nearest symbol was undefined for the sample halfway between two
        symbols, so its clip target was undefined.
      - low
      - The midpoint sample takes the later symbol's ring.
-     - ``+test=peaks`` with peaks on midpoint samples between symbols of
-       different rings
+     - ``cfr_shaper_tb`` compares the ring of every sample with the model.
+       ``+test=workload`` compares every output over symbols of all four
+       rings with four different targets.
+     - Passed. No case aims a peak at a midpoint between two rings.
 
 Changes to the plan
 ===================
@@ -205,3 +245,5 @@ Changes to the plan
   reset (S2).
 - The bridge's held registers lost their reset (S3).
 - The ring table is written as ``T`` alone (S4).
+- Trial synthesis chose ``N_CPG`` = 5, so the block has three pulse-table
+  copies and eight SRAM macros (R6).

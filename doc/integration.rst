@@ -4,9 +4,8 @@ cfr integration notes
 
 ``cfr`` is delivered as a hard block for the transmit chain, between the
 modulator and the predistorter. Its ports, registers and reset behaviour are
-specified in ``doc/interface.rst`` and its floorplan and clocking in
-``doc/plan.rst``. These notes give what the chip top must provide and what it
-receives.
+specified in *cfr interface* and its floorplan and clocking in *cfr plan*.
+These notes give what the chip top must provide and what it receives.
 
 Clocks
 ======
@@ -44,8 +43,8 @@ All crossings inside the block are synchronized. In the functional mode the
 crossings are constrained to one ``clk_core`` period of delay by the block's
 own constraints, and the top times only its paths to and from the block's
 pins. In both scan modes the tester drives all three clock pins from
-one clock, and all cross-domain paths are timed (see Clocks, resets and modes
-in the plan).
+one clock, and all cross-domain paths are timed (*cfr plan*, Clocks, resets
+and modes).
 
 Resets
 ======
@@ -53,23 +52,25 @@ Resets
 ``rst_core_n``, ``rst_dac_n`` and ``rst_reg_n`` are active low. Each can be
 asserted at any time, alone or with the others, and is released through a
 synchronizer inside the block, so the top needs no synchronizer of its own.
-Each must be held for the minimum length given under Resets in the interface
-specification, with all three clocks running. At power-up all three are
-asserted together. While ``test_mode`` is 1 the synchronizers are bypassed
-and the tester drives the resets directly.
+Each must be held for the minimum length given in *cfr interface*, Resets,
+with all three clocks running. At power-up all three are asserted together.
+While ``test_mode`` is 1 the synchronizers are bypassed and the tester drives
+the resets directly.
 
 Predistorter port
 =================
 
 ``pd_data`` and ``pd_valid`` are launched by ``clk_dac`` flops inside the
-block. Their output delay and hold budgets (Constraints in the plan) are
+block. Their output delay and hold budgets (*cfr plan*, Constraints) are
 taken against ``clk_dac`` at the block pin. The top must clock the
 predistorter's input flops with an insertion delay close to the block's own
 ``clk_dac`` insertion, so that both budgets hold.
 
 The ``clk_dac`` insertion delay, from the pin to the block's ``clk_dac``
-flops, is taken from the routed run at each corner. It has not been measured
-yet.
+flops, is taken from the routed layout at ``N_CPG`` = 5 at each corner. On the
+first routed database, built at ``N_CPG`` = 4, the clock report
+(``scripts/clock_report.py``) read 1.06, 0.62 and 0.43 ns at ss, tt and ff,
+with at most 0.015 ns of skew.
 
 East-edge pin order
 -------------------
@@ -99,10 +100,11 @@ the routed layout's DEF by a script and replace this table.
 Power
 =====
 
-The block's supply pins are ``vccd1`` and ``vssd1``, on its met5 horizontal
-straps, which follow the chip's pitch (Power grid in the plan). The top
-connects its grid to these straps. The block uses met1 to met4 for signals
-and met5 for power, so the top routes no signals over it.
+The block's supply nets are ``VPWR`` and ``VGND``, and its power pins are
+its met5 horizontal straps, which follow the chip's pitch (*cfr plan*, Power
+grid). The SRAM macros' ``vccd1`` and ``vssd1`` pins join these nets inside
+the block. The top connects its grid to these straps. The block uses met1 to
+met4 for signals and met5 for power, so the top routes no signals over it.
 
 The block's static drop limit applies to its own grid, from its met5 pins
 to its cells and macros. The top's grid drop to those pins adds to it, so the
@@ -112,8 +114,8 @@ Keep-out
 ========
 
 The south-east corner of the block is a square of one quarter of the
-outline width with a 20 um guard on its north and west sides (Floorplan in
-the plan). It holds no cells, no signal routing on met1 to met5
+outline width with a 20 um guard on its north and west sides (*cfr plan*,
+Floorplan). It holds no cells, no signal routing on met1 to met5
 and no power grid. The hand-off LEF leaves it free for the transmit
 synthesizer, whose ``clk_dac`` enters the block at the south end of the east
 pins.
@@ -129,8 +131,11 @@ written by the placement step and is handed over with the netlist.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the last routed design into
-``build/views/``. None has been built yet.
+``make views`` builds the hand-off views (GDS, LEF, Liberty per corner,
+netlist, SPEF per corner, SDC per mode) from the last routed design into
+``build/views/``. None has been built yet. The scan chain order, the east-edge
+pin order from the routed DEF and the hold-buffer report against the 8%
+budget are handed over with them.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +163,3 @@ Hand-off views
    * - constraints
      - ``cfr_func.sdc``, ``cfr_scan_shift.sdc``, ``cfr_scan_capture.sdc``
      - one per mode
-   * - scan
-     - chain description
-     - order of each chain
-   * - pin order
-     - east-edge pin list
-     - the table above, from the routed DEF
-   * - hold report
-     - hold buffers by mode, corner and cause
-     - against the 8% budget

@@ -7,14 +7,14 @@ The crest-factor reduction block ``cfr`` takes one APSK symbol every four
 complex sample per cycle to the predistorter on ``clk_dac``. Firmware sets it
 up and reads its status and the capture buffers through a register port on
 ``clk_reg``. This document gives what is seen at the ports and registers,
-including the bit-exact arithmetic. The design behind it is described in the
-plan (``doc/plan.rst``).
+including the bit-exact arithmetic. The design behind it is described in
+*cfr plan*.
 
 A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
 is the cycle, one in four, in which the block can take a symbol. ``DEPTH`` is
 the delay-line depth, 47 cycles in this design, and reads back from
 ``DELAY_DEPTH``. ``N_CPG`` is the number of cancellation pulse generators
-(CPGs), 4 in this design.
+(CPGs), 5 in this design.
 
 Ports
 =====
@@ -260,12 +260,13 @@ An access starts when ``reg_req`` is seen high at a rising ``clk_reg`` edge.
 high, up to and including the edge at which ``reg_ack`` is seen high. The
 block drives ``reg_ack`` high for exactly one cycle. It ignores ``reg_req`` in
 the ``reg_ack`` cycle, so the requester may drop ``reg_req`` at that edge or
-present the next access at once. Only one access is outstanding at a time.
+present the next access at once. Back-to-back accesses, with ``reg_req`` kept
+high after ``reg_ack``, are allowed. Only one access is outstanding at a time.
 
 ``reg_rdata`` changes only at the edge that raises ``reg_ack``. For a read it
 holds the data in the ``reg_ack`` cycle and keeps it until the next
-``reg_ack``. After a write its value has no meaning. ``reg_rdata`` and
-``reg_ack`` are 0 during and after ``rst_reg_n``.
+``reg_ack``. After a write it is 0. ``reg_rdata`` and ``reg_ack`` are 0 during
+and after ``rst_reg_n``.
 
 Registers of the ``clk_reg`` domain are answered directly. Registers of the
 ``clk_core`` domain are reached through a four-phase level handshake into
@@ -280,7 +281,9 @@ Register map
 
 Addresses are word addresses on ``reg_addr``. Bits not listed read 0 and
 ignore writes. An address not listed reads 0, ignores writes and is
-answered in the ``clk_reg`` domain.
+answered in the ``clk_reg`` domain, without waiting for the core. That
+includes the unused words inside the core ranges, for example 0x024 to 0x03F
+and 0x058 to 0x05F.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +490,12 @@ values (see `Arithmetic`_):
 - ``T2 = T * T``, 32 bits unsigned, reset 0xFFFE_0001
 - ``TK = (T * 19898) >> 15``, 17 bits unsigned, reset 39795
 
-A write computes both and then updates ``T``, ``T2`` and ``TK`` of the entry
-at one clock edge. The peak detector reads ``T2`` and ``TK`` of one entry in
-the same cycle, and ``TK`` travels with the peak to the error unit, so each
-peak uses a single version of the entry. At the reset value no sample can be
+A write computes both bit-serially, which takes about 18 cycles after the core
+takes the write, and then updates ``T``, ``T2`` and ``TK`` of the entry at one
+clock edge. The write is acknowledged after that edge. The peak detector
+reads ``T2`` and ``TK`` of one entry in the same cycle, and ``TK`` travels
+with the peak to the error unit, so each peak uses a single version of the
+entry. At the reset value no sample can be
 a peak, because ``I^2 + Q^2`` cannot exceed ``T2``.
 
 A sample is compared against the ring of its nearest symbol. The midpoint
@@ -694,8 +699,9 @@ rst_reg_n alone
   capture read side are cleared. ``reg_ack`` and ``reg_rdata`` are 0.
 - Core state is unchanged. A pending core write is handled as given under
   `Outcomes where requests meet`_.
-- The port takes requests again at most 8 ``clk_reg`` cycles after the
-  release.
+- The port takes requests 6 ``clk_reg`` cycles after ``rst_reg_n`` rises,
+  or 7 if the rise falls close to a ``clk_reg`` edge. A request raised earlier
+  waits until then.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``sym_ready`` is 0 during the core reset, ``reg_ack`` is 0 during the
@@ -731,9 +737,9 @@ Capture reads and writes
   returns 0.
 - Reads do not disturb the writer. The writer is stopped whenever a read
   returns data, so a read cannot meet a write of the same row.
-- After a core reset ``CAPTURE_RUN`` is 0. A read raised in the first three
-  ``clk_reg`` cycles of the reset may still return 0. Later reads return
-  the entry.
+- After a core reset ``CAPTURE_RUN`` is 0. For about 3 ``clk_reg`` cycles
+  after ``rst_core_n`` falls, a read can still return 0 although capture has
+  stopped. Later reads return the entry.
 
 Coefficient and ring-table changes in mid-stream
 ------------------------------------------------
@@ -756,11 +762,12 @@ Register accesses and resets
 - During ``rst_reg_n``: no access is acknowledged. A request raised during
   the reset or in its first cycles is served when the port is ready.
 - During ``rst_core_n``: core register accesses wait. An access that the core
-  performed before the reset may still be acknowledged in the first three
-  ``clk_reg`` cycles of the reset. Its write took effect before the reset
-  cleared the registers.
+  performed just before ``rst_core_n`` fell can still be acknowledged up to 3
+  ``clk_reg`` cycles after the fall. Its write took effect before the reset,
+  and the reset then undoes it.
 - An unacknowledged core access that was pending when ``rst_core_n`` fell is
-  performed after the core leaves reset. If the core had performed it just
+  performed after the core leaves reset and acknowledged within 32
+  ``clk_reg`` cycles of the release. If the core had performed it just
   before the reset edge without the acknowledge reaching ``clk_reg``, it is
   performed a second time. Each write in the map gives the same result when
   repeated, and a repeated read returns the value after the reset.

@@ -10,12 +10,11 @@ subtracts band-limited cancellation pulses from a delayed copy of the stream.
 The result crosses to the DAC clock through a FIFO, and the last 2,048
 output samples are kept for the predistortion firmware.
 
-We build it flat, as one level named ``cfr``, in sky130hd with seven sky130
-SRAM macros. It runs at 75 MHz at the slow corner (ss, 1.60 V, 100 C) and is
-estimated at about 38,000 instances. The ports, registers and arithmetic are
-specified in ``doc/interface.rst``. The sizes and margins below are derived
-from the kit's views and from this plan's estimates. No figure in this
-document comes from a synthesis or layout run yet.
+We build it flat, as one level named ``cfr``, in sky130hd with eight sky130
+SRAM macros. It runs at 75 MHz at the slow corner (ss, 1.60 V, 100 C). The
+ports, registers and arithmetic are specified in *cfr interface*. The sizes
+and margins below are derived from the kit's views, and a figure taken from a
+run names that run.
 
 Units and pipeline
 ==================
@@ -115,8 +114,11 @@ planned and the pipeline as the RTL builds it.
 In the RTL the detector takes 3 cycles from the shaper output to the peak
 strobe, the error unit 7 to the pulse start, and the CPG start 5 to the first
 product in the sum at the cancellation input. These figures are counted from
-the RTL's registers, not measured in a simulation, and leave 14 cycles of the
-80. The workload bench run measures the latency at the ports.
+the RTL's registers and leave 14 cycles of the 80. The testbench measures at
+the ports, where it cannot see the FIFO write. Its workload run
+(``+test=workload``, RTL at ``N_CPG`` = 5) reports 69 cycles, which is the
+time from acceptance to ``pd_data`` less the shortest FIFO transit of 3
+cycles, and so bounds the 66 from above.
 
 - A stage added on the detection path costs one cycle of latency and one
   delay-line entry. The detection path can grow to 29 cycles (depth 61)
@@ -130,10 +132,44 @@ Sizing
 
 ``N_CPG`` is the sizing parameter, planned at 4 and accepted from 3 to 5 after
 trial synthesis. Each pulse-table copy has two read ports and serves two
-CPGs, so there are ``(N_CPG + 1)/2`` copies (2 at 3 or 4, 3 at 5). Up to
-``N_CPG`` peaks are cancelled per 64-sample pulse. At 5 the third copy does
-not fit west of the keep-out (see `Floorplan`_), so the outline is fixed only
-after trial synthesis has chosen ``N_CPG``.
+CPGs, so there are ``(N_CPG + 1)/2`` copies. Up to ``N_CPG`` peaks are
+cancelled per 64-sample pulse.
+
+Trial synthesis of the same RTL at each accepted value gave the cell counts
+below (the trial synthesis record in runs/). All three are well under the
+estimate of about 38,000 instances, and we take ``N_CPG`` = 5, the count
+nearest to it. It is the RTL default. The block therefore has five CPGs,
+three pulse-table copies and eight SRAM macros, and cancels up to five peaks
+per pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``N_CPG``
+     - cells
+     - registers
+     - standard-cell area
+     - SRAM macros
+   * - 3
+     - 25,918
+     - 4,467
+     - 264,655 um2
+     - 7
+   * - 4
+     - 27,328
+     - 4,565
+     - 278,178 um2
+     - 7
+   * - 5
+     - 28,712
+     - 4,663
+     - 290,928 um2
+     - 8
+
+The third copy does not fit beside the other two west of the keep-out, so
+the macro arrangement and the outline are derived for this count (see
+`Floorplan`_).
 
 Memories
 ========
@@ -145,7 +181,7 @@ Memories
    * - instance
      - macro
      - ports and clocks
-     - count
+     - count at ``N_CPG`` = 5
    * - delay line
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - port 0 writes, port 1 reads, both on ``clk_core``
@@ -153,15 +189,15 @@ Memories
    * - pulse table
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - port 0 and port 1 each feed one CPG on ``clk_core``, port 0 also takes
-       register writes
-     - 2
+       register writes. Port 1 of the third copy is unused.
+     - 3
    * - capture buffer
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - port 0 writes on ``clk_core``, port 1 reads on ``clk_reg``
      - 4
 
-The macros occupy 6 x 683.1 x 416.54 um plus 479.78 x 397.5 um, which is
-1.898 mm2 (the areas in their LEF and Liberty views agree). Every macro is
+The macros occupy 7 x 683.1 x 416.54 um plus 479.78 x 397.5 um, which is
+2.18 mm2 (the areas in their LEF and Liberty views agree). Every macro is
 deselected while ``scan_en`` is 1, so shifting leaves the contents alone.
 
 SRAM read margin
@@ -169,8 +205,10 @@ SRAM read margin
 
 The macros return read data after the falling edge of their clock. Every
 read port is registered in its wrapper at the next rising edge, with no logic
-ahead of the flop. The typical Liberty view of each macro (TT, 1.8 V, 25 C)
-gives the clock-to-output delay from the falling edge on ``dout0`` and
+ahead of the flop. Read data at the wrapper is therefore valid from the
+second rising edge after the address first appears, and it holds until the
+next read of that port. The typical Liberty view of each macro (TT, 1.8 V,
+25 C) gives the clock-to-output delay from the falling edge on ``dout0`` and
 ``dout1``:
 
 .. list-table::
@@ -261,8 +299,8 @@ Each domain has its own reset (``rst_core_n``, ``rst_dac_n``, ``rst_reg_n``),
 asserted asynchronously and released through ``cfr_reset_sync`` in its own
 clock. In test mode the synchronizer is bypassed by a mux in the wrapper. No
 asynchronous clear crosses domains. The FIFO and the register bridge are
-cleared through their handshakes instead. The interface specification gives
-what each reset does and its minimum length.
+cleared through their handshakes instead. *cfr interface* gives what each
+reset does and its minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +351,9 @@ large clock buffers and double-width, double-spacing wires on met3 and met4.
 Each leaf group hangs below one clock-gate level at the trunk taps.
 Groups without an enable get a gate that is always enabled, so gated and free
 branches see the same delay. The gated groups are the shaper taps, the ring
-table and the CPGs, which idle between peaks. The tap nets are listed to the
-tree builder.
+table and the CPGs, which idle between peaks. Each CPG gates the ungated
+``clk_core`` itself, so the pool's own always-enabled gate does not add a
+second level above it. The tap nets are listed to the tree builder.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +373,9 @@ tree builder.
      - 3.1 ns
 
 The trunk budget holds for sinks within about 2.7 mm of wire from the pin.
-On the outline below, the logic beside the ``sym_`` pins lies at about
-2.7 mm and the south-west corner at 3.4 mm. No ``clk_core`` sink may
-therefore be placed in the south-west triangle where x + y is under about
-680 um.
+Where the outline puts the south-west corner further from the north-centre
+pin than that, no ``clk_core`` sink may be placed in the part of the corner
+that lies beyond the reach.
 
 - ``clk_reg`` runs along the register channel and the capture row, where
   all of its sinks lie.
@@ -363,9 +401,18 @@ Outline
 Utilization counts standard cells and macros over the placeable core, which
 is the core less the keep-out and its guard. It starts at 48%. The width
 follows from the capture row, which spans the core from edge to edge, and the
-height from the area. The cell area is an estimate of about 0.5 mm2, with
-flops counted at their scan size, until synthesis gives a figure. The
-floorplan script repeats this derivation from the synthesized netlist.
+height from the area::
+
+    A_placeable = (A_cells + A_macros) / 0.48
+    H_core      = (A_placeable + A_guard) / W_core
+
+``A_cells`` is the synthesized standard-cell area with every flop counted at
+the area of its scan equivalent, ``A_macros`` is 2.18 mm2 and ``A_guard`` is
+the part of the keep-out and its guard that lies inside the core. Trial
+synthesis at ``N_CPG`` = 5 gave 290,928 um2 of standard cells before the scan
+swap (the trial synthesis record in runs/), about 0.29 mm2 against the
+0.5 mm2 first assumed here. The floorplan script evaluates the formula on the
+synthesized netlist and rounds the height up to whole rows.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +421,7 @@ floorplan script repeats this derivation from the synthesized netlist.
    * - quantity
      - value
    * - capture row, 4 x 683.1 um + 3 channels of 60.26 um
-     - 2,913.2 um core width
+     - 2,913.2 um core width ``W_core``
    * - core margin, 10 sites each side, 2 rows top and bottom
      - 4.6 um, 5.44 um
    * - die width ``W``
@@ -382,19 +429,16 @@ floorplan script repeats this derivation from the synthesized netlist.
    * - keep-out side ``W/4``
      - 730.6 um
    * - keep-out and 20 um guard, inside the core
-     - 746.1 x 745.3 um, 0.556 mm2
-   * - cells and macros, 0.5 + 1.898 mm2, at 48%
-     - 4.996 mm2 placeable
-   * - core height, (4.996 + 0.556) / 2.913
-     - 1,906.7 um
-   * - die
-     - 2,922.4 x 1,917.6 um
-   * - utilization of the whole core (sign-off's figure)
-     - 43.2%
+     - 746.1 x 745.3 um, ``A_guard`` = 0.556 mm2
+   * - macros, ``A_macros``
+     - 2.18 mm2
+   * - placeable core, core height, die and both utilization figures
+     - pending the floorplan run at ``N_CPG`` = 5
 
-Sign-off counts the whole core, keep-out included, and will read about 43%.
-Our floorplan script reports both figures, and the target is the 48% of the
-placeable core.
+Sign-off counts the whole core, keep-out included, so its figure is
+48% x ``A_placeable / (A_placeable + A_guard)``, about 43% for an outline of
+this size. Our floorplan script reports both figures, and the target is the
+48% of the placeable core.
 
 The keep-out is the south-east square of side ``W/4`` plus a 20 um guard on
 its north and west sides. It gets a hard placement blockage and routing
@@ -412,18 +456,20 @@ channels. The arrangement follows the data flow from west to east.
   one row, so their port 1 pins (north and east) face the register channel
   and their port 0 pins (south and west) face the datapath.
 - West: ``cfr_symbol_in`` and ``cfr_shaper`` next to the ``sym_`` pins, then
-  the detector and the error unit, in a band of about 680 um west of the
-  pulse tables.
-- Middle: the two pulse tables side by side, their east edge one channel
-  west of the keep-out guard, centred between the core's south edge and the
-  capture row. CPG 0 and 2 sit south of them on port 0, CPG 1 and 3 north of
-  them on port 1, with about 495 um on each side.
-- East, north of the keep-out: the delay line stands on the guard's west
-  edge, one channel above it, and leaves 204 um below the capture row.
-  ``cfr_cancel`` and ``cfr_out_fifo`` sit between it and the ``pd_`` pins.
+  the detector and the error unit.
+- Middle: the pulse tables, between the error unit and the keep-out and
+  below the capture row. Copy ``k`` serves CPG ``2k`` on port 0 and CPG
+  ``2k + 1`` on port 1, and each CPG is placed at the pins of the port it
+  reads.
+- East, north of the keep-out: the delay line, one channel above the guard,
+  with ``cfr_cancel`` and ``cfr_out_fifo`` between it and the ``pd_`` pins.
 
-At ``N_CPG`` = 5 the three pulse tables would need 2,170 um west of the
-guard, 58 um more than the core has there.
+Two tables fit side by side west of the guard with room for the logic west of
+them. Three in a row need 3 x 683.1 um plus two channels, 2,170 um, while the
+core holds only 2,107 um between its west edge and the channel beside the
+guard (*cfr design review*, R6). The floorplan script therefore derives the
+arrangement of the pulse tables for ``N_CPG`` = 5 from the rules above, and
+the positions are recorded with the floorplan run.
 
 Pin sides come from the LEFs, not from the port names. On the 32x512 macro,
 port 0's clock, select and write enable sit low on the west edge and its data
@@ -469,13 +515,14 @@ Power grid
 - met1 rails along the standard-cell rows
 - met4 vertical straps, 1.6 um wide at a 27.14 um pitch, cut at the macros
 - met5 horizontal straps, 1.6 um wide at a 27.2 um pitch, the chip's pitch.
-  They are the block's power pins (``vccd1``, ``vssd1``) and reach the
-  macros' met4 power pins.
+  They carry the block's supply nets ``VPWR`` and ``VGND`` as its power pins
+  and reach the macros' met4 power pins.
 
-The grid stops at the keep-out guard. Signal routing uses met1 to met4 only.
-The static drop limit is 3% of the supply on each rail. The seven SRAMs
-draw 5 mW each while active, 35 mW or about 19 mA at 1.8 V. The logic's share
-will come from the workload run's activity on the routed design.
+The macros' ``vccd1`` and ``vssd1`` pins join ``VPWR`` and ``VGND``. The grid
+stops at the keep-out guard. Signal routing uses met1 to met4 only. The static
+drop limit is 3% of the supply on each rail. The eight SRAMs draw 5 mW each
+while active, 40 mW or about 22 mA at 1.8 V. The logic's share will come from
+the workload run's activity on the routed design.
 
 Test
 ====
