@@ -1,0 +1,506 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# TARGETS
+TARGET_UTILIZATION = 48.0
+UTILIZATION_TOLERANCE = 1.0
+KEEPOUT_FRACTION = 0.25
+KEEPOUT_GUARD = 20.0
+NORTH_CHANNEL = 80.0
+MACRO_CHANNEL = 60.0
+TOP_EDGE_PITCH = 6.9
+TOP_EDGE_OFFSET = 0.8
+TOP_EDGE_TOLERANCE = 0.05
+CLOCK_CENTRE_TOLERANCE = 0.02
+MANUFACTURING_GRID = 0.005
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+BLOCKED_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
+CHAINS = 8
+CHAIN_BALANCE = 0.05
+
+WIDE_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SHORT_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+MACRO_GROUPS = {"capture": (WIDE_SRAM, "u_capture"), "pulse": (WIDE_SRAM, "u_cpg_pool"),
+                "delay": (SHORT_SRAM, "u_delay")}
+
+PIN_SIDES = [
+    (r"sym_.*", "W"),
+    (r"pd_.*|clk_dac|rst_dac_n", "E"),
+    (r"reg_.*|clk_core|clk_reg|rst_core_n|rst_reg_n|scan_.*|test_mode", "N"),
+]
+
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp")
+SCAN_FLOP = re.compile(r"__s(e)?df")
+LOCKUP = re.compile(r"__dlxt[np]_")
+SKIPPED = re.compile(r"__(fill|decap)")
+
+
+class Findings:
+    def __init__(self):
+        self.faults = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.faults.append(message)
+        return condition
+
+
+# LEF AND DEF
+def read_lef(paths):
+    sizes, outputs = {}, defaultdict(set)
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            for pin in re.finditer(r"PIN (\S+)(.*?)END\s+\1", body, re.S):
+                if re.search(r"DIRECTION OUTPUT", pin.group(2)):
+                    outputs[name].add(pin.group(1))
+    return sizes, outputs
+
+
+def section(text, name):
+    start = text.find(f"\n{name} ")
+    if start < 0:
+        return ""
+    return text[start:text.index(f"END {name}", start)]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design = {"units": units, "die": die, "components": {}, "pins": {}, "blockages": [], "nets": {},
+              "wires": []}
+
+    for entry in section(text, "COMPONENTS").split(";")[1:]:
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        design["components"][match.group(1).replace("\\", "")] = {
+            "master": match.group(2),
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": float(placed.group(2)) / units if placed else None,
+            "y": float(placed.group(3)) / units if placed else None,
+            "orient": placed.group(4) if placed else None,
+            "raw_x": int(placed.group(2)) if placed else None,
+            "raw_y": int(placed.group(3)) if placed else None,
+        }
+
+    for entry in section(text, "PINS").split(";")[1:]:
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            continue
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"LAYER (\w+)", entry)
+        direction = re.search(r"DIRECTION (\w+)", entry)
+        use = re.search(r"USE (\w+)", entry)
+        design["pins"][match.group(1).replace("\\", "")] = {
+            "net": match.group(2).replace("\\", ""),
+            "x": float(placed.group(1)) / units if placed else None,
+            "y": float(placed.group(2)) / units if placed else None,
+            "layer": layer.group(1) if layer else None,
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    for entry in section(text, "BLOCKAGES").split(";")[1:]:
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not rect:
+            continue
+        box = [float(v) / units for v in rect.groups()]
+        layer = re.search(r"LAYER (\w+)", entry)
+        if layer:
+            design["blockages"].append(("routing", layer.group(1), box))
+        elif "PLACEMENT" in entry:
+            design["blockages"].append(("soft" if "SOFT" in entry else "hard", None, box))
+
+    for entry in section(text, "NETS").split(";")[1:]:
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        head = entry.split("+ ROUTED")[0]
+        terms = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        design["nets"][name] = terms
+        if "+ ROUTED" in entry:
+            for piece in re.split(r"\bNEW\b", entry.split("+ ROUTED", 1)[1]):
+                route = re.match(r"\s*(\w+)\s+(.*)", piece, re.S)
+                if route:
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", route.group(2))
+                    design["wires"].append((name, route.group(1), points))
+    return design
+
+
+def read_make_settings(paths):
+    settings = {}
+    for path in paths:
+        project = str(Path(path).resolve().parent.parent)
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip().replace("$(PROJECT_DIR)", project)
+    return settings
+
+
+def read_netlist_instances(path):
+    names = set()
+    pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
+    for master, name in pattern.findall(Path(path).read_text()):
+        if master not in ("module", "input", "output", "wire", "inout", "assign"):
+            names.add(name.lstrip("\\"))
+    return names
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner, tolerance=0.001):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def intersection(a, b):
+    return [max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])]
+
+
+def component_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+# CONNECTIVITY
+class Netlist:
+    def __init__(self, design, outputs):
+        self.design = design
+        self.outputs = outputs
+        self.net_of = {}
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                self.net_of[(inst, pin)] = net
+
+    def driver(self, net):
+        for inst, pin in self.design["nets"].get(net, []):
+            if inst == "PIN":
+                port = self.design["pins"].get(pin)
+                if port and port["direction"] == "INPUT":
+                    return ("PIN", pin)
+            elif inst in self.design["components"]:
+                if pin in self.outputs.get(self.design["components"][inst]["master"], ()):
+                    return (inst, pin)
+        return None
+
+    def clock_domain(self, inst, pin):
+        net = self.net_of.get((inst, pin))
+        inversions = 1 if pin == "CLK_N" else 0
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return (driver[1], "fall" if inversions % 2 else "rise")
+            master = self.design["components"][driver[0]]["master"]
+            if INVERTER.search(master):
+                inversions += 1
+                net = self.net_of.get((driver[0], "A"))
+            elif BUFFER.search(master):
+                net = self.net_of.get((driver[0], "A"))
+            elif CLOCK_GATE.search(master):
+                net = self.net_of.get((driver[0], "CLK"))
+            else:
+                return None
+        return None
+
+    def reaches(self, net, target):
+        # Follows a net through the buffers and inverter pairs that repair may
+        # have added; the target must see the value itself, not its complement.
+        seen = set()
+        pending = [(net, 0)]
+        while pending:
+            current, parity = pending.pop()
+            if current is None or (current, parity) in seen:
+                continue
+            seen.add((current, parity))
+            for inst, pin in self.design["nets"].get(current, []):
+                if (inst, pin) == target and parity == 0:
+                    return True
+                if inst not in self.design["components"] or pin != "A":
+                    continue
+                master = self.design["components"][inst]["master"]
+                if BUFFER.search(master):
+                    pending.append((self.net_of.get((inst, "X")), parity))
+                elif INVERTER.search(master):
+                    pending.append((self.net_of.get((inst, "Y")), 1 - parity))
+        return False
+
+
+# CHECKS
+def check_utilization(findings, design, sizes, netlist_names, core, placeable_box_area):
+    synthesized = 0.0
+    placed = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master not in sizes or SKIPPED.search(master):
+            continue
+        cell_area = sizes[master][0] * sizes[master][1]
+        placed += cell_area
+        if name in netlist_names:
+            synthesized += cell_area
+    core_area = area(core)
+    placeable = core_area - placeable_box_area
+    start = 100 * synthesized / placeable
+    print(f"utilization: synthesized cells and macros {start:.1f}% of the placeable core "
+          f"({placeable / 1e6:.3f} mm2), {100 * synthesized / core_area:.1f}% of the whole core "
+          f"({core_area / 1e6:.3f} mm2)")
+    print(f"utilization: all placed cells with taps and repair {100 * placed / placeable:.1f}% placeable, "
+          f"{100 * placed / core_area:.1f}% whole core")
+    findings.check(abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   f"utilization {start:.1f}% of the placeable core, target {TARGET_UTILIZATION}% "
+                   f"+/- {UTILIZATION_TOLERANCE}")
+
+
+def check_keepout(findings, design, sizes, core, keepout):
+    hard = [box for kind, _, box in design["blockages"] if kind == "hard"]
+    findings.check(any(contains(box, intersection(keepout, core)) for box in hard),
+                   "no hard placement blockage over the keep-out and its guard")
+    for layer in BLOCKED_LAYERS:
+        boxes = [box for kind, name, box in design["blockages"] if kind == "routing" and name == layer]
+        findings.check(any(contains(box, keepout) for box in boxes),
+                       f"no {layer} routing blockage over the keep-out and its guard")
+    inside = [name for name, c in design["components"].items()
+              if c["x"] is not None and c["master"] in sizes and overlaps(component_box(c, sizes), keepout)]
+    findings.check(not inside, f"{len(inside)} cells in the keep-out, such as {inside[:3]}")
+    crossing = set()
+    for net, layer, points in design["wires"]:
+        last = None
+        for x, y in points:
+            x = last[0] if x == "*" else float(x) / design["units"]
+            y = last[1] if y == "*" else float(y) / design["units"]
+            if keepout[0] < x < keepout[2] and keepout[1] <= y < keepout[3]:
+                crossing.add(net)
+            last = (x, y)
+    findings.check(not crossing, f"{len(crossing)} signal nets routed in the keep-out, such as {sorted(crossing)[:3]}")
+
+
+def check_pins(findings, design, die, keepout):
+    width = die[2] - die[0]
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            findings.check(False, f"pin {name} is not placed")
+            continue
+        distances = {"W": pin["x"] - die[0], "E": die[2] - pin["x"], "S": pin["y"] - die[1], "N": die[3] - pin["y"]}
+        side = min(distances, key=distances.get)
+        sides[name] = side
+        expected = next((s for pattern, s in PIN_SIDES if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))), None)
+        findings.check(expected is not None, f"pin {name} has no side assigned")
+        if expected:
+            findings.check(side == expected, f"pin {name} is on side {side}, not {expected}")
+        findings.check(pin["layer"] in SIGNAL_LAYERS, f"pin {name} is on {pin['layer']}, outside {SIGNAL_LAYERS}")
+    east = {name: design["pins"][name]["y"] for name, side in sides.items() if side == "E"}
+    if east:
+        findings.check(min(east.values()) >= keepout[3], "east pins reach into the keep-out")
+        data = [y for name, y in east.items() if name.startswith("pd_")]
+        for name in ("clk_dac", "rst_dac_n"):
+            if name in east and data:
+                findings.check(east[name] < min(data), f"{name} is not at the south end of the pd_ pins")
+    if "clk_core" in design["pins"] and design["pins"]["clk_core"]["x"] is not None:
+        offset = abs(design["pins"]["clk_core"]["x"] - (die[0] + die[2]) / 2)
+        findings.check(offset <= CLOCK_CENTRE_TOLERANCE * width,
+                       f"clk_core sits {offset:.0f} um from the centre of the north edge")
+    print(f"pins: {sum(1 for s in sides.values() if s == 'W')} west, {len(east)} east, "
+          f"{sum(1 for s in sides.values() if s == 'N')} north, {sum(1 for s in sides.values() if s == 'S')} south")
+
+
+def on_top_edge_grid(top):
+    remainder = (top - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
+    return min(remainder, TOP_EDGE_PITCH - remainder) <= TOP_EDGE_TOLERANCE
+
+
+def check_macros(findings, design, sizes, core, keepout):
+    grid = round(MANUFACTURING_GRID * design["units"])
+    groups = defaultdict(list)
+    boxes = []
+    for name, component in design["components"].items():
+        if not component["master"].startswith("sky130_sram"):
+            continue
+        orientation = MACRO_ORIENTATIONS.get(component["orient"])
+        findings.check(orientation is not None, f"macro {name} has orientation {component['orient']}, not R0 or MX")
+        findings.check(component["status"] in ("FIXED", "FIRM", "COVER"), f"macro {name} is not fixed")
+        findings.check(component["raw_x"] % grid == 0 and component["raw_y"] % grid == 0,
+                       f"macro {name} is off the {MANUFACTURING_GRID} um grid")
+        box = component_box(component, sizes)
+        boxes.append((name, box))
+        findings.check(contains(core, box), f"macro {name} leaves the core")
+        findings.check(on_top_edge_grid(box[3]),
+                       f"macro {name} has its top edge at {box[3]:.2f} um, not {TOP_EDGE_OFFSET} um above "
+                       f"a multiple of {TOP_EDGE_PITCH} um")
+        for group, (master, pattern) in MACRO_GROUPS.items():
+            if component["master"] == master and pattern in name:
+                groups[group].append(box)
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            gap = max(other_box[0] - box[2], box[0] - other_box[2], other_box[1] - box[3], box[1] - other_box[3])
+            findings.check(gap >= MACRO_CHANNEL - 0.5, f"macros {name} and {other} are {gap:.1f} um apart, "
+                           f"less than the {MACRO_CHANNEL} um channel")
+    capture = groups["capture"]
+    if findings.check(len(capture) == 4, f"{len(capture)} capture buffers found, not 4"):
+        findings.check(len({round(box[1], 3) for box in capture}) == 1, "the capture buffers are not in one row")
+        channel = core[3] - max(box[3] for box in capture)
+        findings.check(NORTH_CHANNEL <= channel <= NORTH_CHANNEL + TOP_EDGE_PITCH,
+                       f"the north channel is {channel:.1f} um, not {NORTH_CHANNEL} um")
+    pulse = groups["pulse"]
+    if findings.check(len(pulse) >= 2, f"{len(pulse)} pulse tables found"):
+        findings.check(len({round(box[1], 3) for box in pulse}) == 1, "the pulse tables are not side by side")
+        findings.check(all(box[2] <= keepout[0] or box[1] >= keepout[3] for box in pulse),
+                       "a pulse table is neither west nor north of the keep-out guard")
+    delay = groups["delay"]
+    if findings.check(len(delay) == 1, f"{len(delay)} delay lines found"):
+        findings.check(delay[0][1] >= keepout[3] and delay[0][0] >= keepout[0] - MACRO_CHANNEL,
+                       "the delay line is not east, north of the keep-out")
+    print(f"macros: {len(boxes)} placed, " + ", ".join(f"{len(v)} {k}" for k, v in groups.items()))
+
+
+def check_routing_layers(findings, settings, design):
+    findings.check(settings.get("MIN_ROUTING_LAYER") == SIGNAL_LAYERS[0],
+                   f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not {SIGNAL_LAYERS[0]}")
+    findings.check(settings.get("MAX_ROUTING_LAYER") == SIGNAL_LAYERS[-1],
+                   f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {SIGNAL_LAYERS[-1]}")
+    layers = f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}"
+    script = settings.get("FASTROUTE_TCL")
+    if findings.check(script and Path(script).exists(), f"no global routing script ({script})"):
+        text = Path(script).read_text()
+        signal = re.search(r"set_routing_layers\b.*-signal\s+(\S+)", text)
+        findings.check(signal and signal.group(1) == layers,
+                       f"{script} sets signal layers {signal.group(1) if signal else 'nowhere'}, not {layers}")
+    high = {net for net, layer, _ in design["wires"] if layer not in SIGNAL_LAYERS + ["li1"]}
+    findings.check(not high, f"{len(high)} signal nets routed above {SIGNAL_LAYERS[-1]}, such as {sorted(high)[:3]}")
+
+
+def check_chains(findings, design, outputs, chains_file):
+    if not findings.check(chains_file and Path(chains_file).exists(), "no scan chain list"):
+        return
+    netlist = Netlist(design, outputs)
+    chains = json.loads(Path(chains_file).read_text())["chains"]
+    findings.check(len(chains) == CHAINS, f"{len(chains)} scan chains, not {CHAINS}")
+    lengths = []
+    stitched = set()
+    for chain in chains:
+        elements = chain["elements"]
+        flops = [e for e in elements if e["kind"] == "flop"]
+        lengths.append(len(flops))
+        label = chain["scan_in"]
+        previous = None
+        previous_domain = None
+        segment_domain = None
+        for element in elements:
+            name = element["instance"]
+            component = design["components"].get(name)
+            if not findings.check(component is not None, f"{label}: {name} is not in the layout"):
+                return
+            if element["kind"] == "flop":
+                stitched.add(name)
+                findings.check(SCAN_FLOP.search(component["master"]), f"{label}: {name} is no scan flop")
+                pin = "CLK_N" if (name, "CLK_N") in netlist.net_of else "CLK"
+                domain = netlist.clock_domain(name, pin)
+                findings.check(domain is not None, f"{label}: the clock of {name} reaches no clock port")
+                if previous is None:
+                    source = netlist.net_of.get(("PIN", chain["scan_in"]))
+                    findings.check(netlist.reaches(source, (name, "SCD")), f"{label}: the port does not reach {name}")
+                else:
+                    source = netlist.net_of.get((previous, "Q"))
+                    findings.check(netlist.reaches(source, (name, "SCD")), f"{label}: {previous} does not reach {name}")
+                if segment_domain is not None and domain != segment_domain:
+                    findings.check(False, f"{label}: {name} in {domain} follows {segment_domain} with no lockup latch")
+                segment_domain = domain
+                previous_domain = domain
+            else:
+                findings.check(LOCKUP.search(component["master"]), f"{label}: {name} is no lockup latch")
+                findings.check(netlist.reaches(netlist.net_of.get((previous, "Q")), (name, "D")),
+                               f"{label}: {previous} does not reach the lockup latch {name}")
+                gate = "GATE_N" if (name, "GATE_N") in netlist.net_of else "GATE"
+                findings.check(netlist.clock_domain(name, gate) is not None
+                               and netlist.clock_domain(name, gate)[0] == (previous_domain or ("", ""))[0],
+                               f"{label}: the lockup latch {name} is not clocked by the domain before it")
+                findings.check("first_stage" not in previous, f"{label}: a segment ends on {previous}")
+                segment_domain = None
+            previous = name
+        if previous is not None:
+            findings.check("first_stage" not in previous, f"{label}: the chain ends on the synchronizer stage {previous}")
+            findings.check(netlist.reaches(netlist.net_of.get((previous, "Q")), ("PIN", chain["scan_out"])),
+                           f"{label}: {previous} does not reach {chain['scan_out']}")
+    scan_flops = {name for name, c in design["components"].items() if SCAN_FLOP.search(c["master"])}
+    missing = scan_flops - stitched
+    findings.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
+        findings.check(spread <= CHAIN_BALANCE, f"chain lengths {min(lengths)} to {max(lengths)} differ by "
+                       f"{100 * spread:.1f}%, more than {100 * CHAIN_BALANCE:.0f}%")
+        print(f"scan: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+              f"{sum(len(c['segments']) - 1 for c in chains)} lockup latches")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--macro-lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    findings = Findings()
+    sizes, outputs = read_lef([args.cell_lef] + args.macro_lef)
+    design = read_def(args.def_file)
+    settings = read_make_settings(args.settings)
+    die = design["die"]
+    core = [float(v) for v in settings.get("CORE_AREA", "").split()] if "CORE_AREA" in settings else None
+    if not findings.check(core is not None and len(core) == 4, "the flow settings give no CORE_AREA"):
+        core = die
+    unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in sizes})
+    findings.check(not unknown, f"masters with no LEF size: {unknown[:3]}")
+
+    side = (die[2] - die[0]) * KEEPOUT_FRACTION
+    keepout = [die[2] - side - KEEPOUT_GUARD, die[1], die[2], die[1] + side + KEEPOUT_GUARD]
+    blocked = max((area(intersection(box, core)) for kind, _, box in design["blockages"]
+                   if kind == "hard" and overlaps(box, keepout)), default=area(intersection(keepout, core)))
+
+    check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked)
+    check_keepout(findings, design, sizes, core, keepout)
+    check_pins(findings, design, die, keepout)
+    check_macros(findings, design, sizes, core, keepout)
+    check_routing_layers(findings, settings, design)
+    check_chains(findings, design, outputs, args.chains)
+
+    for fault in findings.faults:
+        print(f"FAIL {fault}")
+    print(f"check_floorplan: {len(findings.faults)} faults in {args.def_file}")
+    sys.exit(1 if findings.faults else 0)
+
+
+if __name__ == "__main__":
+    main()
