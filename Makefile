@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/cfr.toml
 SIGNOFF_THREADS ?= 4
 EARLY_DESIGN ?= build/synth/cfr.v
 
-.PHONY: all ci synth equiv early bench signoff
+.PHONY: all synth equiv early bench signoff
 .DEFAULT_GOAL := all
 
 # SYNTHESIS, LAYOUT AND SIMULATION
@@ -25,8 +25,75 @@ bench:
 early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out build/signoff/early -j $(SIGNOFF_THREADS)
 
-ci: bench early equiv place-ci
 
 # SIGN-OFF
+# The command and the own checks both run, and a miss of either fails the target.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# UNIT BENCHES AND MODEL
+.PHONY: unit model-test
+unit:
+	tests/unit/run.sh
+	tests/unit/run_control.sh
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# OWN CHECKS
+# Checks that the sign-off command does not make. Each has a self-test on a bad input that passes
+# only when the check fails there.
+CHECK_PYTHON ?= python3
+ROUTED_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+ROUTED_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+ROUTED_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
+SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
+
+.PHONY: own-checks own-checks-self-test scan-shift scan-shift-self-test clock-report \
+	clock-report-self-test hold-report hold-report-self-test
+
+scan-shift:
+	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(CHECK_DIR)/scan
+
+scan-shift-self-test:
+	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(CHECK_DIR)/scan_skip --self-test tests/cases/scan_skip_flop.txt
+	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(CHECK_DIR)/scan_lockup --self-test tests/cases/scan_no_lockup.txt
+
+clock-report:
+	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+		--work $(CHECK_DIR)/clock
+
+clock-report-self-test:
+	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+		--work $(CHECK_DIR)/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
+
+hold-report:
+	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+		--work $(CHECK_DIR)/hold
+
+hold-report-self-test:
+	$(CHECK_PYTHON) scripts/hold_report.py --self-test tests/cases/hold_over_budget --work $(CHECK_DIR)/hold
+
+own-checks: SCAN_NETLIST = $(ROUTED_NETLIST)
+own-checks: xcheck scan-shift clock-report hold-report
+own-checks-self-test: SCAN_NETLIST = $(ROUTED_NETLIST)
+own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global and detailed placement with its stop conditions, then the
+# equivalence proof and the early sign-off check run on what it placed.
+.PHONY: ci ci-layout
+ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout
+
+ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
+ci-layout: place-ci check-floorplan-bad
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory early EARLY_DESIGN=$(LAYOUT_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
