@@ -101,3 +101,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are inserted after placement, so the scan ports carry no function before that step."
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "The scan stitcher puts a lockup latch (dlxtn) at every clock-domain change in a chain, so shift data crosses to the later clock on the falling edge."

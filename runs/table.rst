@@ -1,0 +1,121 @@
+Runs
+====
+
+Every run that reached a stage of the flow, newest last. Timing is func mode with the SDC's 5%
+derates (10% on the SRAMs) and the locked uncertainty: setup at ss_100C_1v60, hold at
+ff_n40C_1v95, from flow/report_timing.tcl unless marked (6r: the flow's final report). Overflow
+is the global router's tracks over the adjusted capacity, all on edges that still had free
+tracks. Area is standard cells plus macros from the final report. L2 to L9 used the RTL at
+N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - clk_core WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns) / buffers
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - synthesis, N_CPG 3, 4, 5
+     - +0.03, +0.04, +0.02 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 264,655 / 278,178 / 290,928 cells only
+     - synth_ncpg.rst
+   * - L2
+     - placement
+     - +0.943
+     - 0
+     - ideal clocks
+     - 142
+     - n/a
+     - 2,252,000
+     - placement.rst
+   * - L3
+     - clock tree, trunk
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst
+   * - L4
+     - GDS, trunk with tap buffers and padding
+     - +1.39 (6r)
+     - 0
+     - 324 buffers
+     - 135
+     - 0
+     - 2,314,108
+     - clock_tree.rst
+   * - L5s
+     - final, tree builder
+     - +1.68 (6r)
+     - 0
+     - 69 buffers
+     - n/a
+     - 0
+     - n/a
+     - clock_tree.rst
+   * - L8
+     - GDS, trunk without tap buffers
+     - +0.687
+     - 0
+     - +0.090 / 234
+     - 153
+     - 0
+     - 2,294,813
+     - clock_tree.rst
+   * - L10
+     - GDS, N_CPG 5, pulse row R0, trunk
+     - +1.78
+     - 0
+     - 251 buffers
+     - 1,210
+     - 0
+     - n/a
+     - macro_row.rst
+   * - L11
+     - route, pulse row MX, trunk
+     - +1.10 (6r)
+     - 0
+     - 277 buffers
+     - 810
+     - 0
+     - n/a
+     - macro_row.rst
+   * - L12
+     - GDS, MX, tree builder
+     - +1.04
+     - 0
+     - +0.110 / 107
+     - 417
+     - 0
+     - n/a
+     - macro_row.rst
+   * - L13
+     - GDS, sym_ pins moved, repair after global route
+     - +0.675
+     - 0
+     - +0.117 / 96
+     - 185
+     - 0
+     - 2,594,339
+     - macro_row.rst
+   * - L15
+     - GDS, scan-mode hold repair, chain order, port buffers
+     - +0.902
+     - 0
+     - +0.088 (sign-off, all modes and corners) / 214
+     - 174
+     - 0
+     - n/a
+     - scan_timing.rst
