@@ -16,7 +16,8 @@ and ``run_control.sh`` runs ``fifo_tb`` and ``bridge_tb``, each also with a
 synchronizer model that lets a bit cross one cycle late. Results are from the
 RTL with ``N_CPG`` = 5: the eleven bench runs through the sign-off bench
 check, and both unit runners (34 and 18 items), all passing. The layout
-checks ran on the first routed database, which was built at ``N_CPG`` = 4.
+checks ran first on the routed database built at ``N_CPG`` = 4. Rows R6, R7,
+R9 and R10 give the results of run L15, at ``N_CPG`` = 5, where they exist.
 Gate-level simulation has not run yet.
 
 First review
@@ -104,24 +105,30 @@ First review
        gives 48%.
      - medium
      - Trial synthesis chose ``N_CPG`` = 5. The floorplan script derives the
-       outline and the macro arrangement for that count.
+       outline for that count and puts the three pulse tables in a row north
+       of the keep-out guard, mirrored (MX), with the delay line in the
+       fourth column (A1).
      - ``scripts/check_floorplan.py`` in CI (utilization of the placeable
        core, macro arrangement).
-     - Open. Awaits the floorplan at ``N_CPG`` = 5.
+     - Passed on run L15 with that arrangement, 0 faults.
    * - R7
      - A ``clk_core`` tree built by the tool from the north centre to the
        far south-west sink reaches 3.3 to 3.5 ns at ss. Clock gates on some
        branches only set gated and free registers 0.8 to 1.0 ns apart, over
        the 0.6 ns skew limit.
      - medium
-     - Placed trunk with wide wires and large buffers, each leaf group
-       below one gate level with always-enabled gates for free groups,
-       sinks within 2.7 mm of the pin, budget 3.1 ns.
+     - Each leaf group below one gate level with always-enabled gates for
+       free groups, sinks within 2.7 mm of the pin. The placed trunk was
+       built and missed, with leaf groups at 2.54 to 4.21 ns at ss (run
+       L11). The tree builder's tree, balanced over all gates, replaces it
+       (A1).
      - ``scripts/clock_report.py`` on the routed design, at each corner and
        in each mode.
-     - Open. Failed on the first routed database: ``clk_core`` skew
-       2.33 ns and insertion 5.01 ns at ss, with the CPG flops below two
-       gate levels. The RTL now gives the CPG gates the ungated clock.
+     - Open. The tree builder's tree gave 0.55 ns skew and 3.02 ns
+       insertion at ss in ``func`` on run L15, by the flow's own figures.
+       The clock report has not run on L15. Its last report predates that
+       run, is of the first routed database at ``N_CPG`` = 4 and failed
+       there (skew 2.33 ns, insertion 5.01 ns at ss).
    * - R8
      - Padding ``clk_dac`` to within 0.5 ns of ``clk_core`` left 0 to
        0.2 ns under its 3.0 ns limit, although only the read pointer and a
@@ -140,12 +147,16 @@ First review
        ``clk1`` within the 150 ps clock-pin slew, and the channel mouths were
        crowded.
      - medium
-     - Pin sides taken from the LEFs, address registers at their pin groups
-       on leaves of their own, soft blockages kept out of the lowest 200 um
-       of each channel.
+     - Pin sides taken from the LEFs, soft blockages kept out of the 200 um
+       of each channel at the side address pins (the top of the MX pulse
+       tables). The tree builder balances the macro clock pins with the
+       registers.
      - Routed timing at the macro pins in each mode and corner, and the
        macro-pin hold buffers in ``scripts/hold_report.py``.
-     - Open. Awaits the floorplan at ``N_CPG`` = 5.
+     - Timing at the macro pins passed in every mode and at every corner in
+       sign-off's slack group on run L15, as an estimate, since the SRAM
+       views are typical only. The hold report counts the macro-pin
+       buffers but has not run on L15.
    * - R10
      - Sign-off's utilization counts the whole core, keep-out included, so
        48% of the placeable core reads about 43% there. Sized on the whole
@@ -154,7 +165,10 @@ First review
      - None to the target: it stays 48% of the placeable core. Our script
        reports both figures, and the plan derives the outline.
      - ``scripts/check_floorplan.py`` in CI.
-     - Open. Awaits the floorplan at ``N_CPG`` = 5.
+     - Passed on run L15, 0 faults. The floorplan gives 47.9% of the
+       placeable core and 43.3% of the whole core. On the placed design the
+       check reads 48.0% for the same cells after placement has resized
+       them.
 
 Second review
 =============
@@ -234,6 +248,31 @@ Second review
        ``+test=workload`` compares every output over symbols of all four
        rings with four different targets.
      - Passed. No case aims a peak at a midpoint between two rings.
+
+Change awaiting review
+======================
+
+The layout at ``N_CPG`` = 5 changed the architecture, and that change has not
+had its own review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 29 14 16
+
+   * - id
+     - change
+     - reason
+     - covered by
+     - result
+   * - A1
+     - The three pulse tables stand in a row north of the keep-out guard,
+       mirrored (MX), with the delay line in the fourth column. The
+       ``clk_core`` tree is the tree builder's, with one gate level per leaf
+       group as the RTL instantiates the gates, in place of the placed trunk.
+     - Three tables do not fit west of the guard (R6). The trunk missed the
+       skew and insertion limits at ss (run L11).
+     - A review of the changed plan, of the same kind as the first two.
+     - Review pending.
 
 Changes to the plan
 ===================

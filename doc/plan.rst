@@ -168,8 +168,8 @@ per pulse.
      - 8
 
 The third copy does not fit beside the other two west of the keep-out, so
-the macro arrangement and the outline are derived for this count (see
-`Floorplan`_).
+the outline is derived for this count and the pulse tables stand in a row
+north of the keep-out (see `Floorplan`_).
 
 Memories
 ========
@@ -346,20 +346,79 @@ all three modes.
 Clock trees
 ===========
 
-``clk_core`` enters at the north centre. Its trunk is placed by script, with
-large clock buffers and double-width, double-spacing wires on met3 and met4.
-Each leaf group hangs below one clock-gate level at the trunk taps.
-Groups without an enable get a gate that is always enabled, so gated and free
-branches see the same delay. The gated groups are the shaper taps, the ring
-table and the CPGs, which idle between peaks. Each CPG gates the ungated
-``clk_core`` itself, so the pool's own always-enabled gate does not add a
-second level above it. The tap nets are listed to the tree builder.
+The tree builder builds all three trees on the placed design. Every
+``clk_core`` leaf group sits below one clock-gate level, as the RTL
+instantiates the gates. Groups without an enable get a gate that is always
+enabled, so gated and free branches see the same delay. The gated groups are
+the shaper taps, the ring table and the CPGs, which idle between peaks. Each
+CPG gates the ungated ``clk_core`` itself, so the pool's own always-enabled
+gate does not add a second level above it. The tree builder balances the
+leaves of every gate against those of all the others, and the macro clock
+pins are sinks of the same tree.
+
+The latencies below were measured in ``func`` on the routed design of run
+L15, with the flow's own extraction and the derates. The project's clock
+report (``scripts/clock_report.py``) judges skew and insertion against the
+limits in every mode and at every corner, from the clock pin to every
+register and macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - clock
+     - latency at ss
+     - skew at ss
+     - latency at ff
+   * - ``clk_core``
+     - 2.47 to 3.02 ns
+     - 0.55 ns
+     - 0.96 to 1.21 ns
+   * - ``clk_reg``
+     - 1.14 to 1.40 ns
+     - 0.26 ns
+     - 0.45 to 0.56 ns
+   * - ``clk_dac``
+     - 0.68 to 0.81 ns
+     - 0.13 ns
+     - 0.29 to 0.35 ns
+
+- ``clk_reg`` serves the register channel and the capture row, where all of
+  its sinks lie.
+- ``clk_dac`` is a short tree from the east edge to the FIFO read side and
+  the ``pd_`` flops. We leave it short and do not pad it towards
+  ``clk_core``.
+- In the scan modes one tester clock feeds all three trees, so the paths
+  from ``clk_dac`` into the later ``clk_core`` need hold delay. They get it
+  from the scan-mode hold repair (see `Test`_). The reverse direction has
+  hold slack, and chain crossings are covered by their lockup latches.
+
+The clk_core trunk
+------------------
+
+The plan first called for a placed ``clk_core`` trunk, with large clock
+buffers and double-width, double-spacing wires on met3 and met4, the gates
+moved onto taps of the trunk, and the leaves of each gate built by the tree
+builder. We built and measured it. The trunk reached every gate within 3 ps,
+1.32 ns after the pin (runs L3 to L9, at ``N_CPG`` = 4). The leaves behind
+each gate were built alone, however, and at ``N_CPG`` = 5 the CPG pool and
+capture groups each span most of the die behind a single gate. Their leaves
+ended 2.54 to 4.21 ns after the pin at ss, with 277 hold buffers (run L11),
+which misses both the skew and the insertion limit. The tree builder,
+balancing the leaves of all gates together, gave 2.47 to 3.02 ns at ss
+(0.55 ns skew) with 214 hold buffers in all, 107 of them from the scan-mode
+pass (run L15).
+
+We therefore use the tree builder's tree. The trunk script stays in flow/
+(``flow/clock_trunk.tcl``) and is selected by setting ``CLOCK_TREE_HOOK`` to
+it. The insertion budget below was derived for the trunk and is superseded by
+the measured tree. It still sets the reach of ``clk_core`` in the floorplan.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk_core`` insertion at ss
+   * - ``clk_core`` insertion at ss, trunk
      - budget
    * - pin and entry buffer
      - 0.3 ns
@@ -372,28 +431,16 @@ second level above it. The tap nets are listed to the tree builder.
    * - total, against 3.5 ns
      - 3.1 ns
 
-The trunk budget holds for sinks within about 2.7 mm of wire from the pin.
-Where the outline puts the south-west corner further from the north-centre
-pin than that, no ``clk_core`` sink may be placed in the part of the corner
-that lies beyond the reach.
-
-- ``clk_reg`` runs along the register channel and the capture row, where
-  all of its sinks lie.
-- ``clk_dac`` is a short tree from the east edge to the FIFO read side and
-  the ``pd_`` flops. We leave it short and do not pad it towards
-  ``clk_core``.
-- In the scan modes, where one clock feeds both trees, the seven bits that
-  cross from ``clk_dac`` into the later ``clk_core`` (the read pointer, the
-  reader's ready flag and the underflow flag) take hold delay cells. The
-  reverse direction has hold slack, and chain crossings are covered by their
-  lockup latches.
-
-Macro clock pins are balanced against the address and select registers of
-their own pin groups, each group on a leaf of its own, so hold at the macro
-pins needs few buffers.
+The budget holds for sinks within about 2.7 mm of wire from the pin, so no
+``clk_core`` sink may be placed in the part of the south-west corner that
+lies beyond that reach (see `Clock reach`_).
 
 Floorplan
 =========
+
+The figures in this section are those of the floorplan of run L15, generated
+by ``flow/floorplan.py`` from the synthesized netlist at ``N_CPG`` = 5, and
+of the placed design of the same run.
 
 Outline
 -------
@@ -407,12 +454,12 @@ height from the area::
     H_core      = (A_placeable + A_guard) / W_core
 
 ``A_cells`` is the synthesized standard-cell area with every flop counted at
-the area of its scan equivalent, ``A_macros`` is 2.18 mm2 and ``A_guard`` is
-the part of the keep-out and its guard that lies inside the core. Trial
-synthesis at ``N_CPG`` = 5 gave 290,928 um2 of standard cells before the scan
-swap (the trial synthesis record in runs/), about 0.29 mm2 against the
-0.5 mm2 first assumed here. The floorplan script evaluates the formula on the
-synthesized netlist and rounds the height up to whole rows.
+the area of its scan equivalent, ``A_macros`` is the macro area and
+``A_guard`` is the part of the keep-out and its guard that lies inside the
+core. The floorplan script evaluates the formula on the synthesized netlist,
+snaps the guard outward to the site and row grid and rounds the height up to
+whole rows, so the placeable core comes out slightly larger than the formula
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -420,63 +467,141 @@ synthesized netlist and rounds the height up to whole rows.
 
    * - quantity
      - value
-   * - capture row, 4 x 683.1 um + 3 channels of 60.26 um
-     - 2,913.2 um core width ``W_core``
+   * - ``A_cells``, 290,928 um2 with 4,663 flops at their scan equivalents
+     - 320,324 um2
+   * - ``A_macros``, 7 x 683.1 x 416.54 um + 479.78 x 397.5 um
+     - 2.182 mm2
+   * - ``W_core``, the capture row, 4 x 683.1 um + 3 channels of 60.26 um
+     - 2,913.18 um
    * - core margin, 10 sites each side, 2 rows top and bottom
      - 4.6 um, 5.44 um
-   * - die width ``W``
-     - 2,922.4 um
-   * - keep-out side ``W/4``
-     - 730.6 um
-   * - keep-out and 20 um guard, inside the core
-     - 746.1 x 745.3 um, ``A_guard`` = 0.556 mm2
-   * - macros, ``A_macros``
-     - 2.18 mm2
-   * - placeable core, core height, die and both utilization figures
-     - pending the floorplan run at ``N_CPG`` = 5
+   * - keep-out side ``W/4``, die width ``W`` = ``W_core`` + 9.2 um
+     - 730.60 um
+   * - keep-out and guard, blocked box
+     - x 2,171.66 to 2,922.38 um, y 0 to 750.72 um
+   * - ``A_guard``, 746.12 x 745.28 um inside the core
+     - 0.556 mm2
+   * - ``H_core``, 729 rows of 2.72 um
+     - 1,982.88 um
+   * - die
+     - 2,922.38 x 1,993.76 um
+   * - core
+     - 5.776 mm2
+   * - placeable core
+     - 5.220 mm2
+   * - utilization of the placeable core, target 48%
+     - 47.9%
+   * - utilization of the whole core
+     - 43.3%
+   * - placed, all cells with taps and repair
+     - 49.6% of the placeable core, 44.9% of the whole core
 
 Sign-off counts the whole core, keep-out included, so its figure is
-48% x ``A_placeable / (A_placeable + A_guard)``, about 43% for an outline of
-this size. Our floorplan script reports both figures, and the target is the
-48% of the placeable core.
+48% x ``A_placeable / (A_placeable + A_guard)``, 43.3% here. The floorplan
+script and the floorplan check (``scripts/check_floorplan.py``) report both
+figures, and the target is 48% of the placeable core.
 
 The keep-out is the south-east square of side ``W/4`` plus a 20 um guard on
 its north and west sides. It gets a hard placement blockage and routing
 blockages on met1 to met5, the power grid stops at it, and the hand-off LEF
-leaves it free for the transmit synthesizer.
+leaves it free for the transmit synthesizer. Its rows are removed, as is the
+row just above the guard, whose lower rail would cross the blockage edge.
 
 Macro arrangement
 -----------------
 
-Macros are placed R0 (MX is allowed), on the manufacturing grid, with 60 um
-channels. The arrangement follows the data flow from west to east.
+Macros are placed on the manufacturing grid with channels of 60.26 um (60 um
+rounded up to whole sites), and every top edge lies 0.8 um above a multiple
+of 6.9 um.
 
-- North: a channel of 80 um under the north edge holds ``cfr_regs``, the
-  bridge and the capture read mux. Below it the four capture buffers stand in
-  one row, so their port 1 pins (north and east) face the register channel
-  and their port 0 pins (south and west) face the datapath.
-- West: ``cfr_symbol_in`` and ``cfr_shaper`` next to the ``sym_`` pins, then
-  the detector and the error unit.
-- Middle: the pulse tables, between the error unit and the keep-out and
-  below the capture row. Copy ``k`` serves CPG ``2k`` on port 0 and CPG
-  ``2k + 1`` on port 1, and each CPG is placed at the pins of the port it
-  reads.
-- East, north of the keep-out: the delay line, one channel above the guard,
-  with ``cfr_cancel`` and ``cfr_out_fifo`` between it and the ``pd_`` pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 30
 
-Two tables fit side by side west of the guard with room for the logic west of
-them. Three in a row need 3 x 683.1 um plus two channels, 2,170 um, while the
-core holds only 2,107 um between its west edge and the channel beside the
-guard (*cfr design review*, R6). The floorplan script therefore derives the
-arrangement of the pulse tables for ``N_CPG`` = 5 from the rules above, and
-the positions are recorded with the floorplan run.
+   * - macro
+     - instance
+     - orient.
+     - x0, y0 to x1, y1 (um)
+   * - capture 0
+     - ``u_capture.g_buffer[0].u_sram.u_macro``
+     - R0
+     - 4.60, 1,488.66 to 687.70, 1,905.20
+   * - capture 1
+     - ``u_capture.g_buffer[1].u_sram.u_macro``
+     - R0
+     - 747.96, 1,488.66 to 1,431.06, 1,905.20
+   * - capture 2
+     - ``u_capture.g_buffer[2].u_sram.u_macro``
+     - R0
+     - 1,491.32, 1,488.66 to 2,174.42, 1,905.20
+   * - capture 3
+     - ``u_capture.g_buffer[3].u_sram.u_macro``
+     - R0
+     - 2,234.68, 1,488.66 to 2,917.78, 1,905.20
+   * - pulse table 0
+     - ``u_cpg_pool.g_table[0].u_table.u_macro``
+     - MX
+     - 4.60, 812.46 to 687.70, 1,229.00
+   * - pulse table 1
+     - ``u_cpg_pool.g_table[1].u_table.u_macro``
+     - MX
+     - 747.96, 812.46 to 1,431.06, 1,229.00
+   * - pulse table 2
+     - ``u_cpg_pool.g_table[2].u_table.u_macro``
+     - MX
+     - 1,491.32, 812.46 to 2,174.42, 1,229.00
+   * - delay line
+     - ``u_delay.u_line.u_macro``
+     - R0
+     - 2,234.68, 810.80 to 2,714.46, 1,208.30
 
-Pin sides come from the LEFs, not from the port names. On the 32x512 macro,
-port 0's clock, select and write enable sit low on the west edge and its data
-on the south edge. Port 1's data and clock are on the north edge, but five of
-its address bits sit low on the east edge and two on the south edge near the
-east corner. Soft blockages keep logic out of the channel mouths, except in
-the lowest 200 um of each channel, where the address pins are.
+- North: a channel of 83.12 um under the north edge holds ``cfr_regs``, the
+  bridge and the capture read mux. Below it the four capture buffers stand
+  in one row, flush with the west and east core edges, so their port 1 pins
+  face the register channel and their port 0 pins face the datapath.
+- Pulse row: the three pulse tables stand in one row north of the keep-out
+  guard, in the first three columns of the capture row, one channel above
+  the guard. They are mirrored (MX), so port 0, which also takes the table
+  writes, faces the band under the capture row, and port 1's data faces the
+  band south of the row. Copy ``k`` serves CPG ``2k`` on port 0 and CPG
+  ``2k + 1`` on port 1.
+- Delay line: in the fourth column, one channel above the guard. A strip of
+  203.32 um is left between it and the east edge.
+- Logic: the stream runs from west to east in the band of 259.66 um between
+  the pulse row and the capture row (symbol input, shaper, detector, error
+  unit). The placer puts the five CPGs in the band south of the pulse row,
+  and ``cfr_cancel`` and ``cfr_out_fifo`` south of the delay line, next to
+  the north-west corner of the keep-out (run L15).
+
+Two pulse tables fit side by side west of the guard. Three in a row need
+3 x 683.1 um plus two channels, 2,170 um, while the core holds only
+2,107 um between its west edge and the channel beside the guard (*cfr design
+review*, R6). At ``N_CPG`` = 5 the tables therefore stand in a row north of
+the guard. With the tables R0 the logic split into two bands, and global
+routing overflowed by 1,210 tracks on 992 edges (run L10). Mirrored, the
+same floorplan overflowed by 810 tracks on 681 edges (run L11).
+
+Pin sides come from the LEFs, not from the port names. On the 32x512 macro
+in R0, port 0's clock, select and write enable sit low on the west edge and
+its data on the south edge. Port 1's data and clock are on the north edge,
+but five of its address bits sit low on the east edge and two on the south
+edge near the east corner. The MX pulse tables have these sides mirrored
+from north to south. Soft blockages fill the channels between neighbouring
+macros, except the 200 um where the side address pins are (the bottom of an
+R0 macro, the top of an MX one).
+
+Clock reach
+-----------
+
+``clk_core`` enters at (1,461.19, 1,993.76) um. No ``clk_core`` sink may lie
+more than 2.7 mm of wire from it, which excludes the south-west corner where
+x + y < 745 um, counted from the core origin at (4.6, 5.44) um. Three hard
+placement blockages approximate this triangle from inside, and the rows under
+them are removed:
+
+- (4.60, 5.44) to (190.44, 563.04) um
+- (190.44, 5.44) to (376.74, 375.36) um
+- (376.74, 5.44) to (563.04, 190.40) um
 
 Pins
 ----
@@ -490,18 +615,22 @@ Pins
      - count
      - layer, pitch
    * - north
-     - ``clk_core`` at the centre, ``clk_reg`` and ``rst_reg_n`` west of it,
-       then the ``reg_`` port, and ``rst_core_n``, ``test_mode``,
-       ``scan_en`` and the ``scan_`` pins east of it
+     - ``clk_core`` at the centre (x 1,461.19 um, over the channel between
+       capture buffers 1 and 2), ``rst_reg_n`` and ``clk_reg`` just west of
+       it, the ``reg_`` port further west, and ``rst_core_n``,
+       ``test_mode``, ``scan_en`` and the ``scan_`` pins east of it, from
+       x 997.51 to 1,582.63 um
      - 101
      - met2, 5.52 um
    * - east
-     - from the guard northwards: ``clk_dac``, ``rst_dac_n``, ``pd_valid``,
-       ``pd_data[0]`` to ``pd_data[31]``
+     - from one pitch above the guard northwards (y 756.50 to 941.46 um):
+       ``clk_dac``, ``rst_dac_n``, ``pd_valid``, ``pd_data[0]`` to
+       ``pd_data[31]``
      - 35
      - met3, 5.44 um
    * - west
-     - ``sym_`` port, centred on the middle band
+     - ``sym_`` port, centred in the band between pulse table 0 and capture
+       buffer 0 (y 1,293.02 to 1,418.14 um)
      - 24
      - met3, 5.44 um
    * - south
@@ -509,30 +638,54 @@ Pins
      - 0
      -
 
+The ``sym_`` pins first sat below pulse table 0, while the placer put the
+shaper in the band above it. Moving them into that band halved the global
+routing overflow, from 417 to 185 tracks (run L13).
+
 Power grid
 ----------
 
+- Supply nets ``VPWR`` and ``VGND``
 - met1 rails along the standard-cell rows
 - met4 vertical straps, 1.6 um wide at a 27.14 um pitch, cut at the macros
 - met5 horizontal straps, 1.6 um wide at a 27.2 um pitch, the chip's pitch.
-  They carry the block's supply nets ``VPWR`` and ``VGND`` as its power pins
-  and reach the macros' met4 power pins.
+  They are the block's power pins, cross each macro and drop vias onto the
+  met4 sides of its power ring.
 
 The macros' ``vccd1`` and ``vssd1`` pins join ``VPWR`` and ``VGND``. The grid
-stops at the keep-out guard. Signal routing uses met1 to met4 only. The static
-drop limit is 3% of the supply on each rail. The eight SRAMs draw 5 mW each
-while active, 40 mW or about 22 mA at 1.8 V. The logic's share will come from
-the workload run's activity on the routed design.
+stops at the keep-out guard. Signal routing uses met1 to met4 only, and clock
+nets met3 and met4. The static drop limit is 3% of the supply on each rail.
+The eight SRAMs draw 5 mW each while active, 40 mW or about 22 mA at 1.8 V.
+The logic's share will come from the workload run's activity on the routed
+design.
 
 Test
 ====
 
 - Eight scan chains, stitched by location after the first global placement,
-  with lengths within 5% of each other.
+  with lengths within 5% of each other. In run L15 they hold 582 or 583
+  flops each, 4,663 in all.
 - Each chain is ordered by domain, with a ``dlxtn`` lockup latch at each
-  change of domain.
+  change of domain (three in run L15). Every change of domain is between
+  ``clk_core`` and one of the smaller domains, because the ``clk_dac`` and
+  the ``clk_reg`` flops are each followed by a share of the ``clk_core``
+  flops. The ``func`` constraints bound only the crossings that involve
+  ``clk_core``, and the scan data pins are timed in ``func`` as well. In run
+  L14 a chain hopped from ``clk_dac`` to ``clk_reg``, a pair that ``func``
+  leaves unbounded, and missed setup by 3.25 ns.
+- Chains end in ``clk_core``, because a chain that ended on a ``clk_dac``
+  flop missed output hold at its ``scan_out`` pin (run L13). The split into
+  eight chains can still cut a smaller domain's segment, and in run L15
+  chain 3 ends on a ``clk_reg`` flop. Hold at that pin passes in sign-off's
+  slack group on the same run.
 - No chain ends on the first stage of a synchronizer, to avoid driving a
   ``scan_out`` pin from a flop that can go metastable.
+- Hold in the scan modes is repaired once more after the clock tree, under
+  the ``scan_capture`` constraints (107 buffers in run L15). The ``func``
+  repair cannot see these paths, and sign-off found hold misses on the
+  ``clk_dac`` to ``clk_core`` crossings in the test modes, down to -1.35 ns
+  at ss on 47 endpoints (run L13).
+- Every scan port has a buffer of its own, which repair keeps.
 - Shift runs at 25 MHz from one tester clock on all three clock pins.
   ``test_mode`` bypasses the reset synchronizers, ``scan_en`` enables all
   clock gates and deselects all SRAMs, and ``scan_en`` gets a buffer tree of
@@ -540,3 +693,39 @@ Test
 
 The scan ports stand in the RTL from the start, with the outputs tied low
 until the chains are stitched.
+
+Timing as built
+===============
+
+The figures below come from the project's layout runs and from sign-off's
+slack group on the routed design of run L15, not yet from a whole sign-off
+run. Flow timing is ``func`` with the derates and the locked uncertainty,
+setup at ss. Paths through the SRAMs are estimates, because their timing
+views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - ``clk_core`` WNS, placed, ideal clocks
+     - +0.516 ns
+     - flow, placement parasitics
+   * - ``clk_core`` WNS, routed
+     - +0.902 ns
+     - flow, own extraction
+   * - setup slack, worst of three modes and three corners
+     - +1.077 ns
+     - sign-off's slack group
+   * - hold slack, worst of three modes and three corners
+     - +0.088 ns
+     - sign-off's slack group
+   * - hold buffers: 36 after the tree, 107 in the scan-mode pass, 71 after
+       global routing
+     - 214 cells, 1,510 um2
+     - flow
+   * - hold buffers against the standard-cell area without taps and fill
+     - 0.41%, against 8%
+     - flow

@@ -10,7 +10,10 @@ Sign-off's slack, electrical and clocks groups on L13 passed func and failed the
 - one scan_in port with no buffer.
 
 Fixes: a hold repair under the scan_capture constraints after the tree (flow/scan_hold.tcl, 107
-buffers), chains that end in clk_core, and a kept buffer on every scan port.
+buffers), chains meant to end in clk_core, and a kept buffer on every scan port. The chain
+builder orders the domains first and cuts the chains afterwards, so a cut can still fall inside
+the clk_reg segment: on L15 chain 3 ends on a clk_reg flop. Sign-off's hold check passes there,
+and the plan lists it as a weakness.
 
 L14 then missed func setup by 3.25 ns through scan_lockup_0_0. With the domains ordered clk_dac,
 clk_reg, clk_core, chain 0 hopped from clk_dac to clk_reg, a pair that the func constraints leave
