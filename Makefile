@@ -13,8 +13,11 @@ EARLY_DESIGN ?= build/synth/cfr.v
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/views.mk
 
-all: gds
+all: views
+
+views: gds
 
 floorplan: synth
 
@@ -58,28 +61,28 @@ SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
 
 scan-shift:
 	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--work $(CHECK_DIR)/scan
+		--work $(abspath $(CHECK_DIR))/scan
 
 scan-shift-self-test:
 	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--work $(CHECK_DIR)/scan_skip --self-test tests/cases/scan_skip_flop.txt
+		--work $(abspath $(CHECK_DIR))/scan_skip --self-test tests/cases/scan_skip_flop.txt
 	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--work $(CHECK_DIR)/scan_lockup --self-test tests/cases/scan_no_lockup.txt
+		--work $(abspath $(CHECK_DIR))/scan_lockup --self-test tests/cases/scan_no_lockup.txt
 
 clock-report:
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
-		--work $(CHECK_DIR)/clock
+		--work $(abspath $(CHECK_DIR))/clock
 
 clock-report-self-test:
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
-		--work $(CHECK_DIR)/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
+		--work $(abspath $(CHECK_DIR))/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
 
 hold-report:
 	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
-		--work $(CHECK_DIR)/hold
+		--work $(abspath $(CHECK_DIR))/hold
 
 hold-report-self-test:
-	$(CHECK_PYTHON) scripts/hold_report.py --self-test tests/cases/hold_over_budget --work $(CHECK_DIR)/hold
+	$(CHECK_PYTHON) scripts/hold_report.py --self-test tests/cases/hold_over_budget --work $(abspath $(CHECK_DIR))/hold
 
 own-checks: SCAN_NETLIST = $(ROUTED_NETLIST)
 own-checks: xcheck scan-shift clock-report hold-report
