@@ -15,8 +15,6 @@ MACRO_CHANNEL = 60.0
 ADDRESS_ZONE = 200.0
 MIN_WEST_BAND = 300.0
 MIN_EAST_STRIP = 150.0
-CLOCK_REACH = 2700.0
-REACH_STEPS = 4
 
 # The router cleared SRAM columns whose top edge sat 0.8 um above a multiple of 6.9 um.
 TOP_EDGE_PITCH = 6.9
@@ -252,20 +250,6 @@ def main():
         sys.exit("floorplan: the delay line does not fit north of the keep-out")
     placements.append(("delay", macros["delay"][0], SHORT_SRAM, delay_x0, delay_y0, short_w, short_h, "R0"))
 
-    # CLOCK REACH
-    # No clk_core register may lie more than 2.7 mm of wire from the pin at the
-    # north centre, so a staircase of hard blockages fills the south-west corner
-    # below the line x + y = reach.
-    clock_pin_x = snap_down(die_width / 2, MET2_PITCH, MET2_OFFSET)
-    reach = (clock_pin_x - core_x0) + (die_height - core_y0) - CLOCK_REACH
-    reach_blockages = []
-    for step in range(REACH_STEPS):
-        x1 = snap_down(core_x0 + reach * (step + 1) / REACH_STEPS, SITE_WIDTH, core_x0)
-        y1 = snap_down(core_y0 + reach * (REACH_STEPS - 1 - step) / REACH_STEPS, ROW_HEIGHT, core_y0)
-        x0 = snap_down(core_x0 + reach * step / REACH_STEPS, SITE_WIDTH, core_x0)
-        if reach > 0 and y1 > core_y0 and x1 > x0:
-            reach_blockages.append((x0, core_y0, x1, y1))
-
     # CHANNEL BLOCKAGES
     # Logic is kept out of channels between macros, except in the 200 um at the
     # end of each macro where the address pins of both ports sit: the bottom
@@ -299,7 +283,7 @@ def main():
     control_west = ["rst_reg_n", "clk_reg"]
     control_east = ["rst_core_n", "test_mode", "scan_en"]
     scan_names = [name for i in range(8) for name in (f"scan_in[{i}]", f"scan_out[{i}]")]
-    clock_x = clock_pin_x
+    clock_x = snap_down(die_width / 2, MET2_PITCH, MET2_OFFSET)
     north.append(("clk_core", clock_x))
     for index, name in enumerate(control_west):
         north.append((name, clock_x - (index + 1) * NORTH_PIN_PITCH))
@@ -352,7 +336,6 @@ def main():
         "macros": [{"group": p[0], "name": p[1], "master": p[2], "x": fix(p[3]), "y": fix(p[4]),
                     "width": p[5], "height": p[6], "orientation": p[7]} for p in placements],
         "soft_blockages": [[fix(v) for v in box] for box in soft_blockages],
-        "reach_blockages": [[fix(v) for v in box] for box in reach_blockages],
         "arrangement": arrangement,
         "pins": {"N": [p[0] for p in north_pins], "E": [p[0] for p in east_pins],
                  "W": [p[0] for p in west_pins]},
@@ -450,10 +433,6 @@ def main():
     ]
     for box in figures["soft_blockages"]:
         lines.append(f"create_blockage -soft -region {{{' '.join(str(v) for v in box)}}}")
-    lines += ["", "# CLOCK REACH"]
-    for box in figures["reach_blockages"]:
-        lines.append(f"create_blockage -region {{{' '.join(str(v) for v in box)}}}")
-        lines.append(f"trim_rows {' '.join(str(v) for v in box)}")
     lines += ["", "# PINS"]
     for name, x, y in north_pins:
         lines.append(f"place_pin -pin_name {{{name}}} -layer met2 -location {{{x} {y}}} "

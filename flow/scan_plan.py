@@ -63,10 +63,10 @@ def main():
         sys.exit("scan_plan: fewer flops than chains")
 
     # DOMAIN ORDER
-    # Each smaller domain is followed by a share of the largest one, so that
-    # every change of domain is between the largest domain and another (the
-    # pairs that the functional constraints bound), and every chain ends in
-    # the largest domain, against which the tester times the scan outputs.
+    # Every chain starts with its share of the smaller domains and ends in the largest one, so
+    # that each change of domain is between the largest domain and another (the pairs that the
+    # functional constraints bound), and every scan output is driven from the largest domain,
+    # against which the scan ports are timed.
     by_domain = defaultdict(list)
     for flop in flops:
         by_domain[(flop["domain"], flop["edge"])].append(flop)
@@ -77,27 +77,26 @@ def main():
     order = sorted(by_domain, key=lambda key: len(by_domain[key]))
     hub = by_domain[order[-1]]
     others = order[:-1]
-    sequence = []
-    start = 0
-    for number, key in enumerate(others):
-        sequence.extend(by_domain[key])
-        end = len(hub) * (number + 1) // len(others)
-        sequence.extend(hub[start:end])
-        start = end
-    sequence.extend(hub[start:])
 
     # CHAINS
+    lengths = [len(flops) // CHAINS + (1 if index < len(flops) % CHAINS else 0) for index in range(CHAINS)]
+    heads = [[] for _ in range(CHAINS)]
+    for key in sorted(others, key=lambda key: -len(by_domain[key])):
+        members = by_domain[key]
+        while members:
+            index = min(range(CHAINS), key=lambda number: sum(len(part) for part in heads[number]))
+            room = lengths[index] - 1 - sum(len(part) for part in heads[index])
+            if room <= 0:
+                sys.exit("scan_plan: the smaller domains leave no chain room for the largest one")
+            heads[index].append(members[:room])
+            members = members[room:]
     chains = []
     start = 0
     for index in range(CHAINS):
-        length = len(sequence) // CHAINS + (1 if index < len(sequence) % CHAINS else 0)
-        members = sequence[start:start + length]
-        start += length
-        segments = []
-        for flop in members:
-            if not segments or (segments[-1][0]["domain"], segments[-1][0]["edge"]) != (flop["domain"], flop["edge"]):
-                segments.append([])
-            segments[-1].append(flop)
+        segments = [list(part) for part in heads[index]]
+        share = lengths[index] - sum(len(part) for part in segments)
+        segments.append(hub[start:start + share])
+        start += share
         for segment in segments:
             settle_segment_end(segment)
         chains.append(segments)
