@@ -124,11 +124,9 @@ First review
        (A1).
      - ``scripts/clock_report.py`` on the routed design, at each corner and
        in each mode.
-     - Open. The tree builder's tree gave 0.55 ns skew and 3.02 ns
-       insertion at ss in ``func`` on run L15, by the flow's own figures.
-       The clock report has not run on L15. Its last report predates that
-       run, is of the first routed database at ``N_CPG`` = 4 and failed
-       there (skew 2.33 ns, insertion 5.01 ns at ss).
+     - Passed on run L17 in every mode and corner: ``clk_core`` skew
+       0.24 ns and insertion 2.89 ns at ss. The first routed database at
+       ``N_CPG`` = 4 had failed (skew 2.33 ns, insertion 5.01 ns at ss).
    * - R8
      - Padding ``clk_dac`` to within 0.5 ns of ``clk_core`` left 0 to
        0.2 ns under its 3.0 ns limit, although only the read pointer and a
@@ -138,8 +136,8 @@ First review
        integration notes state the ``clk_dac`` insertion.
      - ``scripts/hold_report.py`` by mode, corner and cause on the routed
        design.
-     - Passed on the first routed database at 0.65% of standard-cell area.
-       To be repeated at ``N_CPG`` = 5.
+     - Passed on run L17: 190 buffers, 0.37% of standard-cell area. The
+       first routed database at ``N_CPG`` = 4 gave 0.65%.
    * - R9
      - The plan put port 1's pins on the north and east edges, but five
        address bits of the 32x512 macro sit low on its east edge and two on
@@ -252,27 +250,76 @@ Second review
 Change awaiting review
 ======================
 
-The layout at ``N_CPG`` = 5 changed the architecture, and that change has not
-had its own review yet.
+The layout at ``N_CPG`` = 5 changed the architecture: the three pulse tables
+stand in a mirrored row north of the keep-out guard with the delay line in the
+fourth column, because three tables do not fit west of the guard (R6), and the
+``clk_core`` tree is the tree builder's with one gate level per leaf group,
+because the placed trunk missed the skew and insertion limits at ss (run L11).
+That change was reviewed in the same way as the plan, from the requirements and
+the plan alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 36 29 14 16
+   :widths: 5 34 7 26 28
 
    * - id
-     - change
-     - reason
-     - covered by
-     - result
-   * - A1
-     - The three pulse tables stand in a row north of the keep-out guard,
-       mirrored (MX), with the delay line in the fourth column. The
-       ``clk_core`` tree is the tree builder's, with one gate level per leaf
-       group as the RTL instantiates the gates, in place of the placed trunk.
-     - Three tables do not fit west of the guard (R6). The trunk missed the
-       skew and insertion limits at ss (run L11).
-     - A review of the changed plan, of the same kind as the first two.
-     - Review pending.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - A1.1
+     - The clock-reach blockages in the south-west corner took 0.21 mm2 that
+       the outline did not count, so starting utilization was 49.9% of the
+       area that could really take cells, against 48%.
+     - medium
+     - The blockages were removed. The tree meets its insertion limit with
+       0.6 ns to spare without them.
+     - ``scripts/check_floorplan.py``: 48.0% of the placeable core on run
+       L17. ``scripts/clock_report.py`` passed on L17.
+   * - A1.2
+     - The blockages approximated the excluded triangle from inside, so a
+       ``clk_core`` register could still be placed 2.89 mm of wire from
+       the pin.
+     - low
+     - Removed with A1.1. Insertion, not wire length, is the limit, and it
+       is measured.
+     - ``scripts/clock_report.py`` on L17, passed.
+   * - A1.3
+     - Mirroring points port 0 of each pulse table north, but CPGs 0, 2 and
+       4 read port 0 and are placed south of the row, so their data and
+       address detour 0.7 to 1.5 mm round the macro.
+     - low
+     - None yet. Setup closes with +1.08 ns at ss (run L15). Serving CPG 2k
+       from port 1 would shorten the paths but changes the RTL after freeze.
+     - Sign-off slack in every mode and corner.
+   * - A1.4
+     - The delay line faces its write pins away from the shaper and its read
+       pins away from ``cfr_cancel``, adding about 0.6 to 0.9 mm to 64 bits.
+     - low
+     - None yet. Mirroring it is the fix, not tried.
+     - Sign-off slack in every mode and corner.
+   * - A1.5
+     - The 48 side pins on met3 of the mirrored pulse tables fall between
+       met3 routing tracks.
+     - low
+     - None. No design-rule or access fault came of it: the router reported
+       0 violations and sign-off's routing, DRC and LVS passed (runs L15,
+       L17).
+     - Sign-off routing, DRC and LVS.
+   * - A1.6
+     - On run L15 chain 3 ended on a ``clk_reg`` flop, against the rule that
+       chains end in ``clk_core``, and sign-off's crossing check flagged
+       ``scan_out[3]``.
+     - low
+     - Each chain now starts with its share of the smaller domains and ends
+       in ``clk_core`` (run L16).
+     - Sign-off crossings and ``scripts/check_floorplan.py`` on L17.
+
+Cases worked through that held: the outline and both utilization figures,
+the guard, channel widths and macro fits, the 6.9 um edge rule, pin counts
+and pitches, the SRAM read margin (about 4.9 ns with the measured skew), the
+test-mode hold across domains, the latency of 66 cycles at five CPGs, and the
+register map at five CPGs (the 19-bit sum holds five pulses).
 
 Changes to the plan
 ===================

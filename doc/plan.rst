@@ -356,11 +356,11 @@ gate does not add a second level above it. The tree builder balances the
 leaves of every gate against those of all the others, and the macro clock
 pins are sinks of the same tree.
 
-The latencies below were measured in ``func`` on the routed design of run
-L15, with the flow's own extraction and the derates. The project's clock
-report (``scripts/clock_report.py``) judges skew and insertion against the
-limits in every mode and at every corner, from the clock pin to every
-register and macro clock pin.
+The project's clock report (``scripts/clock_report.py``) judges skew and
+insertion against the limits in every mode and at every corner, from the
+clock pin to every register and macro clock pin. On the routed design of run
+L17, with the flow's own extraction and the derates, it passed everywhere and
+gave the same latencies in all three modes:
 
 .. list-table::
    :header-rows: 1
@@ -371,17 +371,17 @@ register and macro clock pin.
      - skew at ss
      - latency at ff
    * - ``clk_core``
-     - 2.47 to 3.02 ns
-     - 0.55 ns
-     - 0.96 to 1.21 ns
+     - 2.65 to 2.89 ns
+     - 0.24 ns
+     - 1.03 to 1.16 ns
    * - ``clk_reg``
-     - 1.14 to 1.40 ns
-     - 0.26 ns
-     - 0.45 to 0.56 ns
+     - 1.09 to 1.44 ns
+     - 0.35 ns
+     - 0.43 to 0.57 ns
    * - ``clk_dac``
-     - 0.68 to 0.81 ns
-     - 0.13 ns
-     - 0.29 to 0.35 ns
+     - 0.75 to 0.80 ns
+     - 0.05 ns
+     - 0.32 to 0.35 ns
 
 - ``clk_reg`` serves the register channel and the capture row, where all of
   its sinks lie.
@@ -411,34 +411,12 @@ pass (run L15).
 
 We therefore use the tree builder's tree. The trunk script stays in flow/
 (``flow/clock_trunk.tcl``) and is selected by setting ``CLOCK_TREE_HOOK`` to
-it. The insertion budget below was derived for the trunk and is superseded by
-the measured tree. It still sets the reach of ``clk_core`` in the floorplan.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - ``clk_core`` insertion at ss, trunk
-     - budget
-   * - pin and entry buffer
-     - 0.3 ns
-   * - trunk
-     - 1.5 ns
-   * - clock gate
-     - 0.5 ns
-   * - leaves
-     - 0.8 ns
-   * - total, against 3.5 ns
-     - 3.1 ns
-
-The budget holds for sinks within about 2.7 mm of wire from the pin, so no
-``clk_core`` sink may be placed in the part of the south-west corner that
-lies beyond that reach (see `Clock reach`_).
+it.
 
 Floorplan
 =========
 
-The figures in this section are those of the floorplan of run L15, generated
+The figures in this section are those of the floorplan of run L17, generated
 by ``flow/floorplan.py`` from the synthesized netlist at ``N_CPG`` = 5, and
 of the placed design of the same run.
 
@@ -493,8 +471,10 @@ gives.
      - 47.9%
    * - utilization of the whole core
      - 43.3%
+   * - placed, synthesized cells and macros
+     - 48.0% of the placeable core, 43.3% of the whole core
    * - placed, all cells with taps and repair
-     - 49.6% of the placeable core, 44.9% of the whole core
+     - 49.7% of the placeable core, 44.9% of the whole core
 
 Sign-off counts the whole core, keep-out included, so its figure is
 48% x ``A_placeable / (A_placeable + A_guard)``, 43.3% here. The floorplan
@@ -506,6 +486,10 @@ its north and west sides. It gets a hard placement blockage and routing
 blockages on met1 to met5, the power grid stops at it, and the hand-off LEF
 leaves it free for the transmit synthesizer. Its rows are removed, as is the
 row just above the guard, whose lower rail would cross the blockage edge.
+
+The south-west corner is left open to placement, because the measured
+insertion, not the wire length from the pin, is the limit (*cfr design
+review*, A1.1). On run L17 the placer put only tap cells there.
 
 Macro arrangement
 -----------------
@@ -570,8 +554,8 @@ of 6.9 um.
 - Logic: the stream runs from west to east in the band of 259.66 um between
   the pulse row and the capture row (symbol input, shaper, detector, error
   unit). The placer puts the five CPGs in the band south of the pulse row,
-  and ``cfr_cancel`` and ``cfr_out_fifo`` south of the delay line, next to
-  the north-west corner of the keep-out (run L15).
+  and ``cfr_cancel`` and ``cfr_out_fifo`` below pulse table 2, next to the
+  north-west corner of the keep-out guard (run L17).
 
 Two pulse tables fit side by side west of the guard. Three in a row need
 3 x 683.1 um plus two channels, 2,170 um, while the core holds only
@@ -589,19 +573,6 @@ edge near the east corner. The MX pulse tables have these sides mirrored
 from north to south. Soft blockages fill the channels between neighbouring
 macros, except the 200 um where the side address pins are (the bottom of an
 R0 macro, the top of an MX one).
-
-Clock reach
------------
-
-``clk_core`` enters at (1,461.19, 1,993.76) um. No ``clk_core`` sink may lie
-more than 2.7 mm of wire from it, which excludes the south-west corner where
-x + y < 745 um, counted from the core origin at (4.6, 5.44) um. Three hard
-placement blockages approximate this triangle from inside, and the rows under
-them are removed:
-
-- (4.60, 5.44) to (190.44, 563.04) um
-- (190.44, 5.44) to (376.74, 375.36) um
-- (376.74, 5.44) to (563.04, 190.40) um
 
 Pins
 ----
@@ -663,25 +634,28 @@ Test
 ====
 
 - Eight scan chains, stitched by location after the first global placement,
-  with lengths within 5% of each other. In run L15 they hold 582 or 583
+  with lengths within 5% of each other. In run L17 they hold 582 or 583
   flops each, 4,663 in all.
-- Each chain is ordered by domain, with a ``dlxtn`` lockup latch at each
-  change of domain (three in run L15). Every change of domain is between
-  ``clk_core`` and one of the smaller domains, because the ``clk_dac`` and
-  the ``clk_reg`` flops are each followed by a share of the ``clk_core``
-  flops. The ``func`` constraints bound only the crossings that involve
-  ``clk_core``, and the scan data pins are timed in ``func`` as well. In run
-  L14 a chain hopped from ``clk_dac`` to ``clk_reg``, a pair that ``func``
-  leaves unbounded, and missed setup by 3.25 ns.
+- Each chain starts with its share of the ``clk_reg`` and ``clk_dac`` flops
+  and ends in ``clk_core``, with a ``dlxtn`` lockup latch at each change of
+  domain. In run L17 chain 0 holds 272 ``clk_reg`` flops and then 311
+  ``clk_core``, chain 1 holds 64 ``clk_dac`` and then 519 ``clk_core``, and
+  chains 2 to 7 are ``clk_core`` only, so two latches are needed.
+- Every change of domain is therefore between ``clk_core`` and one of the
+  smaller domains. The ``func`` constraints bound only the crossings that
+  involve ``clk_core``, and the scan data pins are timed in ``func`` as well.
+  In run L14 a chain hopped from ``clk_dac`` to ``clk_reg``, a pair that
+  ``func`` leaves unbounded, and missed setup by 3.25 ns.
 - Chains end in ``clk_core``, because a chain that ended on a ``clk_dac``
-  flop missed output hold at its ``scan_out`` pin (run L13). The split into
-  eight chains can still cut a smaller domain's segment, and in run L15
-  chain 3 ends on a ``clk_reg`` flop. Hold at that pin passes in sign-off's
-  slack group on the same run.
+  flop missed output hold at its ``scan_out`` pin (run L13). Up to run L15
+  the builder ordered the domains first and cut the chains afterwards, so
+  chain 3 of that run ended on a ``clk_reg`` flop and sign-off's crossing
+  check flagged ``scan_out[3]`` (*cfr design review*, A1.6). Run L16
+  introduced the present order.
 - No chain ends on the first stage of a synchronizer, to avoid driving a
   ``scan_out`` pin from a flop that can go metastable.
 - Hold in the scan modes is repaired once more after the clock tree, under
-  the ``scan_capture`` constraints (107 buffers in run L15). The ``func``
+  the ``scan_capture`` constraints (101 buffers in run L17). The ``func``
   repair cannot see these paths, and sign-off found hold misses on the
   ``clk_dac`` to ``clk_core`` crossings in the test modes, down to -1.35 ns
   at ss on 47 endpoints (run L13).
@@ -697,11 +671,11 @@ until the chains are stitched.
 Timing as built
 ===============
 
-The figures below come from the project's layout runs and from sign-off's
-slack group on the routed design of run L15, not yet from a whole sign-off
-run. Flow timing is ``func`` with the derates and the locked uncertainty,
-setup at ss. Paths through the SRAMs are estimates, because their timing
-views are typical only.
+Every figure below is from run L17. Flow timing is ``func`` at ss for setup
+and at ff for hold, with the derates and the locked uncertainty, and TNS is
+0 on every clock. Paths through the SRAMs are estimates, because their
+timing views are typical only. Sign-off's own figures are those of the whole
+sign-off run on L17, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -710,22 +684,29 @@ views are typical only.
    * - figure
      - value
      - source
-   * - ``clk_core`` WNS, placed, ideal clocks
-     - +0.516 ns
+   * - setup WNS, placed, ideal clocks: ``clk_core``, ``clk_dac``,
+       ``clk_reg``
+     - +0.527, +4.286, +17.385 ns
      - flow, placement parasitics
-   * - ``clk_core`` WNS, routed
-     - +0.902 ns
+   * - setup WNS, routed: ``clk_core``, ``clk_dac``, ``clk_reg``
+     - +1.270, +4.797, +16.697 ns
      - flow, own extraction
-   * - setup slack, worst of three modes and three corners
-     - +1.077 ns
-     - sign-off's slack group
-   * - hold slack, worst of three modes and three corners
-     - +0.088 ns
-     - sign-off's slack group
-   * - hold buffers: 36 after the tree, 107 in the scan-mode pass, 71 after
+   * - hold WNS at ff, routed: ``clk_core``, ``clk_dac``, ``clk_reg``
+     - +0.112, +0.103, +0.109 ns
+     - flow, own extraction
+   * - ``clk_core`` skew and insertion at ss, every mode
+     - 0.24 ns, 2.89 ns
+     - clock report, passed
+   * - hold buffers: 30 after the tree, 101 in the scan-mode pass, 59 after
        global routing
-     - 214 cells, 1,510 um2
-     - flow
+     - 190 cells, 1,378.8 um2
+     - hold report, passed
    * - hold buffers against the standard-cell area without taps and fill
-     - 0.41%, against 8%
+     - 0.37%, against 8%
+     - hold report
+   * - global routing overflow
+     - 276 tracks on 263 edges, none short of tracks
+     - flow
+   * - detailed routing violations
+     - 0
      - flow
