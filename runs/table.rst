@@ -119,3 +119,21 @@ N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros).
      - 0
      - n/a
      - scan_timing.rst
+   * - L16
+     - GDS, every chain ends in clk_core
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - signoff.rst
+   * - L17
+     - GDS, clock-reach blockages removed; whole sign-off PASS
+     - +1.270 (placed +0.527)
+     - 0
+     - +0.064 (sign-off, all modes and corners) / 190
+     - 276
+     - 0
+     - 2,557,729 (375,247 cells)
+     - signoff.rst
