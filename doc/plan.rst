@@ -710,3 +710,10 @@ sign-off run on L17, recorded in runs/.
    * - detailed routing violations
      - 0
      - flow
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``42f130f``, the commit that set ``N_CPG`` to 5. From there on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit
+message. Coverage (90% of lines and branches) runs in CI with the testbench and the mutants.
