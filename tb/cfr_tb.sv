@@ -57,7 +57,8 @@ module cfr_tb;
   localparam int THROUGHPUT_SPAN = 10000;
   localparam int ACK_CYCLES      = 24;       // clk_reg cycles to reg_ack outside resets
   localparam int TABLE_CYCLES    = 48;       // a pulse-table write that waits for the CPGs
-  localparam int PORT_RETURN     = 8;        // clk_reg cycles until the port works after rst_reg_n
+  localparam int PORT_RETURN     = 6;        // clk_reg cycles from rst_reg_n rising until the port takes requests
+  localparam int FIFO_ENTRIES    = 16;
   localparam int RESTART_CYCLES  = 48;       // clk_dac cycles until pd_valid returns
   localparam int DROP_CYCLES     = 4;        // clk_dac cycles until pd_valid falls after rst_core_n
   localparam int HELD_CYCLES     = 32;       // reg_ack of an access held across a reset
@@ -182,6 +183,16 @@ module cfr_tb;
   bit          throughput_done;
   bit          expect_valid;       // ENABLE is 1, so pd_valid must return after any stop
   int          invalid_run;
+  int          valid_falls;
+  int          search_lost;        // samples delivered in a session too short to be placed
+  bit          watch_rise;
+  real         rise_time;          // clk_dac edge that launched the first pd_valid after watch_rise
+  bit          watch_slot;
+  real         slot_time;          // clk_core edge that took the first sym_ready after watch_slot
+  int          discards_mark;
+  int          skipped_mark;
+  int          lost_mark;
+  int          falls_mark;
 
   // REGISTER PORT STATE
   int  core_accesses;
@@ -193,6 +204,9 @@ module cfr_tb;
   bit  holding;                    // reg_req stays high into the next access
   logic [31:0] rdata_seen;
   bit  ack_seen;
+  real last_reg_edge;
+  real reg_release_time;
+  real reg_release_edge;
 
   // COMMON TASKS
   task automatic fail(input string message);
@@ -295,6 +309,10 @@ module cfr_tb;
       fail("sym_ready high while the block is disabled");
     end
 
+    if (ready === 1'b1 && watch_slot) begin
+      slot_time = $realtime;
+      watch_slot = 0;
+    end
     if (ready === 1'b1) begin
       if (steady && slot_locked && since_ready != 3) begin
         fail($sformatf("sym_ready after %0d cycles, expected 4", since_ready + 1));
@@ -467,6 +485,11 @@ module cfr_tb;
       end
     end
 
+    if (valid === 1'b1 && !pd_prev_valid && watch_rise) begin
+      rise_time = last_dac_edge;
+      watch_rise = 0;
+    end
+
     if (valid === 1'b1) begin
       case (pd_mode)
         PD_ALIGN: begin
@@ -501,9 +524,13 @@ module cfr_tb;
         default: ;
       endcase
     end else if (pd_prev_valid) begin
+      valid_falls++;
       if (pd_mode == PD_TRACK || pd_mode == PD_SEARCH) begin
         if (!gap_allowed) begin
           fail($sformatf("%s: pd_valid fell during streaming after sample %0d", case_name, last_index));
+        end
+        if (pd_mode == PD_SEARCH) begin
+          search_lost += search_count;
         end
         pd_mode = PD_SEARCH;
         search_count = 0;
@@ -548,6 +575,7 @@ module cfr_tb;
     reg_reset_held = !rst_reg_n;
     ack_seen = (reg_ack === 1'b1);
     rdata_seen = reg_rdata;
+    last_reg_edge = $realtime;
   end
 
   // done is 0 when the access was abandoned by a reg reset. With hold set, reg_req stays
@@ -587,6 +615,9 @@ module cfr_tb;
         fail($sformatf("no reg_ack within %0d clk_reg cycles for the %s of %h", limit,
                        write ? "write" : "read", address));
       end
+    end
+    if (done && write && result !== 32'h0) begin
+      fail($sformatf("reg_rdata %h in the reg_ack cycle of the write to %h, expected 0", result, address));
     end
     #1;
     access_pending = 0;
@@ -632,6 +663,76 @@ module cfr_tb;
     if (data[bit_index] !== value) begin
       fail($sformatf("STATUS bit %0d is %b, expected %b (STATUS %h)", bit_index, data[bit_index],
                      value, data));
+    end
+  endtask
+
+  // A request raised just after rst_reg_n rises is taken at the first clk_reg edge that lies
+  // PORT_RETURN cycles after the rise. A rise close to an edge may move that by one cycle.
+  task automatic port_return_read(input real rise, input real previous_edge);
+    logic [31:0] data;
+    bit done;
+    real taken;
+    real gap;
+    int cycles;
+    int slack;
+    reg_access(0, SCRATCH, 0, data, done, ACK_CYCLES + PORT_RETURN + 2);
+    if (!done) return;
+    if (data !== 32'h0) fail($sformatf("SCRATCH reads %h after a reg reset", data));
+    taken = $realtime - 1.0 - reg_period;
+    cycles = int'($floor((taken - rise) / reg_period));
+    gap = rise - previous_edge;
+    if (previous_edge + reg_period - rise < gap) gap = previous_edge + reg_period - rise;
+    slack = (gap < 2.0) ? 1 : 0;
+    if (cycles > PORT_RETURN + slack || cycles < PORT_RETURN - slack) begin
+      fail($sformatf("register port took a request %0d clk_reg cycles after rst_reg_n rose %0.1f ns from an edge, expected %0d",
+                     cycles, gap, PORT_RETURN));
+    end
+  endtask
+
+  // Between a mark and a check, with ENABLE held at 1, every sample that was not delivered was
+  // either discarded or dropped from the FIFO when pd_valid fell, at most FIFO_ENTRIES a time.
+  task automatic discard_mark();
+    logic [31:0] data;
+    reg_read(DISCARD_COUNT, data);
+    discards_mark = data[15:0];
+    skipped_mark = skipped;
+    lost_mark = search_lost;
+    falls_mark = valid_falls;
+  endtask
+
+  // Samples are discarded from the cycle in which ENABLE took effect, at most five cycles before
+  // the slot of the first sym_ready, up to the first write, which leaves the FIFO at least
+  // TRANSIT_CYCLES before the first pd_valid. The session needs a round trip between the
+  // clocks, so at least one sample is discarded.
+  task automatic discard_start_check();
+    logic [31:0] data;
+    int high;
+    if (watch_slot || watch_rise) begin
+      fail("start of the stream not seen");
+      return;
+    end
+    high = int'($floor((rise_time - slot_time) / core_period + 0.01)) + 4 - TRANSIT_CYCLES;
+    reg_read(DISCARD_COUNT, data);
+    $display("NOTE DISCARD_COUNT %0d at the start of the stream, at most %0d", data[15:0], high);
+    if (data[15:0] < 1 || data[15:0] > high) begin
+      fail($sformatf("DISCARD_COUNT %0d at the start of the stream, expected 1 to %0d", data[15:0], high));
+    end
+  endtask
+
+  task automatic discard_check(input string label);
+    logic [31:0] data;
+    int counted;
+    int missing;
+    int low;
+    reg_read(DISCARD_COUNT, data);
+    counted = data[15:0] - discards_mark;
+    missing = skipped - skipped_mark;
+    low = missing - (search_lost - lost_mark) - FIFO_ENTRIES * (valid_falls - falls_mark);
+    if (low < 1 && valid_falls > falls_mark) low = 1;
+    $display("NOTE %s: DISCARD_COUNT grew by %0d, %0d samples not delivered over %0d stops", label,
+             counted, missing, valid_falls - falls_mark);
+    if (counted > missing || counted < low) begin
+      fail($sformatf("%s: DISCARD_COUNT grew by %0d, expected %0d to %0d", label, counted, low, missing));
     end
   endtask
 
@@ -686,6 +787,8 @@ module cfr_tb;
     end
     #(length_ns - 1);
     rst_reg_n = 1;
+    reg_release_time = $realtime;
+    reg_release_edge = last_reg_edge;
   endtask
 
   task automatic reset_all();
@@ -826,7 +929,7 @@ module cfr_tb;
     rst_dac_n = 1;
     rst_reg_n = 1;
     ready_forbidden = 1;
-    reg_read(DELAY_DEPTH, data, 0, ACK_CYCLES + PORT_RETURN);
+    reg_read(DELAY_DEPTH, data, 0, ACK_CYCLES + PORT_RETURN + 1);
     depth = data[7:0];
     if (depth < 33 || data[31:8] != 0) begin
       fail($sformatf("DELAY_DEPTH reads %h", data));
@@ -846,8 +949,70 @@ module cfr_tb;
     reg_expect(UNDERRUN_COUNT, 0);
     reg_expect(PEAK_COUNT, 0);
     reg_expect(DROP_COUNT, 0);
+    reg_expect(DISCARD_COUNT, 0);
     reg_expect(CAPTURE_POINTER, 0);
     reg_expect(STATUS, 32'h1, ~32'h40);
+  endtask
+
+  // Unlisted bits read 0 in every register, whatever was written to them. CTRL is written with
+  // every combination of its three bits, so the block runs briefly on zero symbols.
+  task automatic register_map_check();
+    logic [31:0] data;
+    logic [31:0] noise;
+    logic [11:0] unused [8];
+    ready_forbidden = 0;
+    for (int value = 0; value < 8; value++) begin
+      noise = $urandom & 32'hFFFF_FFF8;
+      reg_write(CTRL, noise | value);
+      reg_expect(CTRL, value);
+      reg_read(STATUS, data);
+      if (data[31:7] !== 0) fail($sformatf("STATUS reads %h with CTRL at %0d", data, value));
+      reg_read(CAPTURE_POINTER, data);
+      if (data[31:11] !== 0) fail($sformatf("CAPTURE_POINTER reads %h", data));
+    end
+    reg_write(CTRL, 32'hFFFF_FFF8);
+    wait_core(12);
+    ready_forbidden = 1;
+    wait_core(depth + 160);
+
+    for (int k = 0; k < 4; k++) begin
+      reg_read(UNDERRUN_COUNT + 12'(k), data);
+      if (data[31:16] !== 0) fail($sformatf("counter %h reads %h", UNDERRUN_COUNT + 12'(k), data));
+    end
+    reg_expect(DELAY_DEPTH, depth);
+    reg_write(DELAY_DEPTH, 32'hFFFF_FFFF);
+    reg_expect(DELAY_DEPTH, depth);
+    reg_write(CAPTURE_POINTER, 32'hFFFF_FFFF);
+    reg_read(CAPTURE_POINTER, data);
+    if (data[31:11] !== 0) fail($sformatf("CAPTURE_POINTER reads %h", data));
+
+    for (int k = 0; k < 4; k++) begin
+      noise = $urandom;
+      reg_write(RING_T + 12'(k), noise);
+      reg_expect(RING_T + 12'(k), {16'h0, noise[15:0]});
+    end
+    for (int k = 0; k < 24; k += 5) begin
+      noise = $urandom | 32'hFFFF_0000;
+      reg_write(SHAPER_TAP + 12'(k), noise);
+      reg_expect(SHAPER_TAP + 12'(k), {16'h0, noise[15:0]});
+    end
+    reg_expect(PULSE_TABLE, 0);
+    reg_expect(PULSE_TABLE + 12'h1FF, 0);
+    reg_expect(PULSE_TABLE + 12'($urandom_range(1, 510)), 0);
+
+    unused[0] = 12'h00A;
+    unused[1] = 12'h01F;
+    unused[2] = 12'h024;
+    unused[3] = 12'h03F;
+    unused[4] = 12'h058;
+    unused[5] = 12'h05F;
+    unused[6] = 12'h1FF;
+    unused[7] = 12'h400 + 12'($urandom_range(0, 12'h3FF));
+    for (int k = 0; k < 8; k++) begin
+      reg_write(unused[k], 32'hFFFF_FFFF);
+      reg_expect(unused[k], 0);
+    end
+    clear_counters();
   endtask
 
   // WORKLOAD
@@ -864,6 +1029,8 @@ module cfr_tb;
     reg_expect(12'h7FF, 0);
     reg_write(CTRL, 32'hFFFF_FFF8);
     reg_expect(CTRL, 0);
+    register_map_check();
+    reg_expect(DISCARD_COUNT, 0);
 
     load_case("workload");
     configure();
@@ -878,11 +1045,15 @@ module cfr_tb;
     reg_expect(PULSE_TABLE + 12'd300, 0);
     status_expect(PULSE_WRITE_ERROR, 0);
 
+    watch_slot = 1;
+    watch_rise = 1;
     start_stream(CANCEL_EN);
     reg_expect(CTRL, ENABLE | CANCEL_EN);
     wait_index(case_first + 2000);
     status_expect(FIFO_RUNNING, 1);
     status_expect(DELAY_FILLED, 1);
+    discard_start_check();
+    discard_mark();
     wait_done();
     wait_core(200);
     expect_peak_counts();
@@ -891,8 +1062,7 @@ module cfr_tb;
     if (data[6:0] !== 7'b1010001) begin
       fail($sformatf("STATUS after the workload reads %h, expected 51", data));
     end
-    reg_read(DISCARD_COUNT, data);
-    $display("NOTE DISCARD_COUNT %0d after enabling", data[15:0]);
+    discard_check("workload");
     clear_counters();
     reg_expect(PEAK_COUNT, 0);
     reg_expect(DROP_COUNT, 0);
@@ -910,6 +1080,8 @@ module cfr_tb;
   // CORE RESET
   task automatic test_reset_core();
     logic [31:0] data;
+    real cycle_zero;
+    real earliest;
     bit done;
     bit completed;
     bit late_ack;
@@ -939,15 +1111,29 @@ module cfr_tb;
         offering = 0;
         completed = !access_pending;
         reset_core();
+        watch_rise = 1;
         case_first = 0;
         for (int k = 0; k < 64; k++) exp_mem[k] = 0;
         pd_mode = PD_ALIGN;
+        @(posedge clk_core);
+        @(posedge clk_core);
+        cycle_zero = $realtime;
       end
     join
     expect_valid = 1;
     if (completed || ack_in_core_reset) fail("the pending write was acknowledged too early for this test");
     reg_expect(CTRL, ENABLE);
-    wait (pd_valid === 1'b1);
+    // The FIFO start level seen at the port. Cycle 0 begins at the second clk_core edge after
+    // the release at the earliest, its sample is written at the end of cycle DEPTH + 2, and a
+    // written word needs TRANSIT_CYCLES to reach pd_data. A reader that starts on fewer than
+    // four entries raises pd_valid before that.
+    wait (!watch_rise);
+    earliest = cycle_zero + (depth + 3 + TRANSIT_CYCLES) * core_period;
+    $display("NOTE first pd_valid %0.1f ns after the earliest allowed", rise_time - earliest);
+    if (rise_time < earliest - 0.01) begin
+      fail($sformatf("pd_valid rose %0.1f ns before the first sample written after the core reset could have reached it",
+                     earliest - rise_time));
+    end
     gap_allowed = 0;
     wait_dac(depth + 40);
     if (pd_mode != PD_ALIGN) fail("non-zero output from delay-line rows written before the reset");
@@ -1046,25 +1232,20 @@ module cfr_tb;
 
   // DAC RESET
   task automatic test_reset_dac();
-    logic [31:0] discards_before;
-    logic [31:0] discards_after;
     power_up();
     load_case("raw");
     configure();
     start_stream(0);
     wait_index(case_first + 400);
-    reg_read(DISCARD_COUNT, discards_before);
+    discard_mark();
 
     gap_allowed = 1;
     reset_dac();
     wait_index(last_index + 200);
-    reg_read(DISCARD_COUNT, discards_after);
-    if (discards_after[15:0] <= discards_before[15:0]) begin
-      fail($sformatf("DISCARD_COUNT did not grow across a dac reset (%0d, %0d)", discards_before[15:0],
-                     discards_after[15:0]));
-    end
+    discard_check("one dac reset");
 
     // second reset at every clk_dac cycle of the restart handshake
+    discard_mark();
     for (int offset = 0; offset < 14; offset++) begin
       reset_dac();
       wait_dac(offset + 1);
@@ -1075,6 +1256,7 @@ module cfr_tb;
       wait_dac(20);
     end
     wait_index(last_index + 300);
+    discard_check("dac resets in the restart");
     if (restarts < 15) begin
       fail($sformatf("only %0d restarts after 15 dac resets", restarts));
     end
@@ -1100,7 +1282,7 @@ module cfr_tb;
     wait_core(1300);
     reg_write(SCRATCH, 32'h1234_5678);
     reset_reg();
-    reg_expect(SCRATCH, 0, 32'hFFFF_FFFF, 0, ACK_CYCLES + PORT_RETURN);
+    port_return_read(reg_release_time, reg_release_edge);
     wait_core(60);
     high = underruns_seen;
     reg_read(UNDERRUN_COUNT, data);
@@ -1140,7 +1322,7 @@ module cfr_tb;
           reset_reg();
         end
       join
-      reg_expect(SCRATCH, 0, 32'hFFFF_FFFF, 0, ACK_CYCLES + PORT_RETURN);
+      port_return_read(reg_release_time, reg_release_edge);
       reg_read(RING_T + 3, data);
       if (data !== target && data !== previous) begin
         fail($sformatf("offset %0d: RING_T[3] reads %h after a reg reset, expected %h or %h",
@@ -1177,7 +1359,7 @@ module cfr_tb;
       reset_all();
       begin
         @(posedge rst_reg_n);
-        reg_expect(CTRL, 0, 32'hFFFF_FFFF, 0, ACK_CYCLES + PORT_RETURN);
+        reg_expect(CTRL, 0, 32'hFFFF_FFFF, 0, ACK_CYCLES + PORT_RETURN + 1);
       end
     join
     expect_reset_values();
@@ -1477,6 +1659,7 @@ module cfr_tb;
     start_stream(0);
     wait_index(case_first + 300);
     status_expect(FIFO_RUNNING, 1);
+    discard_mark();
 
     // clk_dac stopped: the FIFO overflows and the session restarts
     gap_allowed = 1;
@@ -1501,10 +1684,8 @@ module cfr_tb;
     reg_write(STATUS, 32'h0000_0008);
     status_expect(FIFO_UNDERFLOW, 0);
     status_expect(FIFO_OVERFLOW, 0);
-    reg_read(DISCARD_COUNT, data);
-    if (data[15:0] == 0) fail("DISCARD_COUNT zero after FIFO restarts");
-    $display("NOTE %0d restarts, %0d samples not delivered, DISCARD_COUNT %0d", restarts, skipped,
-             data[15:0]);
+    discard_check("overflow and underflow");
+    $display("NOTE %0d restarts, %0d samples not delivered", restarts, skipped);
   endtask
 
   // MAIN
@@ -1557,6 +1738,13 @@ module cfr_tb;
     ack_seen = 0;
     expect_valid = 0;
     invalid_run = 0;
+    valid_falls = 0;
+    search_lost = 0;
+    watch_rise = 0;
+    watch_slot = 0;
+    rise_time = 0.0;
+    slot_time = 0.0;
+    last_reg_edge = 0.0;
     dac_stopped = 0;
     dac_realign = 0;
     for (int k = 0; k < MAX_SLOTS; k++) begin

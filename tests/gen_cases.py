@@ -273,7 +273,25 @@ def peaks_case(rng):
     for angle in (45, 135, 225, 315):
         symbols += [full_scale(angle, 3)] * 4 + [ZERO] * 14
 
-    plain_case("peaks", symbols, taps, ring_t, table)
+    # Two equal symbols of rings with different targets put the peak on the midpoint sample,
+    # which takes the later ring. The first pair peaks only under the later ring's target, the
+    # second only under the earlier one's, and the third under both with a different error.
+    midpoints = []
+    for amplitude, degrees, earlier, later in ((137, 30, 2, 0), (140, 200, 0, 2), (155, 120, 1, 3)):
+        i, q = polar_point(amplitude, degrees)
+        midpoints.append(4 * (HEAD_SLOTS + len(symbols) + 3) + 2)
+        symbols += [(i, q, earlier), (i, q, later)] + [ZERO] * 16
+
+    out, peaks = plain_case("peaks", symbols, taps, ring_t, table)
+    full = model_slots([(symbol, False) for symbol in symbols])
+    earlier_out, _ = model.stream(full, taps, ring_t, table, n_cpg=N_CPG,
+                                  ring_at=earlier_ring_at(full, ring_t))
+    at_peaks = [peak.n for peak in peaks]
+    if midpoints[0] not in at_peaks or midpoints[1] in at_peaks or midpoints[2] not in at_peaks:
+        raise ValueError("midpoint peaks are not where the peaks case needs them")
+    for n in midpoints:
+        if out[n - 32:n + 32] == earlier_out[n - 32:n + 32]:
+            raise ValueError("the ring of the midpoint sample at %d does not change the output" % n)
 
     # Dense full-scale bursts give more peaks than the CPGs can take
     taps = shaper_taps(0.2)
@@ -283,6 +301,18 @@ def peaks_case(rng):
         symbols += [full_scale(rng.uniform(-180, 180), rng.randrange(4)) for _ in range(40)]
         symbols += [ZERO] * 30
     plain_case("burst", symbols, taps, ring_t, table)
+
+
+def earlier_ring_at(slots, ring_t):
+    """Targets that a midpoint sample would be compared with under the earlier symbol's ring."""
+    def ring_at(n):
+        slot, phase = divmod(n, 4)
+        if phase != 2 or slot < 3:
+            return ring_t
+        targets = list(ring_t)
+        targets[slots[slot - 2][2]] = ring_t[slots[slot - 3][2]]
+        return targets
+    return ring_at
 
 
 # ERROR UNIT CORNERS
