@@ -244,10 +244,12 @@ Second review
      - The midpoint sample takes the later symbol's ring.
      - ``cfr_shaper_tb`` compares the ring of every sample with the model.
        ``+test=workload`` compares every output over symbols of all four
-       rings with four different targets.
-     - Passed. No case aims a peak at a midpoint between two rings.
+       rings with four different targets. ``+test=peaks`` puts three
+       directed peaks on midpoint samples between rings of different
+       targets, where the earlier ring would change the output.
+     - Passed.
 
-Change awaiting review
+Change to the architecture
 ======================
 
 The layout at ``N_CPG`` = 5 changed the architecture: the three pulse tables
