@@ -250,7 +250,7 @@ Second review
      - Passed.
 
 Change to the architecture
-======================
+==========================
 
 The layout at ``N_CPG`` = 5 changed the architecture: the three pulse tables
 stand in a mirrored row north of the keep-out guard with the delay line in the
