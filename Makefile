@@ -17,7 +17,20 @@ include tools/views.mk
 
 all: views
 
-views: gds
+# LAYOUT
+# The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
+# setting, hook or constraint changes content; the stamp is named after their hash.
+LAYOUT_KEY_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) $(sort $(wildcard constraints/*.sdc)) tools/layout.mk
+.PHONY: layout
+layout: synth
+	+key=$$(cat $(LAYOUT_KEY_INPUTS) | sha256sum | cut -c1-16); \
+	if [ ! -e $(LAYOUT_DIR)/key-$$key ]; then \
+		rm -f $(LAYOUT_DIR)/key-*; \
+		$(MAKE) --no-print-directory floorplan place cts route final gds || exit 1; \
+		touch $(LAYOUT_DIR)/key-$$key; \
+	fi
+
+views: layout
 
 floorplan: synth
 
@@ -31,7 +44,7 @@ early: $(EARLY_DESIGN)
 
 # SIGN-OFF
 # The command and the own checks both run, and a miss of either fails the target.
-signoff: gds
+signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
