@@ -16,9 +16,9 @@ and ``run_control.sh`` runs ``fifo_tb`` and ``bridge_tb``, each also with a
 synchronizer model that lets a bit cross one cycle late. Results are from the
 RTL with ``N_CPG`` = 5: the eleven bench runs through the sign-off bench
 check, and both unit runners (34 and 18 items), all passing. The layout
-checks ran first on the routed database built at ``N_CPG`` = 4. Rows R6, R7,
-R9 and R10 give the results of run L15, at ``N_CPG`` = 5, where they exist.
-Gate-level simulation has not run yet.
+checks ran first on the routed database built at ``N_CPG`` = 4. The layout
+rows give the results of runs L15 and L17 at ``N_CPG`` = 5. The whole sign-off
+run on L17, gate-level simulation of every bench run included, passed.
 
 First review
 ============
@@ -85,7 +85,8 @@ First review
      - ``+test=reset_core`` and ``reset_all`` from a random start state,
        with a core reset in mid-traffic after which every sample must be
        zero. Gate-level runs of the bench from random starts.
-     - Bench runs passed. Gate-level runs not yet run.
+     - Passed, in RTL and in the gate-level runs of the whole sign-off on
+       L17 (synthesized and final netlists, three random starts and all ones).
    * - R5
      - A pulse-table write just after cancellation was cleared took port 0
        while a CPG still read its pulse (tap 19 of 64), or cut a pulse near
@@ -152,9 +153,9 @@ First review
      - Routed timing at the macro pins in each mode and corner, and the
        macro-pin hold buffers in ``scripts/hold_report.py``.
      - Timing at the macro pins passed in every mode and at every corner in
-       sign-off's slack group on run L15, as an estimate, since the SRAM
-       views are typical only. The hold report counts the macro-pin
-       buffers but has not run on L15.
+       the whole sign-off on run L17, as an estimate, since the SRAM views
+       are typical only. The hold report on L17 found one macro-pin hold
+       buffer.
    * - R10
      - Sign-off's utilization counts the whole core, keep-out included, so
        48% of the placeable core reads about 43% there. Sized on the whole
@@ -163,10 +164,8 @@ First review
      - None to the target: it stays 48% of the placeable core. Our script
        reports both figures, and the plan derives the outline.
      - ``scripts/check_floorplan.py`` in CI.
-     - Passed on run L15, 0 faults. The floorplan gives 47.9% of the
-       placeable core and 43.3% of the whole core. On the placed design the
-       check reads 48.0% for the same cells after placement has resized
-       them.
+     - Passed on run L17, 0 faults: 48.0% of the placeable core and 43.3%
+       of the whole core (the floorplan script's own figure is 47.9%).
 
 Second review
 =============
