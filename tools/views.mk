@@ -40,7 +40,7 @@ VIEWS_INPUTS := $(addprefix $(VIEWS_ROUTED)/6_final.,odb def v gds) \
 
 # The key is worked out only when the views are asked for, since hashing the routed database
 # takes a few seconds.
-views: $(VIEWS_INPUTS)
+views:
 	+key=$$({ cat $(VIEWS_INPUTS); $(LAYPNR) --version; } | sha256sum | cut -c1-16) && \
 		$(MAKE) --no-print-directory -f $(VIEWS_MK) $(VIEWS_DIR)/key-$$key
 
