@@ -71,3 +71,19 @@ Notes the command printed and what they leave out:
   out.
 
 The figures are recorded in ``runs/signoff.csv`` by the same run.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit ``c41f28e`` (the views fix), with an empty build
+folder, rebuilt synthesis, layout and views and gave the same verdict, with every recorded
+figure within the record check's 2% (17 of 17 items), and the own checks passed::
+
+    SIGNOFF PASS cfr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    XCHECK PASS pd_valid cycles 1522, acknowledges 62
+    SCAN PASS
+    CLOCK PASS
+    HOLD PASS
+
+The lock check is not applicable there, since the clone has no locked copy beside it; in the
+working checkout it passed. CI on a clean clone of the same commit took 9 minutes.
