@@ -91,3 +91,10 @@ min = 99.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 80
+
+# OUTLINE AT RTL FREEZE
+# 48% starting utilization of the placeable core gives a die of 2,922.38 x 1,993.76 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5826000
+max = 5827000
