@@ -171,6 +171,12 @@ The third copy does not fit beside the other two west of the keep-out, so
 the outline is derived for this count and the pulse tables stand in a row
 north of the keep-out (see `Floorplan`_).
 
+The cell count in the locked limits (76,000) is a ceiling set at twice the
+original plan, and sign-off fails only above 1.5 times it. It is not the
+design's size. The design has 28,704 synthesized cells by sign-off's size
+check and 35,878 placed instances with taps, tree and repair buffers (layout
+run L17), against the estimate of about 38,000 instances.
+
 Memories
 ========
 
