@@ -65,7 +65,9 @@ model-test:
 CHECK_PYTHON ?= python3
 ROUTED_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 ROUTED_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
-ROUTED_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+# Each corner is timed on its own extraction, with the RC rules that sign-off pairs with it.
+PARASITICS_DIR ?= build/parasitics
+CORNER_SPEF ?= $(PARASITICS_DIR)/cfr_{corner}.spef
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
 
@@ -83,15 +85,15 @@ scan-shift-self-test:
 		--work $(abspath $(CHECK_DIR))/scan_lockup --self-test tests/cases/scan_no_lockup.txt
 
 clock-report:
-	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/clock
 
 clock-report-self-test:
-	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
 
 hold-report:
-	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(ROUTED_SPEF)' \
+	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/hold
 
 hold-report-self-test:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import shutil
 import subprocess
@@ -9,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 LAYOUT = ROOT / "build/layout/results/sky130hd/cfr/base"
+PARASITICS = ROOT / "build/parasitics"
 MODES = ["func", "scan_shift", "scan_capture"]
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
@@ -29,23 +31,45 @@ def kit_files(flow_home, pdk_root):
     return lefs, macro_libs
 
 
-def run_session(args, mode, corner, lefs, macro_libs, work, inject=None):
+def corner_parasitics(pattern, corners):
+    # Each corner is timed on its own extraction (max, nominal or min RC), so a pattern without
+    # {corner}, or two corners that resolve to the same content, are refused.
+    if pattern == "none":
+        return {corner: None for corner in corners}
+    if len(corners) > 1 and "{corner}" not in pattern:
+        raise ReportError(f"--spef {pattern} has no {{corner}} field, so every corner would read one extraction")
+    files = {}
+    digests = {}
+    for corner in corners:
+        path = Path(os.path.abspath(pattern.format(corner=corner)))
+        if not path.is_file():
+            raise ReportError(f"{corner}: {path} does not exist")
+        with open(path, "rb") as handle:
+            digest = hashlib.file_digest(handle, "sha256").hexdigest()
+        if digest in digests:
+            raise ReportError(f"{corner} and {digests[digest]} would read the same extraction ({path})")
+        digests[digest] = corner
+        files[corner] = path
+    return files
+
+
+def run_session(args, mode, corner, spef, lefs, macro_libs, work, inject=None):
     cell_lib = Path(os.environ["PDK_ROOT"]) / f"sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"
     sdc = Path(args.sdc.format(mode=mode))
-    spef = Path(args.spef.format(corner=corner, mode=mode)) if args.spef != "none" else None
     for path in [cell_lib, sdc, Path(args.def_file), *lefs, *macro_libs] + ([spef] if spef else []):
         if not path.is_file():
             raise ReportError(f"{mode} {corner}: {path} does not exist")
     tag = f"{mode}.{corner}" + (".injected" if inject else "")
     out = work / f"{tag}.sinks"
     log = work / f"{tag}.log"
+    out.unlink(missing_ok=True)
     env = dict(os.environ)
     env.update({
         "CLOCK_LEFS": " ".join(str(path) for path in lefs),
         "CLOCK_LIBS": " ".join(str(path) for path in [cell_lib, *macro_libs]),
         "CLOCK_DEF": str(Path(args.def_file).resolve()),
         "CLOCK_SDC": str(sdc.resolve()),
-        "CLOCK_SPEF": str(spef.resolve()) if spef else "",
+        "CLOCK_SPEF": str(spef) if spef else "",
         "CLOCK_RC": str(Path(os.environ["FLOW_HOME"]) / "platforms/sky130hd/setRC.tcl"),
         "CLOCK_OUT": str(out),
         "CLOCK_INJECT": str(Path(inject).resolve()) if inject else "",
@@ -69,7 +93,11 @@ def run_session(args, mode, corner, lefs, macro_libs, work, inject=None):
     unplaced = [line for line in lines if line.startswith("[WARNING") and ".spef" in line.lower()]
     if unplaced:
         raise ReportError(f"{mode} {corner}: {len(unplaced)} parasitic warnings, first: {unplaced[0]}")
-    return parse_sinks(out, mode, corner)
+    clocks, sinks, unclocked, used = parse_sinks(out, mode, corner)
+    expected = str(spef) if spef else "none"
+    if used != expected:
+        raise ReportError(f"{mode} {corner}: the session read parasitics {used}, not {expected}")
+    return clocks, sinks, unclocked
 
 
 def parse_sinks(path, mode, corner):
@@ -79,12 +107,15 @@ def parse_sinks(path, mode, corner):
     sinks = []
     unclocked = []
     count = None
+    used = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
             continue
         try:
-            if words[0] == "CLOCK" and len(words) == 4:
+            if words[0] == "SPEF" and len(words) == 2:
+                used = words[1]
+            elif words[0] == "CLOCK" and len(words) == 4:
                 clocks[words[1]] = (float(words[2]), float(words[3]))
             elif words[0] == "SINK" and len(words) == 8:
                 arrivals = [None if value == "none" else float(value) for value in words[4:8]]
@@ -101,7 +132,9 @@ def parse_sinks(path, mode, corner):
         raise ReportError(f"{path}: no END line, the session stopped early")
     if count == 0 or count != len(sinks) + len(unclocked):
         raise ReportError(f"{path}: {count} sinks announced, {len(sinks) + len(unclocked)} read")
-    return clocks, sinks, unclocked
+    if used is None:
+        raise ReportError(f"{path}: no SPEF line, the parasitics read are unknown")
+    return clocks, sinks, unclocked, used
 
 
 def insertion(rise, fall, rise_edge):
@@ -164,8 +197,9 @@ def self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
     corner = args.corners.split(",")[0]
     results = {}
     try:
+        spef = corner_parasitics(args.spef, [corner])[corner]
         for label, inject in (("as built", None), ("slowed", args.self_test)):
-            clocks, sinks, unclocked = run_session(args, mode, corner, lefs, macro_libs, work, inject)
+            clocks, sinks, unclocked = run_session(args, mode, corner, spef, lefs, macro_libs, work, inject)
             rows, findings = summarize(mode, corner, clocks, sinks, unclocked, max_skew, max_insertion)
             core = [row for row in rows if row[2] == "clk_core"]
             if not core:
@@ -186,8 +220,9 @@ def self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
 def main():
     parser = argparse.ArgumentParser(description="Clock skew and insertion delay per mode, corner and clock.")
     parser.add_argument("--def", dest="def_file", default=str(LAYOUT / "6_final.def"))
-    parser.add_argument("--spef", default=str(LAYOUT / "6_final.spef"),
-                        help="may contain {corner} and {mode}; none estimates the wires from the placement")
+    parser.add_argument("--spef", default=str(PARASITICS / "cfr_{corner}.spef"),
+                        help="one extraction per corner, named by {corner}; none estimates the wires from the "
+                             "placement")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/cfr_{mode}.sdc"))
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
@@ -221,11 +256,19 @@ def main():
     lefs, macro_libs = kit_files(os.environ["FLOW_HOME"], os.environ["PDK_ROOT"])
     if args.self_test:
         return self_test(args, lefs, macro_libs, work, max_skew, max_insertion)
-    sessions = [(mode, corner) for mode in args.modes.split(",") for corner in args.corners.split(",")]
+    corners = args.corners.split(",")
+    try:
+        spefs = corner_parasitics(args.spef, corners)
+    except ReportError as error:
+        print(f"  cannot judge: {error}")
+        print("CLOCK FAIL: no parasitics for every corner")
+        return 1
+    sessions = [(mode, corner) for mode in args.modes.split(",") for corner in corners]
     rows = []
     findings = []
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        futures = {session: pool.submit(run_session, args, *session, lefs, macro_libs, work) for session in sessions}
+        futures = {session: pool.submit(run_session, args, *session, spefs[session[1]], lefs, macro_libs, work)
+                   for session in sessions}
         for (mode, corner), future in futures.items():
             try:
                 clocks, sinks, unclocked = future.result()
@@ -238,17 +281,23 @@ def main():
             rows.extend(session_rows)
             findings.extend(session_findings)
 
+    def spef_name(corner):
+        return spefs[corner].name if spefs[corner] else "estimated"
+
     lines = [f"{'mode':13} {'corner':13} {'clock':9} {'sinks':>6} {'min ns':>7} {'max ns':>7} "
-             f"{'skew ns':>7} {'insert ns':>9}  {'verdict':7} {'OCV skew':>8}"]
+             f"{'skew ns':>7} {'insert ns':>9}  {'verdict':7} {'OCV skew':>8}  spef"]
     for mode, corner, clock, count, earliest, latest, skew, insert, verdict, ocv_skew in rows:
         def number(value):
             return "-" if value is None else f"{value:.3f}"
         lines.append(f"{mode:13} {corner:13} {clock:9} {count:6} {number(earliest):>7} {number(latest):>7} "
-                     f"{number(skew):>7} {number(insert):>9}  {verdict:7} {number(ocv_skew):>8}")
+                     f"{number(skew):>7} {number(insert):>9}  {verdict:7} {number(ocv_skew):>8}  "
+                     f"{spef_name(corner)}")
     lines.append("Arrivals are late (max) rise arrivals with the mode's derates. OCV skew, the latest late arrival "
                  "less the earliest early one, is shown for information and not judged.")
-    lines.append(f"design {args.def_file}, parasitics "
-                 + (args.spef if args.spef != "none" else "estimated from the placement"))
+    lines.append(f"design {args.def_file}")
+    for corner in corners:
+        lines.append(f"parasitics {corner}: " + (str(spefs[corner]) if spefs[corner] else
+                                                 "estimated from the placement"))
     lines.append(f"limits: skew {max_skew} ns, insertion "
                  + ", ".join(f"{name} {value} ns" for name, value in sorted(max_insertion.items())))
     lines += [f"  {finding}" for finding in findings]

@@ -33,6 +33,7 @@ if {[info exists ::env(CLOCK_INJECT)] && $::env(CLOCK_INJECT) ne ""} {
 }
 
 set out [open $::env(CLOCK_OUT) w]
+puts $out "SPEF [expr {$::env(CLOCK_SPEF) eq {} ? {none} : $::env(CLOCK_SPEF)}]"
 
 # CLOCKS
 foreach clock [all_clocks] {

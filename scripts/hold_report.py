@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -10,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 LAYOUT = ROOT / "build/layout/results/sky130hd/cfr/base"
+PARASITICS = ROOT / "build/parasitics"
 MODES = ["func", "scan_shift", "scan_capture"]
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
@@ -59,7 +61,29 @@ def find_buffers(def_path, pattern, pre_repair):
 
 
 # TIMING SESSIONS
-def run_session(args, mode, corner, buffer_file, work):
+def corner_parasitics(pattern, corners):
+    # Each corner is timed on its own extraction (max, nominal or min RC), so a pattern without
+    # {corner}, or two corners that resolve to the same content, are refused.
+    if pattern == "none":
+        return {corner: None for corner in corners}
+    if len(corners) > 1 and "{corner}" not in pattern:
+        raise ReportError(f"--spef {pattern} has no {{corner}} field, so every corner would read one extraction")
+    files = {}
+    digests = {}
+    for corner in corners:
+        path = Path(os.path.abspath(pattern.format(corner=corner)))
+        if not path.is_file():
+            raise ReportError(f"{corner}: {path} does not exist")
+        with open(path, "rb") as handle:
+            digest = hashlib.file_digest(handle, "sha256").hexdigest()
+        if digest in digests:
+            raise ReportError(f"{corner} and {digests[digest]} would read the same extraction ({path})")
+        digests[digest] = corner
+        files[corner] = path
+    return files
+
+
+def run_session(args, mode, corner, spef, buffer_file, work):
     pdk = Path(os.environ["PDK_ROOT"])
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/sky130hd"
     lefs = [platform / "lef/sky130_fd_sc_hd.tlef", platform / "lef/sky130_fd_sc_hd_merged.lef"]
@@ -67,19 +91,19 @@ def run_session(args, mode, corner, buffer_file, work):
     libs = [pdk / f"sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"]
     libs += [pdk / f"sky130A/libs.ref/sky130_sram_macros/lib/{macro}_TT_1p8V_25C.lib" for macro in MACROS]
     sdc = Path(args.sdc.format(mode=mode))
-    spef = Path(args.spef.format(corner=corner, mode=mode)) if args.spef != "none" else None
     for path in [sdc, Path(args.def_file), *lefs, *libs] + ([spef] if spef else []):
         if not path.is_file():
             raise ReportError(f"{mode} {corner}: {path} does not exist")
     out = work / f"{mode}.{corner}.hold"
     log = work / f"{mode}.{corner}.log"
+    out.unlink(missing_ok=True)
     env = dict(os.environ)
     env.update({
         "HOLD_LEFS": " ".join(str(path) for path in lefs),
         "HOLD_LIBS": " ".join(str(path) for path in libs),
         "HOLD_DEF": str(Path(args.def_file).resolve()),
         "HOLD_SDC": str(sdc.resolve()),
-        "HOLD_SPEF": str(spef.resolve()) if spef else "",
+        "HOLD_SPEF": str(spef) if spef else "",
         "HOLD_RC": str(Path(os.environ["FLOW_HOME"]) / "platforms/sky130hd/setRC.tcl"),
         "HOLD_BUFFERS": str(buffer_file),
         "HOLD_OUT": str(out),
@@ -114,12 +138,15 @@ def read_session(path):
     missing = []
     unconstrained = []
     count = None
+    spef = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         try:
-            if words[0] == "BUFFER" and len(words) == 4:
+            if words[0] == "SPEF" and len(words) == 2:
+                spef = words[1]
+            elif words[0] == "BUFFER" and len(words) == 4:
                 areas[words[1]] = (words[2], float(words[3]))
             elif words[0] == "CELLS" and len(words) == 3:
                 cells = (int(words[1]), float(words[2]))
@@ -146,7 +173,7 @@ def read_session(path):
         raise ReportError(f"{path}: no standard-cell area")
     if count != len(paths) + len(missing) + len(unconstrained):
         raise ReportError(f"{path}: {count} buffers announced, {len(paths) + len(missing) + len(unconstrained)} read")
-    return {"areas": areas, "cells": cells, "paths": paths, "missing": missing}
+    return {"areas": areas, "cells": cells, "paths": paths, "missing": missing, "spef": spef}
 
 
 # CLASSIFICATION
@@ -207,21 +234,25 @@ def analyse(sessions, buffers):
     return rows, assigned, cell_count, cell_area, findings
 
 
-def write_report(rows, assigned, cell_count, cell_area, buffer_counts, findings, work, budget, source):
+def write_report(rows, assigned, cell_count, cell_area, buffer_counts, findings, work, budget, source, spefs):
     total_count = sum(count for count, _ in rows.values())
     total_area = sum(area for _, area in rows.values())
     share = total_area / cell_area
     order = {cause: i for i, cause in enumerate(CAUSES + ["unassigned"])}
-    lines = [f"{'mode':13} {'corner':13} {'cause':13} {'buffers':>8} {'area um2':>10} {'% of cells':>10}"]
+    lines = [f"{'mode':13} {'corner':13} {'cause':13} {'buffers':>8} {'area um2':>10} {'% of cells':>10}  spef"]
     for (mode, corner, cause), (count, area) in sorted(rows.items(), key=lambda item: (item[0][0], item[0][1],
                                                                                         order[item[0][2]])):
-        lines.append(f"{mode:13} {corner:13} {cause:13} {count:8} {area:10.1f} {100 * area / cell_area:10.3f}")
+        spef = Path(spefs[corner]).name if spefs.get(corner) else "-"
+        lines.append(f"{mode:13} {corner:13} {cause:13} {count:8} {area:10.1f} {100 * area / cell_area:10.3f}  "
+                     f"{spef}")
     lines.append(f"{'total':41} {total_count:8} {total_area:10.1f} {100 * share:10.3f}")
     lines.append(f"standard cells: {cell_count}, {cell_area:.1f} um2 (fill, decap and tap excluded); "
                  f"budget {100 * budget:.0f}% = {budget * cell_area:.1f} um2")
     lines.append(f"hold buffers: {buffer_counts[0]} by name, {buffer_counts[1]} more delay cells new since the "
                  f"pre-repair design")
     lines.append(f"read: {source}")
+    for corner, spef in spefs.items():
+        lines.append(f"parasitics {corner}: {spef or 'not recorded'}")
     by_cause = {}
     for (_, _, cause), (count, area) in rows.items():
         previous = by_cause.get(cause, (0, 0.0))
@@ -248,8 +279,9 @@ def write_report(rows, assigned, cell_count, cell_area, buffer_counts, findings,
 def main():
     parser = argparse.ArgumentParser(description="Hold buffers by mode, corner and cause against the area budget.")
     parser.add_argument("--def", dest="def_file", default=str(LAYOUT / "6_final.def"))
-    parser.add_argument("--spef", default=str(LAYOUT / "6_final.spef"),
-                        help="may contain {corner} and {mode}; none estimates the wires from the placement")
+    parser.add_argument("--spef", default=str(PARASITICS / "cfr_{corner}.spef"),
+                        help="one extraction per corner, named by {corner}; none estimates the wires from the "
+                             "placement")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/cfr_{mode}.sdc"))
     parser.add_argument("--pre-repair", help="DEF or netlist written before hold repair (after placement)")
     parser.add_argument("--pattern", default=r"hold\d+", help="instance names of the hold repair")
@@ -269,6 +301,7 @@ def main():
     sessions = {}
     modes = args.modes.split(",")
     corners = args.corners.split(",")
+    spefs = {}
     if args.self_test:
         args.from_dir = args.self_test
         work = work / "self_test"
@@ -280,6 +313,7 @@ def main():
             for path in sorted(folder.glob("*.hold")):
                 mode, corner = path.name.split(".")[:2]
                 sessions[(mode, corner)] = read_session(path)
+                spefs.setdefault(corner, sessions[(mode, corner)]["spef"])
             if not sessions:
                 raise ReportError(f"{folder}: no session files")
         else:
@@ -290,6 +324,7 @@ def main():
                 raise ReportError(f"{args.sta} is not installed")
             if not Path(args.def_file).is_file():
                 raise ReportError(f"{args.def_file} does not exist")
+            corner_spefs = corner_parasitics(args.spef, corners)
             work.mkdir(parents=True, exist_ok=True)
             buffers, named, added = find_buffers(args.def_file, args.pattern, args.pre_repair)
             buffer_counts = (named, added)
@@ -298,22 +333,27 @@ def main():
             if not buffers:
                 print("no hold buffers found")
             with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-                futures = [pool.submit(run_session, args, mode, corner, buffer_file, work)
+                futures = [pool.submit(run_session, args, mode, corner, corner_spefs[corner], buffer_file, work)
                            for mode in modes for corner in corners]
                 for future in futures:
                     future.result()
+            for corner in corners:
+                spefs[corner] = str(corner_spefs[corner]) if corner_spefs[corner] else "none"
             for mode in modes:
                 for corner in corners:
-                    sessions[(mode, corner)] = read_session(work / f"{mode}.{corner}.hold")
+                    data = read_session(work / f"{mode}.{corner}.hold")
+                    if data["spef"] != spefs[corner]:
+                        raise ReportError(f"{mode} {corner}: the session read parasitics {data['spef']}, "
+                                          f"not {spefs[corner]}")
+                    sessions[(mode, corner)] = data
         for (mode, corner), data in sessions.items():
             for name in data["missing"]:
                 findings.append(f"{mode} {corner}: {name} not found by the timer")
         rows, assigned, cell_count, cell_area, more = analyse(sessions, buffers)
         findings += more
-        parasitics = args.spef if args.spef != "none" else "estimated from the placement"
-        source = f"session files in {args.from_dir}" if args.from_dir else f"{args.def_file}, parasitics {parasitics}"
+        source = f"session files in {args.from_dir}" if args.from_dir else args.def_file
         findings = write_report(rows, assigned, cell_count, cell_area, buffer_counts, findings, work, BUDGET,
-                                source)
+                                source, spefs)
         if args.self_test:
             expected = {}
             for line in (Path(args.self_test) / "expected.txt").read_text().splitlines():

@@ -36,6 +36,7 @@ foreach name $buffers {
 }
 
 set out [open $::env(HOLD_OUT) w]
+puts $out "SPEF [expr {$::env(HOLD_SPEF) eq {} ? {none} : $::env(HOLD_SPEF)}]"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
