@@ -72,7 +72,7 @@ PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
 
 .PHONY: own-checks own-checks-self-test scan-shift scan-shift-self-test clock-report \
-	clock-report-self-test hold-report hold-report-self-test
+	clock-report-self-test hold-report hold-report-self-test sram-slew sram-slew-self-test
 
 scan-shift:
 	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -99,10 +99,23 @@ hold-report:
 hold-report-self-test:
 	$(CHECK_PYTHON) scripts/hold_report.py --self-test tests/cases/hold_over_budget --work $(abspath $(CHECK_DIR))/hold
 
+# SRAM input slew limit, every corner
+SRAM_SLEW_LIMIT_NS ?= 0.25
+
+sram-slew:
+	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
+		--spef '$(CORNER_SPEF)' --work $(abspath $(CHECK_DIR))/sram_slew
+
+sram-slew-self-test:
+	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
+		--spef '$(CORNER_SPEF)' --work $(abspath $(CHECK_DIR))/sram_slew_self_test \
+		--self-test tests/cases/sram_slew_heavy_address.tcl
+
 own-checks: SCAN_NETLIST = $(ROUTED_NETLIST)
-own-checks: xcheck scan-shift clock-report hold-report
+own-checks: xcheck scan-shift clock-report hold-report sram-slew
 own-checks-self-test: SCAN_NETLIST = $(ROUTED_NETLIST)
-own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test
+own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test \
+	sram-slew-self-test
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global and detailed placement with its stop conditions, then the
