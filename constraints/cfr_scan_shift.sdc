@@ -9,6 +9,21 @@ set_clock_uncertainty -setup 0.4 [get_clocks {clk_core clk_dac}]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dac clk_reg}]
 
+# TESTER CLOCK SKEW
+# The top brings the tester clock to the three clock pins on branches of its own, and may
+# deliver them up to 0.3 ns apart in either order (integration notes). Every pair of clocks is
+# timed with that skew on top of the clock's own uncertainty.
+foreach launch {clk_core clk_dac clk_reg} {
+  foreach capture {clk_core clk_dac clk_reg} {
+    if {$launch eq $capture} {
+      continue
+    }
+    set setup [expr {$capture eq "clk_reg" ? 1.8 : 0.7}]
+    set_clock_uncertainty -setup $setup -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold 0.35 -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
 # MODE
 # Test mode hands every reset to its pin and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
