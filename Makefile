@@ -19,8 +19,13 @@ all: views
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
-# setting, hook or constraint changes content; the stamp is named after their hash.
-LAYOUT_KEY_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) $(sort $(wildcard constraints/*.sdc)) tools/layout.mk
+# setting, hook or constraint changes content; the stamp is named after their hash. Scripts
+# that only read the routed design are left out.
+LAYOUT_REPORT_SCRIPTS = flow/views%.tcl flow/extract.tcl flow/resolve_constraints.tcl flow/scan_order.tcl \
+	flow/report_timing.tcl flow/picture.py flow/gds_pin_metal.py
+LAYOUT_KEY_INPUTS = $(SYNTH_NETLIST) \
+	$(filter-out $(LAYOUT_REPORT_SCRIPTS),$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk))) \
+	$(sort $(wildcard constraints/*.sdc)) tools/layout.mk
 .PHONY: layout
 layout: synth
 	+key=$$(cat $(LAYOUT_KEY_INPUTS) | sha256sum | cut -c1-16); \

@@ -51,7 +51,10 @@ export TIE_SEPARATION = 5
 # the flow's estimate with a 20% margin.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-export PLACE_DENSITY = 0.60
+# At a density of 0.60 the placer packed the whole datapath into the middle
+# band, which overflowed there, and left the band south of the pulse tables
+# empty (run L18); at 0.50 the CPGs, cancellation and FIFO sit south of them.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -59,12 +62,17 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/check_grid.tcl
 
 # CLOCK TREE
-# The tree builder makes the whole tree. CLOCK_TREE_HOOK=flow/clock_trunk.tcl
-# builds a placed clk_core trunk with one gate level at its taps instead; on
-# this placement that gave more insertion delay and skew, since the capture
-# and pulse-table groups each span most of the die behind a single gate.
-CLOCK_TREE_HOOK ?= $(PROJECT_DIR)/flow/padding.tcl
-export PRE_CTS_TCL = $(CLOCK_TREE_HOOK)
+# The trees are built from inverter pairs, which give less delay per level
+# than buffers; the clock inverters have matched rise and fall. The skew bound
+# is half the specification's 0.6 ns, leaving the rest to routing, extraction
+# and derates, since without a bound the builder spends skew on timing. The
+# builder's own clustering and slew aim keep the typical clock-pin slew under
+# the 150 ps limit; a tighter slew aim added up to 1.2 ns of insertion (L18b).
+CLOCK_INVERTERS = sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8 \
+	sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 \
+	sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CTS_ARGS = -buf_list {$(CLOCK_INVERTERS)} -max_skew 0.3 -apply_ndr half
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1

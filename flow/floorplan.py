@@ -12,9 +12,18 @@ KEEPOUT_FRACTION = 0.25
 KEEPOUT_GUARD = 20.0
 NORTH_CHANNEL = 80.0
 MACRO_CHANNEL = 60.0
+# The pulse tables' ports face the middle band from their top edge, and the
+# CPGs' address and data drivers crowd the tops of the channels between them,
+# whose vertical demand ran 1 to 3 tracks a gcell over capacity at 60 um (run
+# L18g50). The channel west of the delay line also carries the error unit and
+# the delay line's pins between the bands, and at 60 um its demand ran about
+# 10% over capacity from end to end (run L17).
+PULSE_CHANNEL = 80.0
+EAST_CHANNEL = 100.0
 ADDRESS_ZONE = 200.0
+CHANNEL_MOUTH = 40.0
 MIN_WEST_BAND = 300.0
-MIN_EAST_STRIP = 150.0
+MIN_EAST_STRIP = 120.0
 
 # The router cleared SRAM columns whose top edge sat 0.8 um above a multiple of 6.9 um.
 TOP_EDGE_PITCH = 6.9
@@ -223,6 +232,7 @@ def main():
     if pulse_x0 - core_x0 >= MIN_WEST_BAND:
         arrangement = "middle band"
         pulse_orientation = "R0"
+        pulse_channel = channel
         pulse_top = top_edge_nearest(band_middle + wide_h / 2)
         delay_x0 = guard_x0
     else:
@@ -231,9 +241,11 @@ def main():
         # global routing then overflowed on a third fewer edges than with R0.
         arrangement = "row north of the keep-out"
         pulse_orientation = "MX"
+        pulse_channel = snap_up(PULSE_CHANNEL, SITE_WIDTH)
         pulse_x0 = core_x0
         pulse_top = top_edge_above(guard_y1 + MACRO_CHANNEL + wide_h)
-        delay_x0 = pulse_x0 + pulse_count * (wide_w + channel)
+        delay_x0 = pulse_x0 + pulse_count * wide_w + (pulse_count - 1) * pulse_channel \
+            + snap_up(EAST_CHANNEL, SITE_WIDTH)
         if core_x1 - (delay_x0 + short_w) < MIN_EAST_STRIP:
             sys.exit(f"floorplan: {pulse_count} pulse tables and the delay line leave "
                      f"{core_x1 - delay_x0 - short_w:.0f} um east of the delay line")
@@ -241,7 +253,7 @@ def main():
     if capture_y0 - pulse_top < MACRO_CHANNEL or pulse_y0 - core_y0 < MACRO_CHANNEL:
         sys.exit("floorplan: no room above or below the pulse tables")
     for index, name in enumerate(macros["pulse"]):
-        x0 = pulse_x0 + index * (wide_w + channel)
+        x0 = pulse_x0 + index * (wide_w + pulse_channel)
         placements.append(("pulse", name, WIDE_SRAM, x0, pulse_y0, wide_w, wide_h, pulse_orientation))
 
     delay_top = top_edge_above(guard_y1 + MACRO_CHANNEL + short_h)
@@ -254,9 +266,13 @@ def main():
     # Logic is kept out of channels between macros, except in the 200 um at the
     # end of each macro where the address pins of both ports sit: the bottom
     # for R0, the top for MX.
+    # The last 40 um at the mouth stay blocked too: cells there took the
+    # tracks of the nets entering the channel, which overflowed (run L19).
     def open_zone(p):
         bottom, top = p[4], p[4] + p[6]
-        return (bottom, bottom + ADDRESS_ZONE) if p[7] == "R0" else (top - ADDRESS_ZONE, top)
+        if p[7] == "R0":
+            return (bottom + CHANNEL_MOUTH, bottom + ADDRESS_ZONE)
+        return (top - ADDRESS_ZONE, top - CHANNEL_MOUTH)
 
     obstacles = [((p[3], p[4], p[3] + p[5], p[4] + p[6]), [open_zone(p)]) for p in placements]
     obstacles.append(((guard_x0, core_y0, core_x1, guard_y1), []))
@@ -264,7 +280,7 @@ def main():
     for left, left_open in obstacles:
         for right, right_open in obstacles:
             gap = right[0] - left[2]
-            if not (0 < gap <= channel + 1e-6):
+            if not (0 < gap <= snap_up(EAST_CHANNEL, SITE_WIDTH) + 1e-6):
                 continue
             pieces = [(max(left[1], right[1]), min(left[3], right[3]))]
             for low, high in left_open + right_open:

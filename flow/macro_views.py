@@ -9,8 +9,33 @@ from pathlib import Path
 GATE_AREA = "ANTENNAGATEAREA 0.06 ;"
 
 # The kit's Liberty limits address and mask pins to 0.04 ns, which no cell can
-# drive; the SDC sets the limit that the layout is held to.
+# drive. The copies hold every data and control input to the plan's SRAM input
+# slew limit instead, so that repair sizes and buffers the drivers to it.
 PIN_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
+INPUT = re.compile(r"^(\s*)direction\s*:\s*input\s*;\s*\n", re.M)
+GROUP = re.compile(r"^\s*(?:bus|pin)\s*\(\s*([A-Za-z_][A-Za-z_0-9]*)")
+INPUT_SLEW_LIMIT = 0.25
+
+
+def limit_inputs(text):
+    limited = []
+    pieces = []
+    last = 0
+    for match in INPUT.finditer(text):
+        group = None
+        for line in reversed(text[:match.start()].splitlines()):
+            found = GROUP.match(line)
+            if found:
+                group = found.group(1)
+                break
+        pieces.append(text[last:match.end()])
+        last = match.end()
+        if group is None or group.startswith("clk"):
+            continue
+        pieces.append(f"{match.group(1)}max_transition : {INPUT_SLEW_LIMIT} ;\n")
+        limited.append(group)
+    pieces.append(text[last:])
+    return "".join(pieces), limited
 
 
 def main():
@@ -35,8 +60,12 @@ def main():
         text, count = PIN_LIMIT.subn("", path.read_text())
         if count == 0:
             sys.exit(f"macro_views: no 0.04 ns pin limit in {path}")
+        text, limited = limit_inputs(text)
+        if not {"addr0", "addr1", "din0", "csb0", "csb1", "web0", "wmask0"} <= set(limited):
+            sys.exit(f"macro_views: inputs of {path} not all limited: {sorted(set(limited))}")
         (out / path.name).write_text(text)
-        print(f"macro_views: {path.name}, {count} pin limits removed")
+        print(f"macro_views: {path.name}, {count} pin limits removed, "
+              f"{INPUT_SLEW_LIMIT} ns on {' '.join(sorted(set(limited)))}")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ STYLES = {
     "keepout": (0xc0392b, 0xc0392b, 2),
     "soft": (0xe0a030, 0xe0a030, 9),
     "pins": (0x000000, 0x000000, 0),
+    "overflow": (0xff0000, 0xff0000, 0),
 }
 SKIPPED = re.compile(r"__(tapvpwrvgnd|fill|decap)")
 CLOCK = re.compile(r"__(clkbuf|clkinv|sdlclkp|dlclkp)")
@@ -71,15 +72,27 @@ def read_def(path, sizes):
     return die, shapes
 
 
+def read_congestion(path):
+    boxes = []
+    text = Path(path).read_text()
+    for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+        boxes.append(tuple(float(value) for value in match.groups()))
+    if "violation type" in text and not boxes:
+        raise SystemExit(f"picture: no box read from {path}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--congestion", help="global router's congestion report, drawn over the layout")
     args = parser.parse_args()
 
     die, shapes = read_def(args.def_file, lef_sizes(args.lef))
+    shapes["overflow"] = read_congestion(args.congestion) if args.congestion else []
 
     layout = db.Layout()
     layout.dbu = 0.001

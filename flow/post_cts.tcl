@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] clock_balance.tcl]
-
 # The port budgets in the SDC count from the mean clock arrival, which exists
 # only once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1

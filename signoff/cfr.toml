@@ -40,7 +40,7 @@ output_ns = [0.0, 3.333]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell drives. The constraints hold these pins to 0.25 ns."
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell drives. The constraints hold these pins to the design limit of 0.75 ns. The plan limits every SRAM input to 0.25 ns at every corner: the flow repairs the drivers to it through its run-time Liberty copies, and make signoff fails above it (scripts/sram_slew.py)."
 
 # CROSSINGS
 [[crossing]]
