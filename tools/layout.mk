@@ -42,7 +42,7 @@ LAYOUT_NETLIST = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb VERILOG_FILE=$(LAYOUT_RESUL
 	$(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(abspath flow/write_netlist.tcl) \
 	> $(LAYOUT_LOGS)/$(1)_netlist.log 2>&1
 
-.PHONY: layout-views floorplan place place-ci cts route final gds layout-timing layout-picture \
+.PHONY: layout-views floorplan place place-ci cts route final gds layout-timing layout-picture layout-congestion \
 	check-floorplan check-floorplan-bad
 
 # RUN-TIME MACRO VIEWS
@@ -89,11 +89,17 @@ place-ci: floorplan
 cts:
 	$(LAYOUT_FLOW) do-cts
 	$(call LAYOUT_SCRIPT,flow/scan_hold.tcl,4_scan_hold, \
-		HOLD_ODB=4_cts.odb SCAN_SDC=$(abspath $(SCAN_CAPTURE_SDC)))
+		HOLD_ODB=4_cts.odb HOLD_PARASITICS=placement SCAN_SDC=$(abspath $(SCAN_CAPTURE_SDC)))
 	$(call LAYOUT_DEF,4_cts)
 
+# Scan-mode hold is repaired once more on the global routes, in a session of its own, since
+# the flow's stages carry the functional constraints only.
 route:
-	$(LAYOUT_FLOW) do-route
+	$(LAYOUT_FLOW) do-5_1_grt
+	$(call LAYOUT_SCRIPT,flow/scan_hold.tcl,5_1_scan_hold, \
+		HOLD_ODB=5_1_grt.odb HOLD_PARASITICS=global_routing SCAN_SDC=$(abspath $(SCAN_CAPTURE_SDC)))
+	grep 'GRT-9010\|GRT-9038\|overflow' $(LAYOUT_LOGS)/5_1_scan_hold.log | tail -n 2
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call LAYOUT_DEF,5_route)
 
 final:
@@ -112,6 +118,12 @@ layout-timing:
 layout-picture:
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(LAYOUT_RESULTS)/$(LAYOUT_REPORT_STAGE).def \
 		--lef $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS) --width 800 --out doc/layout.png
+
+# The global routes before detailed routing, with every overflowed gcell edge in red.
+layout-congestion:
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(LAYOUT_RESULTS)/5_route.def \
+		--lef $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS) --width 800 --out runs/congestion.png \
+		--congestion $(LAYOUT_REPORTS)/congestion_scan_hold.rpt
 
 # The floorplan check must find faults in the bad case, which breaks each rule
 # once; a crash of the check does not count as finding them.
