@@ -1,11 +1,14 @@
 # HAND-OFF VIEWS
-# laypnr writes the abstract, the parasitics and the timing views from the routed database, which
-# it only reads. The views are staged in build/views_work/ and moved to build/views/ once all of
-# them are written, beside a stamp named after a hash of every input. A failed build leaves no
-# views behind, so whatever stands in build/views/ matches its stamp.
+# laypnr writes the netlists, the abstract, the scan trace and the timing views from the routed
+# database, which it only reads. The parasitics and the resolved constraints come from openroad on
+# the routed DEF (see README.rst). The views are staged in $(VIEWS_WORK)/stage and moved to
+# $(VIEWS_DIR) once all of them are written and the view check has passed, beside a stamp named
+# after a hash of every input. A failed build leaves no views behind.
 
 VIEWS_MK := $(lastword $(MAKEFILE_LIST))
 LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+VIEWS_STA ?= sta
 VIEWS_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_THREADS ?= 4
@@ -15,12 +18,27 @@ VIEWS_WORK ?= build/views_work
 VIEWS_STAGE := $(VIEWS_WORK)/stage
 VIEWS_LOGS := $(VIEWS_WORK)/logs
 VIEWS_MODES := func scan_shift scan_capture
+PARASITICS_DIR ?= build/parasitics
+CHECK_DIR ?= build/checks
+
+# The view check compares port slacks with a sign-off run of the same layout. Where the views'
+# own slack-only folder is missing or from another layout, a slack-only sign-off run is made into
+# it. A folder named on the command line is only read.
+VIEWS_SIGNOFF_SLACK := build/signoff/views_slack
+VIEWS_SIGNOFF ?= $(VIEWS_SIGNOFF_SLACK)
+VIEWS_SIGNOFF_CONFIG ?= signoff/cfr.toml
+VIEWS_TOLERANCE_PS ?= 5
+VIEWS_BAD_SDC ?= tests/cases/views_unresolved_func.sdc
 
 # LIBRARIES
-# The SRAMs are read through the layout's run-time Liberty copies, as in the flow.
-VIEWS_CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEWS_MACRO_LIBS ?= build/layout/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-	build/layout/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+VIEWS_KIT := $(PDK_ROOT)/sky130A/libs.ref
+VIEWS_CELL_LIB_DIR := $(VIEWS_KIT)/sky130_fd_sc_hd/lib
+VIEWS_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS_MACRO_LIBS := $(VIEWS_SRAMS:%=$(VIEWS_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
+VIEWS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(VIEWS_SRAMS:%=$(VIEWS_KIT)/sky130_sram_macros/lef/%.lef)
+VIEWS_LIBS = $(VIEWS_CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(VIEWS_MACRO_LIBS)
 
 # CORNERS
 # Each corner is extracted with the RC rules that sign-off pairs with it.
@@ -30,59 +48,137 @@ VIEWS_RC_tt_025C_1v80 := nom
 VIEWS_RC_ff_n40C_1v95 := min
 VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC_$(1)).calibre
 
-VIEWS_INPUTS := $(addprefix $(VIEWS_ROUTED)/6_final.,odb def v gds) \
-	$(VIEWS_MODES:%=constraints/cfr_%.sdc) \
-	flow/views.tcl flow/views_corner.tcl flow/gds_pin_metal.py scripts/pin_order.py $(VIEWS_MK) \
-	$(VIEWS_CORNERS:%=$(VIEWS_CELL_LIB_DIR)/sky130_fd_sc_hd__%.lib) $(VIEWS_MACRO_LIBS) \
+.PHONY: parasitics views views-self-test
+
+# PARASITICS
+# One SPEF for each corner, which the views copy and the own reports read. The folder's stamp is
+# named after a hash of the routed DEF, the script, the LEFs and the rules.
+PARASITICS_DEF ?= $(VIEWS_ROUTED)/6_final.def
+PARASITICS_INPUTS := $(PARASITICS_DEF) flow/extract.tcl $(VIEWS_LEFS) $(VIEWS_MK) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_RC_RULES,$(corner)))
 
-.PHONY: views views-self-test
+parasitics:
+	+key=$$({ cat $(PARASITICS_INPUTS); $(OPENROAD) -version; } | sha256sum | cut -c1-16) && \
+	if [ ! -e $(PARASITICS_DIR)/key-$$key ]; then \
+		rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)/logs && \
+		$(MAKE) --no-print-directory -f $(VIEWS_MK) -j 3 $(VIEWS_CORNERS:%=$(PARASITICS_DIR)/cfr_%.spef) && \
+		touch $(PARASITICS_DIR)/key-$$key; \
+	fi
+
+$(PARASITICS_DIR)/cfr_%.spef:
+	PARASITICS_LEFS="$(VIEWS_LEFS)" PARASITICS_DEF=$(PARASITICS_DEF) PARASITICS_CORNER=$* \
+		PARASITICS_RULES=$(call VIEWS_RC_RULES,$*) PARASITICS_SPEF=$@.partial \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/extract.tcl \
+		> $(PARASITICS_DIR)/logs/$*.log 2>&1 || { tail -n 20 $(PARASITICS_DIR)/logs/$*.log; exit 1; }
+	! grep -H '^\[ERROR' $(PARASITICS_DIR)/logs/$*.log
+	mv $@.partial $@
+
+# VIEWS
+VIEWS_INPUTS := $(addprefix $(VIEWS_ROUTED)/,6_final.odb 6_final.gds 3_chains.json) \
+	$(PARASITICS_INPUTS) $(VIEWS_MODES:%=constraints/cfr_%.sdc) /opt/signoff/sdc.tcl \
+	flow/views.tcl flow/views_corner.tcl flow/views_netlist.tcl flow/resolve_constraints.tcl \
+	flow/scan_order.tcl flow/gds_pin_metal.py scripts/pin_order.py scripts/scan_order.py \
+	scripts/view_check.py scripts/view_check.tcl scripts/hold_report.py scripts/hold_report.tcl \
+	$(sort $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_LIBS,$(corner))))
 
 # The key is worked out only when the views are asked for, since hashing the routed database
 # takes a few seconds.
 views:
-	+key=$$({ cat $(VIEWS_INPUTS); $(LAYPNR) --version; } | sha256sum | cut -c1-16) && \
+	+key=$$({ cat $(VIEWS_INPUTS); $(LAYPNR) --version; $(OPENROAD) -version; } | sha256sum | cut -c1-16) && \
 		$(MAKE) --no-print-directory -f $(VIEWS_MK) $(VIEWS_DIR)/key-$$key
 
-# $(call views_timing,corner)
-define views_timing
-	VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
-		VIEWS_LIBS="$(VIEWS_CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(VIEWS_MACRO_LIBS)" \
-		VIEWS_RC_RULES=$(call VIEWS_RC_RULES,$(1)) VIEWS_SDC=$(VIEWS_WORK)/cfr_func_views.sdc \
-		VIEWS_SPEF=$(VIEWS_STAGE)/cfr_$(1).spef VIEWS_LIB=$(VIEWS_STAGE)/cfr_$(1).lib \
-		$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/views_corner.tcl \
-		> $(VIEWS_LOGS)/timing_$(1).log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/timing_$(1).log; exit 1; }
-
-endef
+# $(call views_laypnr,script,log,variables)
+views_laypnr = $(3) VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+	$(LAYPNR) -exit -no_init -threads 1 $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }
 
 $(VIEWS_DIR)/key-%:
 	rm -rf $(VIEWS_DIR) $(VIEWS_STAGE) $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_STAGE) $(VIEWS_LOGS)
 
-	$(KLAYOUT_PYTHON) flow/gds_pin_metal.py $(VIEWS_ROUTED)/6_final.gds $(VIEWS_STAGE)/cfr.gds > $(VIEWS_LOGS)/gds_pins.log
-	cp $(VIEWS_ROUTED)/6_final.v $(VIEWS_STAGE)/cfr.v
-	cp $(VIEWS_MODES:%=constraints/cfr_%.sdc) $(VIEWS_STAGE)/
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) parasitics
+	$(foreach corner,$(VIEWS_CORNERS),cp $(PARASITICS_DIR)/cfr_$(corner).spef $(VIEWS_STAGE)/ &&) true
 
-	VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_WORK=$(VIEWS_WORK) VIEWS_LEF=$(VIEWS_STAGE)/cfr.lef \
-		$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl \
-		> $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/abstract.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds_pin_metal.py $(VIEWS_ROUTED)/6_final.gds $(VIEWS_STAGE)/cfr.gds > $(VIEWS_LOGS)/gds_pins.log
+
+	$(call views_laypnr,flow/views_netlist.tcl,netlist, \
+		VIEWS_NETLIST=$(VIEWS_STAGE)/cfr.v VIEWS_PHYSICAL_NETLIST=$(VIEWS_STAGE)/cfr_physical.v)
+	$(call views_laypnr,flow/views.tcl,abstract,VIEWS_WORK=$(VIEWS_WORK) VIEWS_LEF=$(VIEWS_STAGE)/cfr.lef)
 	grep '^views:' $(VIEWS_LOGS)/abstract.log
 
-# The timing views are written without the input drivers, which would otherwise be counted into
-# every arc of the model.
-	grep -v '^set_driving_cell' constraints/cfr_func.sdc > $(VIEWS_WORK)/cfr_func_views.sdc
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(corner)))
-	! grep -H '^\[ERROR' $(VIEWS_LOGS)/*.log
-	grep -H '^\[WARNING\|^worst slack\|^tns' $(VIEWS_LOGS)/timing_*.log
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) -j 3 $(VIEWS_MODES:%=$(VIEWS_STAGE)/cfr_%.sdc)
+	{ printf '# Reference pins of the port budgets in the stand-alone constraints, with the pin latency\n'; \
+		printf '# and the mean over the clock registers at each corner, in ns (generated by make views).\n'; \
+		printf 'mode\tclock\tpin$(foreach corner,$(VIEWS_CORNERS),\t$(corner)\tmean)\n'; \
+		cat $(VIEWS_MODES:%=$(VIEWS_WORK)/%.references); } > $(VIEWS_STAGE)/reference_pins.txt
+
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) -j $(VIEWS_THREADS) \
+		$(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_STAGE)/cfr_$(mode)_%.lib))
+	grep -H '^worst slack\|^tns' $(VIEWS_LOGS)/timing_*.log
+
+	$(call views_laypnr,flow/scan_order.tcl,scan_order,SCAN_ORDER_TRACE=$(VIEWS_WORK)/scan_trace.txt)
+	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
+		--plan $(VIEWS_ROUTED)/3_chains.json --source 6_final.odb --out $(VIEWS_STAGE)/scan_chains.txt
+
+	$(MAKE) --no-print-directory hold-report ROUTED_DEF=$(abspath $(VIEWS_ROUTED))/6_final.def \
+		PARASITICS_DIR=$(abspath $(PARASITICS_DIR)) CORNER_SPEF='$(abspath $(PARASITICS_DIR))/cfr_{corner}.spef' \
+		CHECK_DIR=$(CHECK_DIR)
+	cp $(CHECK_DIR)/hold/hold_report.txt $(VIEWS_STAGE)/hold_report.txt
 
 	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_ROUTED)/6_final.def --out $(VIEWS_STAGE)/east_pins.txt \
 		--rst $(VIEWS_WORK)/east_pins.rst
+
+	! grep -H '^\[ERROR' $(VIEWS_LOGS)/*.log
 	sha256sum $(VIEWS_INPUTS) > $(VIEWS_STAGE)/sources.sha256
+
+	$(if $(filter $(VIEWS_SIGNOFF_SLACK),$(VIEWS_SIGNOFF)), \
+		$(VIEWS_PYTHON) scripts/view_check.py --current --signoff $(VIEWS_SIGNOFF) \
+		--routed-def $(VIEWS_ROUTED)/6_final.def --views $(VIEWS_STAGE) --work $(VIEWS_WORK)/check || \
+		signoff run $(VIEWS_SIGNOFF_CONFIG) --only slack --out $(VIEWS_SIGNOFF) -j $(VIEWS_THREADS) \
+		> $(VIEWS_LOGS)/signoff_slack.log 2>&1 || tail -n 5 $(VIEWS_LOGS)/signoff_slack.log)
+	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_STAGE) --routed-def $(VIEWS_ROUTED)/6_final.def \
+		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+		--work $(VIEWS_WORK)/check --report $(VIEWS_STAGE)/view_check.txt
 
 	mv $(VIEWS_STAGE) $(VIEWS_DIR)
 	touch $@
 	ls -l $(VIEWS_DIR)
 
-# The pin order check must refuse a pd_ pin moved off the east edge and a layout without east pins.
-views-self-test: $(VIEWS_ROUTED)/6_final.def
-	$(VIEWS_PYTHON) scripts/pin_order.py --def $< --self-test
+# STAND-ALONE CONSTRAINTS
+# Read on the routed design with every corner's parasitics and the tree flagged as built, so that
+# the budget helper picks its reference pins as at sign-off; those are then written out.
+$(VIEWS_STAGE)/cfr_%.sdc:
+	RESOLVE_CORNERS="$(VIEWS_CORNERS)" RESOLVE_LEFS="$(VIEWS_LEFS)" RESOLVE_DEF=$(VIEWS_ROUTED)/6_final.def \
+		$(foreach corner,$(VIEWS_CORNERS),RESOLVE_LIBS_$(corner)="$(call VIEWS_LIBS,$(corner))" \
+		RESOLVE_SPEF_$(corner)=$(PARASITICS_DIR)/cfr_$(corner).spef) \
+		RESOLVE_MODE=$* RESOLVE_SDC=constraints/cfr_$*.sdc RESOLVE_OUT=$@ RESOLVE_REPORT=$(VIEWS_WORK)/$*.references \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/resolve_constraints.tcl \
+		> $(VIEWS_LOGS)/constraints_$*.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/constraints_$*.log; exit 1; }
+	grep '^resolve:' $(VIEWS_LOGS)/constraints_$*.log
+
+# TIMING MODELS
+# One mode and corner a session, from the mode's stand-alone constraints without the input
+# drivers, which would otherwise be counted into every arc of the model.
+VIEWS_MODE_OF = $(firstword $(foreach mode,$(VIEWS_MODES),$(if $(filter $(mode)_%,$(1)),$(mode))))
+VIEWS_CORNER_OF = $(patsubst $(call VIEWS_MODE_OF,$(1))_%,%,$(1))
+
+$(VIEWS_STAGE)/cfr_%.lib:
+	grep -v '^set_driving_cell' $(VIEWS_STAGE)/cfr_$(call VIEWS_MODE_OF,$*).sdc > $(VIEWS_WORK)/cfr_$*_model.sdc
+	VIEWS_MODE=$(call VIEWS_MODE_OF,$*) VIEWS_CORNER=$(call VIEWS_CORNER_OF,$*) VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+		VIEWS_LIBS="$(call VIEWS_LIBS,$(call VIEWS_CORNER_OF,$*))" \
+		VIEWS_SPEF=$(PARASITICS_DIR)/cfr_$(call VIEWS_CORNER_OF,$*).spef \
+		VIEWS_SDC=$(VIEWS_WORK)/cfr_$*_model.sdc VIEWS_LIB=$@ \
+		$(LAYPNR) -exit -no_init -threads 1 flow/views_corner.tcl \
+		> $(VIEWS_LOGS)/timing_$*.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
+
+# SELF-TESTS
+# The view check must refuse the project's own functional constraints, which take their port
+# budgets from the sign-off helper, and pass only when the port slacks then disagree. The scan
+# order check must refuse a swapped and a missing flop, and the pin order check a pd_ pin off
+# the east edge.
+views-self-test:
+	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --routed-def $(VIEWS_ROUTED)/6_final.def \
+		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+		--work $(VIEWS_WORK)/check_bad --self-test $(VIEWS_BAD_SDC)
+	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
+		--plan $(VIEWS_ROUTED)/3_chains.json --self-test
+	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_ROUTED)/6_final.def --self-test
