@@ -56,6 +56,75 @@ def standalone_faults(sdc):
     return faults
 
 
+# PORTS OF EVERY VIEW
+SUPPLIES = {"VPWR", "VGND"}
+
+
+def declared(path, kinds):
+    names = set()
+    pattern = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;")
+    for line in Path(path).read_text(errors="replace").splitlines():
+        match = pattern.match(line)
+        if not match or match.group(1) not in kinds:
+            continue
+        name = unescape(match.group(4))
+        if match.group(2) is None:
+            names.add(name)
+        else:
+            high, low = int(match.group(2)), int(match.group(3))
+            names.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+    return names
+
+
+def lef_pins(path):
+    return set(re.findall(r"^\s*PIN\s+(\S+)", Path(path).read_text(), re.M))
+
+
+def liberty_pins(path):
+    return set(re.findall(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", Path(path).read_text(), re.M))
+
+
+def gds_labels(path, top):
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    layout = kdb.Layout()
+    layout.read(str(path))
+    cells = [cell.name for cell in layout.top_cells()]
+    if cells != [top]:
+        raise CheckError(f"{path}: top cells {cells}, expected {top}")
+    cell = layout.top_cell()
+    return {shape.text.string for index in layout.layer_indexes() for shape in cell.shapes(index).each()
+            if shape.is_text()}
+
+
+def port_faults(views, top, lef=None):
+    lines = []
+    failures = 0
+    ports = declared(views / f"{top}.v", {"input", "output", "inout"})
+    if not ports:
+        raise CheckError(f"{top}.v: no ports read")
+    others = {f"{top}_physical.v": declared(views / f"{top}_physical.v", {"input", "output", "inout"}),
+              f"{top}.lef": lef_pins(lef or views / f"{top}.lef"),
+              f"{top}.gds": gds_labels(views / f"{top}.gds", top)}
+    others.update({path.name: liberty_pins(path) for path in sorted(views.glob(f"{top}_*.lib"))})
+    for name, pins in others.items():
+        signal = pins - SUPPLIES
+        problems = []
+        if signal != ports:
+            problems.append(f"{len(signal - ports)} ports not in {top}.v {sorted(signal - ports)[:3]}, "
+                            f"{len(ports - signal)} missing {sorted(ports - signal)[:3]}")
+        if not name.endswith(".lib") and name != f"{top}.v" and not SUPPLIES <= pins:
+            problems.append(f"no supply pins {sorted(SUPPLIES - pins)}")
+        for problem in problems:
+            lines.append(f"  {name}: {problem}")
+        failures += len(problems)
+    lines.append(f"ports: {len(ports)} signal ports in {top}.v, " +
+                 ("the same in" if not failures else "compared with") + f" {len(others)} other views")
+    return lines, failures
+
+
 # NETLIST AGAINST PARASITICS
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
@@ -77,6 +146,7 @@ def netlist_instances(path):
 def spef_instances(path):
     names = {}
     instances = set()
+    nets = set()
     section = None
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -90,15 +160,48 @@ def spef_instances(path):
                 section = None
             if section == "map" and words[0].startswith("*") and len(words) == 2:
                 names[words[0]] = unescape(words[1])
+            elif words[0] == "*D_NET" and len(words) >= 2:
+                nets.add(names.get(words[1], unescape(words[1])))
             elif words[0] == "*I" and len(words) >= 2:
                 instance = words[1].rsplit(":", 1)[0]
                 instances.add(names.get(instance, unescape(instance)))
-    if not instances:
-        raise CheckError(f"{path}: no instance pins read")
-    return instances
+    if not instances or not nets:
+        raise CheckError(f"{path}: no instance pins or nets read")
+    return instances, nets
+
+
+def netlist_faults(netlist_path, views, top):
+    lines = []
+    failures = 0
+    netlist = netlist_instances(netlist_path)
+    wires = declared(netlist_path, {"input", "output", "inout", "wire"})
+    for corner in CORNERS:
+        spef = views / f"{top}_{corner}.spef"
+        if not spef.is_file():
+            continue
+        named, nets = spef_instances(spef)
+        foreign = sorted(nets - wires)
+        if foreign:
+            lines.append(f"  {spef.name}: {len(foreign)} nets not in {netlist_path.name}, first {foreign[:5]}")
+        failures += bool(foreign)
+        extra = sorted(named - netlist)
+        unnamed = sorted(netlist - named)
+        if extra:
+            lines.append(f"  {spef.name}: {len(extra)} instances not in {netlist_path.name}, first {extra[:5]}")
+        if unnamed:
+            lines.append(f"  {spef.name}: {len(unnamed)} instances of {netlist_path.name} not named, first {unnamed[:5]}")
+        failures += bool(extra) + bool(unnamed)
+        lines.append(f"netlist against {spef.name}: {len(netlist)} instances, {len(named)} named in the "
+                     f"parasitics, {len(extra)} only there, {len(unnamed)} only in the netlist; "
+                     f"{len(nets)} nets, {len(foreign)} not in the netlist")
+    return lines, failures
 
 
 # PORT SLACKS
+def is_port(name):
+    return name.startswith(PORT_PREFIXES) and "/" not in name
+
+
 def signoff_rows(signoff, mode, corner):
     path = Path(signoff) / "timing" / mode / corner / "sta.tsv"
     if not path.is_file():
@@ -111,7 +214,7 @@ def signoff_rows(signoff, mode, corner):
         if len(fields) != 7:
             raise CheckError(f"{path}: cannot read '{line}'")
         _, side, check, _, slack, end, start = fields
-        if end.startswith(PORT_PREFIXES) or start.startswith(PORT_PREFIXES):
+        if is_port(end) or is_port(start):
             rows.append({"side": side, "check": check, "slack": float(slack), "end": end, "start": start})
     if not rows:
         raise CheckError(f"{path}: no slack rows on the {', '.join(PORT_PREFIXES)} ports")
@@ -195,7 +298,7 @@ def compare(args, views, sdc, work):
             slack = float(answer[0])
             delta = (slack - row["slack"]) * 1000
             table.write(f"{row['check']}\t{row['start']}\t{row['end']}\t{row['slack']:.6f}\t{slack:.6f}\t{delta:+.3f}\n")
-            port = row["end"] if row["end"].startswith(PORT_PREFIXES) else row["start"]
+            port = row["end"] if is_port(row["end"]) else row["start"]
             group = (corner, row["check"], port.split("[")[0])
             if group not in worst or abs(delta) > abs(worst[group][0]):
                 worst[group] = (delta, row, slack)
@@ -269,6 +372,10 @@ def main():
         lines.append(f"sign-off figures from {Path(args.signoff) / 'report.json'} (DEF {routed[:12]})")
 
         if args.self_test:
+            # Three bad inputs: the project's constraints as written, the netlist without its antenna
+            # diodes, and the abstract with one pin renamed. The self-test passes only when the first
+            # fails the stand-alone and the port slack checks, the second the instance check and the
+            # third the port check.
             sdc = Path(args.self_test).resolve()
             lines.append(f"self-test: {sdc} in place of {args.top}_{args.mode}.sdc")
             standalone = standalone_faults(sdc)
@@ -277,9 +384,25 @@ def main():
             checked, slack_failures, slack_lines = compare(args, views, sdc, work)
             lines += slack_lines
             lines.append(f"port slacks: {slack_failures} of {checked} paths beyond {args.tolerance_ps:g} ps")
-            passed = slack_failures > 0
-            lines.append("VIEW CHECK SELF-TEST " + ("PASS: the port slacks disagree with sign-off" if passed
-                                                    else "FAIL: the bad constraints reproduce sign-off"))
+            stripped = work / f"{args.top}_no_diodes.v"
+            text = (views / f"{args.top}.v").read_text()
+            kept = [line for line in text.splitlines(keepends=True) if "__diode_" not in line]
+            if len(kept) == len(text.splitlines()):
+                raise CheckError(f"{args.top}.v has no antenna diode to leave out")
+            stripped.write_text("".join(kept))
+            lines.append(f"self-test: {stripped.name} with {len(text.splitlines()) - len(kept)} diode lines left out")
+            netlist_lines, netlist_failures = netlist_faults(stripped, views, args.top)
+            lines += netlist_lines
+            renamed = work / f"{args.top}_renamed_pin.lef"
+            abstract = (views / f"{args.top}.lef").read_text()
+            pin = re.search(r"^\s*PIN\s+(\S+)", abstract, re.M).group(1)
+            renamed.write_text(re.sub(rf"\b(PIN|END)\s+{re.escape(pin)}\b", rf"\1 {pin}_renamed", abstract))
+            lines.append(f"self-test: {renamed.name} with pin {pin} renamed")
+            port_lines, port_failures = port_faults(views, args.top, lef=renamed)
+            lines += port_lines
+            passed = bool(standalone) and slack_failures > 0 and netlist_failures > 0 and port_failures > 0
+            lines.append("VIEW CHECK SELF-TEST " + ("PASS: every bad input fails" if passed
+                                                    else "FAIL: a bad input passed a check"))
             return finish(args, lines, 0 if passed else 1)
 
         # VIEW LIST
@@ -299,22 +422,16 @@ def main():
             failures += len(faults)
             lines.append(f"constraints {sdc.name}: " + ("stand-alone" if not faults else f"{len(faults)} faults"))
 
+        # PORTS
+        if not missing:
+            port_lines, port_failures = port_faults(views, args.top)
+            lines += port_lines
+            failures += port_failures
+
         # NETLIST AGAINST PARASITICS
-        netlist = netlist_instances(views / f"{args.top}.v")
-        for corner in CORNERS:
-            spef = views / f"{args.top}_{corner}.spef"
-            if not spef.is_file():
-                continue
-            named = spef_instances(spef)
-            extra = sorted(named - netlist)
-            unnamed = sorted(netlist - named)
-            if extra:
-                lines.append(f"  {spef.name}: {len(extra)} instances not in {args.top}.v, first {extra[:5]}")
-            if unnamed:
-                lines.append(f"  {spef.name}: {len(unnamed)} instances of {args.top}.v not named, first {unnamed[:5]}")
-            failures += bool(extra) + bool(unnamed)
-            lines.append(f"netlist against {spef.name}: {len(netlist)} instances, {len(named)} named in the "
-                         f"parasitics, {len(extra)} only there, {len(unnamed)} only in the netlist")
+        netlist_lines, netlist_failures = netlist_faults(views / f"{args.top}.v", views, args.top)
+        lines += netlist_lines
+        failures += netlist_failures
 
         # PORT SLACKS
         sdc = views / f"{args.top}_{args.mode}.sdc"
