@@ -13,7 +13,7 @@ DRIVER_ROW = re.compile(rf"^\s*(\d+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({
                         rf"(?:\s+\((\S+)\))?$")
 PIN_ROW = re.compile(rf"^\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+([v^])\s+(\S+)\s+\((\S+)\)$")
 STEP_ROW = re.compile(rf"^\s+({NUMBER})\s+({NUMBER})\s+(?:[v^]\s+)?(clock (\S+) \((rise|fall) edge\)|"
-                      r"clock source latency|clock network delay \((?:ideal|propagated)\)|clock uncertainty|"
+                      r"clock source latency|clock network delay \((?:ideal|propagated)\)|(?:inter-)?clock uncertainty|"
                       r"clock reconvergence pessimism|library (?:setup|hold|recovery|removal) time|"
                       r"input external delay|output external delay|max_delay|min_delay|"
                       r"time borrowed from endpoint)$")
