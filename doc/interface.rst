@@ -208,8 +208,10 @@ domain's reset:
    are not written while ``ENABLE`` is 1 (before the session runs, or while
    it is being cleared) are counted in ``DISCARD_COUNT``.
 4. The reader waits until it sees four entries, raises ``pd_valid`` and then
-   reads one entry per ``clk_dac`` cycle. ``STATUS.FIFO_RUNNING`` reads 1
-   while the writer streams.
+   reads one entry per ``clk_dac`` cycle. It sees the write pointer through
+   a two-flop synchronizer, so ``pd_valid`` is raised by the third rising
+   ``clk_dac`` edge after the ``clk_core`` edge that writes the fourth sample
+   of the session. ``STATUS.FIFO_RUNNING`` reads 1 while the writer streams.
 
 At equal clock rates ``pd_valid`` then stays high. It falls only on one of
 these events, each of which ends the session:
@@ -219,6 +221,13 @@ these events, each of which ends the session:
   (``STATUS.FIFO_OVERFLOW``)
 - underflow, when the reader finds the FIFO empty (``STATUS.FIFO_UNDERFLOW``)
 - a reset of either domain
+
+The writer sees the reader through a two-flop synchronizer as well. After the
+``clk_dac`` edge that lowers ``pd_valid`` on an underflow, or after
+``rst_dac_n`` falls, it still writes at the first two ``clk_core`` edges, and
+the samples from the third edge on are discarded. A
+``clk_dac`` edge that coincides with a ``clk_core`` edge may count on either
+side of it in both rules.
 
 After any of them both sides stop and clear their pointers through the
 handshake, and, while ``ENABLE`` is 1, a new session starts and the reader
