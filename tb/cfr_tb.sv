@@ -62,6 +62,11 @@ module cfr_tb;
   localparam int RESTART_CYCLES  = 48;       // clk_dac cycles until pd_valid returns
   localparam int DROP_CYCLES     = 4;        // clk_dac cycles until pd_valid falls after rst_core_n
   localparam int HELD_CYCLES     = 32;       // reg_ack of an access held across a reset
+  localparam int PIPELINE_CYCLES = 66;       // transfer edge to the FIFO write of its centre sample
+  localparam int START_EDGES     = 3;        // clk_dac edges from the fourth write to pd_valid
+  localparam int STOP_WRITES     = 2;        // clk_core edges that still write after the reader stops
+  localparam int HISTORY         = 4096;     // clock edges kept for the FIFO checks
+  localparam real EDGE_TOLERANCE = 0.0005;   // ns, edges closer than this race
 
   // PORTS
   logic        clk_core;
@@ -194,6 +199,29 @@ module cfr_tb;
   int          lost_mark;
   int          falls_mark;
 
+  // FIFO SESSION STATE
+  // Stream samples are tied to clk_core edges through the slot edges, so the first write of a
+  // session and the last write before a stop are known as edge numbers.
+  typedef enum int {FALL_UNKNOWN, FALL_UNDERFLOW} fall_rule_t;
+  real         core_edge_time [0:HISTORY-1];
+  real         dac_edge_time  [0:HISTORY-1];
+  longint      slot_edge      [0:MAX_SLOTS-1];   // clk_core edge that ended the slot
+  int          slot_reference;                   // latest slot with a known edge, -1 for none
+  longint      slot_seen_edge;                   // edge that saw the first sym_ready after watch_slot
+  longint      rise_edge;                        // clk_dac edge of rise_time
+  bit          session_open;                     // pd_valid rose, first sample not placed yet
+  longint      session_rise;
+  int          session_zeros;
+  int          session_first;                    // stream index of the last placed session's first sample
+  int          starts_checked;
+  fall_rule_t  fall_rule;
+  bit          stop_armed;                       // the test knows the last write of the next stop
+  bit          stop_pending;                     // pd_valid fell, next session not placed yet
+  bit          stop_known;
+  longint      stop_write;                       // clk_core edge of the last write before the stop
+  bit          discards_exact;
+  int          discards_expected;
+
   // REGISTER PORT STATE
   int  core_accesses;
   bit  access_core;
@@ -300,6 +328,7 @@ module cfr_tb;
     ready = judging ? sym_ready : 1'b0;
     valid = sym_valid;
     core_cycle++;
+    core_edge_time[core_cycle % HISTORY] = $realtime;
 
     if (!rst_core_n && core_reset_held && ready === 1'b1) begin
       fail("sym_ready high during core reset");
@@ -311,6 +340,7 @@ module cfr_tb;
 
     if (ready === 1'b1 && watch_slot) begin
       slot_time = $realtime;
+      slot_seen_edge = core_cycle;
       watch_slot = 0;
     end
     if (ready === 1'b1) begin
@@ -323,6 +353,8 @@ module cfr_tb;
         end else if (offering && sym_ptr < case_slots) begin
           accept_time[sym_ptr] = $realtime;
           accepted[sym_ptr] = 1;
+          slot_edge[sym_ptr] = core_cycle;
+          slot_reference = sym_ptr;
           sym_ptr++;
         end
         transfers++;
@@ -330,6 +362,8 @@ module cfr_tb;
         underruns_seen++;
         if (offering && sym_ptr < case_slots && sym_mem[sym_ptr][23]) begin
           accepted[sym_ptr] = 0;
+          slot_edge[sym_ptr] = core_cycle;
+          slot_reference = sym_ptr;
           sym_ptr++;
         end
       end
@@ -424,6 +458,79 @@ module cfr_tb;
     end
   endtask
 
+  // FIFO SESSIONS
+  function automatic longint write_edge(input int index);
+    return slot_edge[slot_reference] + PIPELINE_CYCLES + index - 4 * (slot_reference + 3 + case_head);
+  endfunction
+
+  function automatic bit edge_kept(input longint number);
+    return number > 0 && number <= core_cycle && number > core_cycle - HISTORY;
+  endfunction
+
+  // Counts the clk_dac edges after a clk_core edge, up to and including a given clk_dac edge. An
+  // edge that races the clk_core edge counts only in loose.
+  task automatic edges_after(input longint core_edge, input longint dac_edge, output int strict,
+                             output int loose);
+    real reference;
+    reference = core_edge_time[core_edge % HISTORY];
+    strict = 0;
+    loose = 0;
+    for (longint k = dac_edge; k > dac_edge - 64 && k > 0; k--) begin
+      if (dac_edge_time[k % HISTORY] > reference + EDGE_TOLERANCE) strict++;
+      if (dac_edge_time[k % HISTORY] > reference - EDGE_TOLERANCE) loose++;
+    end
+  endtask
+
+  // clear is 0 when a clk_core edge races the moment.
+  task automatic first_core_edge_after(input real moment, output longint number, output bit clear);
+    real next;
+    number = core_cycle + 1;
+    next = core_edge_time[core_cycle % HISTORY] + core_period;
+    clear = (next > moment + EDGE_TOLERANCE || next < moment - EDGE_TOLERANCE);
+    for (longint k = core_cycle; k > core_cycle - 8 && k > 0; k--) begin
+      if (core_edge_time[k % HISTORY] > moment) number = k;
+      if (core_edge_time[k % HISTORY] > moment - EDGE_TOLERANCE
+          && core_edge_time[k % HISTORY] < moment + EDGE_TOLERANCE) begin
+        clear = 0;
+      end
+    end
+  endtask
+
+  // The reader starts on four entries seen through a two-flop synchronizer, so pd_valid rises at
+  // the third clk_dac edge after the write of the session's fourth sample. A reader that starts
+  // on two or three entries rises one or two edges early.
+  task automatic session_placed(input int first);
+    longint fourth;
+    int strict;
+    int loose;
+    if (!session_open) return;
+    session_open = 0;
+    session_first = first;
+    if (slot_reference < 0) begin
+      fail($sformatf("%s: a FIFO session starts at sample %0d with no slot edge to place it", case_name, first));
+      return;
+    end
+    fourth = write_edge(first + 3);
+    if (!edge_kept(fourth)) begin
+      fail($sformatf("%s: the write of sample %0d is not in the edge history", case_name, first + 3));
+      return;
+    end
+    edges_after(fourth, session_rise, strict, loose);
+    starts_checked++;
+    if (strict > START_EDGES || loose < START_EDGES) begin
+      fail($sformatf("%s: pd_valid rose at clk_dac edge %0d after the write of sample %0d, the fourth of its session, expected edge %0d",
+                     case_name, strict, first + 3, START_EDGES));
+    end
+    if (stop_pending) begin
+      stop_pending = 0;
+      if (stop_known) begin
+        discards_expected += int'(write_edge(first) - stop_write - 1);
+      end else begin
+        discards_exact = 0;
+      end
+    end
+  endtask
+
   task automatic search_restart();
     int found;
     found = -1;
@@ -441,6 +548,7 @@ module cfr_tb;
     end else begin
       restarts++;
       skipped += found - last_index - 1;
+      session_placed(found);
       for (int k = 0; k < 4; k++) begin
         compare_sample(found + k, search_buf[k]);
       end
@@ -456,6 +564,7 @@ module cfr_tb;
     valid = judging ? pd_valid : 1'b0;
     data = judging ? pd_data : 32'h0;
     dac_cycle++;
+    dac_edge_time[dac_cycle % HISTORY] = $realtime;
 
     if (!rst_dac_n && dac_reset_held && valid === 1'b1) begin
       fail("pd_valid high during dac reset");
@@ -487,13 +596,39 @@ module cfr_tb;
 
     if (valid === 1'b1 && !pd_prev_valid && watch_rise) begin
       rise_time = last_dac_edge;
+      rise_edge = dac_cycle - 1;
       watch_rise = 0;
+    end
+
+    // sessions and stops
+    if (valid === 1'b1 && !pd_prev_valid) begin
+      session_open = 1;
+      session_rise = dac_cycle - 1;
+      session_zeros = 0;
+    end else if (valid !== 1'b1 && pd_prev_valid) begin
+      if (stop_pending) begin
+        discards_exact = 0;
+      end
+      stop_pending = 1;
+      session_open = 0;
+      if (stop_armed) begin
+        stop_known = 1;
+        stop_armed = 0;
+      end else if (fall_rule == FALL_UNDERFLOW) begin
+        first_core_edge_after(last_dac_edge, stop_write, stop_known);
+        stop_write += STOP_WRITES - 1;
+      end else begin
+        stop_known = 0;
+      end
     end
 
     if (valid === 1'b1) begin
       case (pd_mode)
         PD_ALIGN: begin
-          if (data != 0) begin
+          if (data == 0) begin
+            session_zeros++;
+          end else begin
+            session_placed(case_first - session_zeros);
             compare_sample(case_first, data);
             pd_index = case_first + 1;
             last_index = case_first;
@@ -698,6 +833,10 @@ module cfr_tb;
     skipped_mark = skipped;
     lost_mark = search_lost;
     falls_mark = valid_falls;
+    discards_exact = 1;
+    discards_expected = 0;
+    stop_pending = 0;
+    stop_armed = 0;
   endtask
 
   // Samples are discarded from the cycle in which ENABLE took effect, at most five cycles before
@@ -719,7 +858,10 @@ module cfr_tb;
     end
   endtask
 
-  task automatic discard_check(input string label);
+  // With exact set, every stop since the mark must have a known last write, and the count must be
+  // the number of clk_core edges from each such write to the first write of the next session,
+  // less one. Without it the count is only bounded by the samples that were not delivered.
+  task automatic discard_check(input string label, input bit exact = 1);
     logic [31:0] data;
     int counted;
     int missing;
@@ -727,12 +869,21 @@ module cfr_tb;
     reg_read(DISCARD_COUNT, data);
     counted = data[15:0] - discards_mark;
     missing = skipped - skipped_mark;
-    low = missing - (search_lost - lost_mark) - FIFO_ENTRIES * (valid_falls - falls_mark);
-    if (low < 1 && valid_falls > falls_mark) low = 1;
     $display("NOTE %s: DISCARD_COUNT grew by %0d, %0d samples not delivered over %0d stops", label,
              counted, missing, valid_falls - falls_mark);
-    if (counted > missing || counted < low) begin
-      fail($sformatf("%s: DISCARD_COUNT grew by %0d, expected %0d to %0d", label, counted, low, missing));
+    if (exact) begin
+      if (!discards_exact || stop_pending || session_open) begin
+        fail($sformatf("%s: a stop left its last write unknown, so DISCARD_COUNT cannot be checked exactly",
+                       label));
+      end else if (counted != discards_expected) begin
+        fail($sformatf("%s: DISCARD_COUNT grew by %0d, expected %0d", label, counted, discards_expected));
+      end
+    end else begin
+      low = missing - (search_lost - lost_mark) - FIFO_ENTRIES * (valid_falls - falls_mark);
+      if (low < 1 && valid_falls > falls_mark) low = 1;
+      if (counted > missing || counted < low) begin
+        fail($sformatf("%s: DISCARD_COUNT grew by %0d, expected %0d to %0d", label, counted, low, missing));
+      end
     end
   endtask
 
@@ -748,6 +899,7 @@ module cfr_tb;
   task automatic reset_core(input int length_ns = RESET_NS);
     real asserted;
     rst_core_n = 0;
+    slot_reference = -1;
     asserted = $realtime;
     expect_valid = 0;
     underruns_seen = 0;
@@ -766,7 +918,15 @@ module cfr_tb;
     rst_core_n = 1;
   endtask
 
+  // The writer still writes at the first STOP_WRITES clk_core edges after the reader stops.
   task automatic reset_dac(input int length_ns = RESET_NS);
+    longint first_edge;
+    bit clear;
+    if (pd_valid === 1'b1) begin
+      first_core_edge_after($realtime, first_edge, clear);
+      stop_write = first_edge + STOP_WRITES - 1;
+      stop_armed = clear;
+    end
     rst_dac_n = 0;
     #1;
     if (pd_valid !== 1'b0) begin
@@ -793,6 +953,7 @@ module cfr_tb;
 
   task automatic reset_all();
     expect_valid = 0;
+    slot_reference = -1;
     underruns_seen = 0;
     rst_core_n = 0;
     rst_dac_n = 0;
@@ -855,6 +1016,7 @@ module cfr_tb;
       accepted[k] = 0;
     end
     sym_ptr = 0;
+    slot_reference = -1;
     slot_locked = 0;
     pd_mode = PD_ALIGN;
     pd_prev_valid = 0;
@@ -1086,6 +1248,12 @@ module cfr_tb;
     bit completed;
     bit late_ack;
     int target;
+    real enable_acked;
+    longint zero_edge;
+    longint fourth;
+    bit clear;
+    int strict;
+    int loose;
     power_up();
     load_case("workload");
     configure();
@@ -1100,6 +1268,7 @@ module cfr_tb;
     fork
       begin
         reg_access(1, CTRL, ENABLE, data, done, HELD_CYCLES);
+        enable_acked = $realtime;
         if (!done) fail("write pending across a core reset was not completed");
       end
       begin
@@ -1111,7 +1280,11 @@ module cfr_tb;
         offering = 0;
         completed = !access_pending;
         reset_core();
+        first_core_edge_after($realtime, zero_edge, clear);
+        zero_edge++;
+        if (!clear) fail("rst_core_n rose on a clk_core edge, so cycle 0 is not known");
         watch_rise = 1;
+        watch_slot = 1;
         case_first = 0;
         for (int k = 0; k < 64; k++) exp_mem[k] = 0;
         pd_mode = PD_ALIGN;
@@ -1133,6 +1306,29 @@ module cfr_tb;
     if (rise_time < earliest - 0.01) begin
       fail($sformatf("pd_valid rose %0.1f ns before the first sample written after the core reset could have reached it",
                      earliest - rise_time));
+    end
+
+    // The FIFO start at exact edges. ENABLE is set before cycle DEPTH + 2, so sample k, offered in
+    // cycle DEPTH + 2 + k, is either discarded or written at the edge that ends its cycle. The
+    // session's first write therefore follows DISCARD_COUNT discards, and pd_valid must rise at
+    // the third clk_dac edge after the write of its fourth sample.
+    reg_read(DISCARD_COUNT, data);
+    fourth = zero_edge + depth + 3 + data[15:0] + 3;
+    $display("NOTE %0d samples discarded after the core reset", data[15:0]);
+    if (watch_slot || (slot_seen_edge - 1 - zero_edge) % 4 != 0) begin
+      fail("the first sym_ready after the core reset is not in a slot counted from cycle 0");
+    end
+    if (!edge_kept(zero_edge + depth + 2) || enable_acked > core_edge_time[(zero_edge + depth + 2) % HISTORY]) begin
+      fail("the write of ENABLE was acknowledged after cycle DEPTH + 2; the test lost its timing");
+    end else if (!edge_kept(fourth) || fourth > core_cycle) begin
+      fail($sformatf("DISCARD_COUNT %0d puts the fourth write after the first pd_valid", data[15:0]));
+    end else begin
+      edges_after(fourth, rise_edge, strict, loose);
+      starts_checked++;
+      if (strict > START_EDGES || loose < START_EDGES) begin
+        fail($sformatf("pd_valid rose at clk_dac edge %0d after the fourth write that DISCARD_COUNT %0d implies, expected edge %0d",
+                       strict, data[15:0], START_EDGES));
+      end
     end
     gap_allowed = 0;
     wait_dac(depth + 40);
@@ -1256,7 +1452,9 @@ module cfr_tb;
       wait_dac(20);
     end
     wait_index(last_index + 300);
-    discard_check("dac resets in the restart");
+    // A session cut short by the second reset writes samples that never reach the port, and how
+    // many is not given at the port, so the count is only bounded here.
+    discard_check("dac resets in the restart", 0);
     if (restarts < 15) begin
       fail($sformatf("only %0d restarts after 15 dac resets", restarts));
     end
@@ -1661,10 +1859,15 @@ module cfr_tb;
     status_expect(FIFO_RUNNING, 1);
     discard_mark();
 
-    // clk_dac stopped: the FIFO overflows and the session restarts
+    // clk_dac stopped: the FIFO overflows and the session restarts. Once the reader has been
+    // frozen long enough the writer sees its pointer exactly, so it writes up to 16 samples past
+    // the one that the last clk_dac edge put on pd_data.
     gap_allowed = 1;
     dac_stopped = 1;
     wait_core(60);
+    if (pd_mode != PD_TRACK) fail("the stream was not tracked when clk_dac stopped");
+    stop_write = write_edge(pd_index + FIFO_ENTRIES);
+    stop_armed = 1;
     dac_stopped = 0;
     dac_realign = 1;
     wait_dac(40);
@@ -1672,20 +1875,59 @@ module cfr_tb;
     status_expect(FIFO_OVERFLOW, 1);
     reg_write(STATUS, 32'h0000_0004);
     status_expect(FIFO_OVERFLOW, 0);
+    discard_check("overflow");
+    discard_mark();
 
     // clk_dac ten percent fast: the FIFO runs dry
+    fall_rule = FALL_UNDERFLOW;
     dac_period = core_period * 0.9;
     wait_dac(300);
     dac_period = core_period;
     set_dac_phase(core_period / 3.0);
     wait_dac(40);
     wait_index(last_index + 200);
+    fall_rule = FALL_UNKNOWN;
     status_expect(FIFO_UNDERFLOW, 1);
     reg_write(STATUS, 32'h0000_0008);
     status_expect(FIFO_UNDERFLOW, 0);
     status_expect(FIFO_OVERFLOW, 0);
-    discard_check("overflow and underflow");
+    discard_check("underflow");
     $display("NOTE %0d restarts, %0d samples not delivered", restarts, skipped);
+  endtask
+
+  // Capture starts with the enable, so capture entry 0 holds the first sample offered while
+  // enabled, and every sample from it up to the first one on pd_data was discarded.
+  task automatic test_capture_start();
+    logic [31:0] data;
+    logic [31:0] pointer;
+    int near;
+    int last_sample;
+    int offered_first;
+    int counted;
+    power_up();
+    load_case("raw");
+    configure();
+    start_stream(CAPTURE_RUN);
+    wait_index(case_first + 300);
+    reg_write(CTRL, ENABLE);
+    near = pd_index;
+    reg_read(CAPTURE_POINTER, pointer);
+    status_expect(CAPTURE_WRAPPED, 0);
+    status_expect(FIFO_RUNNING, 1);
+    capture_locate(pointer, near, last_sample);
+    reg_read(DISCARD_COUNT, data);
+    counted = data[15:0];
+    if (restarts != 0) fail("the stream restarted before the discards of its start were counted");
+    if (last_sample >= 0) begin
+      offered_first = last_sample - int'(pointer) + 1;
+      $display("NOTE first sample offered %0d, first on pd_data %0d, DISCARD_COUNT %0d", offered_first,
+               session_first, counted);
+      if (counted != session_first - offered_first) begin
+        fail($sformatf("DISCARD_COUNT %0d at the start of the stream, expected %0d from capture entry 0",
+                       counted, session_first - offered_first));
+      end
+    end
+    wait_index(pd_index + 100);
   endtask
 
   // MAIN
@@ -1747,6 +1989,25 @@ module cfr_tb;
     last_reg_edge = 0.0;
     dac_stopped = 0;
     dac_realign = 0;
+    slot_reference = -1;
+    slot_seen_edge = 0;
+    rise_edge = 0;
+    session_open = 0;
+    session_rise = 0;
+    session_zeros = 0;
+    session_first = 0;
+    starts_checked = 0;
+    fall_rule = FALL_UNKNOWN;
+    stop_armed = 0;
+    stop_pending = 0;
+    stop_known = 0;
+    stop_write = 0;
+    discards_exact = 1;
+    discards_expected = 0;
+    for (int k = 0; k < HISTORY; k++) begin
+      core_edge_time[k] = 0.0;
+      dac_edge_time[k] = 0.0;
+    end
     for (int k = 0; k < MAX_SLOTS; k++) begin
       accepted[k] = 0;
       accept_time[k] = 0.0;
@@ -1786,6 +2047,7 @@ module cfr_tb;
       "pulse":      dac_phase = core_period * 0.051;
       "capture":    dac_phase = core_period * 0.384;
       "coeffs":     dac_phase = core_period * 0.857;
+      "capture_start": dac_phase = core_period * 0.566;
       default:      dac_phase = core_period * 0.5;
     endcase
     if ($value$plusargs("dac_phase_ns=%f", dac_phase)) begin
@@ -1820,11 +2082,14 @@ module cfr_tb;
       "capture":    test_capture();
       "coeffs":     test_coeffs();
       "fifo":       test_fifo();
+      "capture_start": test_capture_start();
       default:      fail({"unknown test ", test_name});
     endcase
 
     $display("NOTE %s: %0d samples compared, %0d symbols accepted, %0d underruns, %0d bridge accesses, %0t ns",
              test_name, compared, transfers, underruns_seen, core_accesses, $time);
+    $display("NOTE %s: %0d FIFO starts checked against the write of their fourth sample", test_name,
+             starts_checked);
     finished = 1;
     if (errors == 0) begin
       $display("BENCH PASS");
