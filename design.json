@@ -76,6 +76,7 @@
       "+test=peaks",
       "+test=pulse",
       "+test=capture",
+      "+test=capture_start",
       "+test=coeffs",
       "+test=fifo"
     ]

@@ -25,22 +25,24 @@ module cfr_capture (
   logic [31:0] write_data;
   logic        write_now;
   logic        run_seen;
+  logic [10:0] entry;                      // entry of a sample offered now
 
   // WRITE POINTER
+  // The clear comes in the first cycle of a run, which can also offer a sample: that sample
+  // goes to entry 0.
   assign write_now = capture_run & enable & sample_valid;
+  assign entry = capture_clear ? 11'd0 : pointer;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pointer <= 11'd0;
       wrapped <= 1'b0;
+    end else if (write_now) begin
+      pointer <= entry + 11'd1;
+      wrapped <= (wrapped & ~capture_clear) | (entry == 11'h7FF);
     end else if (capture_clear) begin
       pointer <= 11'd0;
       wrapped <= 1'b0;
-    end else if (write_now) begin
-      pointer <= pointer + 11'd1;
-      if (pointer == 11'h7FF) begin
-        wrapped <= 1'b1;
-      end
     end
   end
 
@@ -50,14 +52,14 @@ module cfr_capture (
       write_select <= 4'd0;
     end else begin
       for (int buffer = 0; buffer < 4; buffer++) begin
-        write_select[buffer] <= write_now & (pointer[10:9] == 2'(buffer));
+        write_select[buffer] <= write_now & (entry[10:9] == 2'(buffer));
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (write_now) begin
-      write_row  <= pointer[8:0];
+      write_row  <= entry[8:0];
       write_data <= sample_data;
     end
   end
