@@ -232,6 +232,7 @@ def main():
     if pulse_x0 - core_x0 >= MIN_WEST_BAND:
         arrangement = "middle band"
         pulse_orientation = "R0"
+        delay_orientation = "R0"
         pulse_channel = channel
         pulse_top = top_edge_nearest(band_middle + wide_h / 2)
         delay_x0 = guard_x0
@@ -241,6 +242,11 @@ def main():
         # global routing then overflowed on a third fewer edges than with R0.
         arrangement = "row north of the keep-out"
         pulse_orientation = "MX"
+        # The delay line is mirrored as well, so that its write port faces the
+        # shaper in the middle band and its read port faces the cancellation
+        # south of the row. In R0 its 32 read bits ran up the east channel and
+        # overflowed at its south mouth (run L21).
+        delay_orientation = "MX"
         pulse_channel = snap_up(PULSE_CHANNEL, SITE_WIDTH)
         pulse_x0 = core_x0
         pulse_top = top_edge_above(guard_y1 + MACRO_CHANNEL + wide_h)
@@ -260,7 +266,8 @@ def main():
     delay_y0 = delay_top - short_h
     if capture_y0 - delay_top < MACRO_CHANNEL:
         sys.exit("floorplan: the delay line does not fit north of the keep-out")
-    placements.append(("delay", macros["delay"][0], SHORT_SRAM, delay_x0, delay_y0, short_w, short_h, "R0"))
+    placements.append(("delay", macros["delay"][0], SHORT_SRAM, delay_x0, delay_y0, short_w, short_h,
+                       delay_orientation))
 
     # CHANNEL BLOCKAGES
     # Logic is kept out of channels between macros, except in the 200 um at the
