@@ -297,8 +297,10 @@ the plan alone.
      - The delay line faces its write pins away from the shaper and its read
        pins away from ``cfr_cancel``, adding about 0.6 to 0.9 mm to 64 bits.
      - low
-     - None yet. Mirroring it is the fix, not tried.
-     - Sign-off slack in every mode and corner.
+     - Mirrored (MX) from run L21. In R0 the read data also ran up the
+       channel west of the delay line and overflowed at the keep-out corner.
+     - Global-route overflow 360 to 52 tracks, flow setup slack +1.15 to
+       +1.60 ns (runs/congestion.rst); sign-off slack on L21.
    * - A1.5
      - The 48 side pins on met3 of the mirrored pulse tables fall between
        met3 routing tracks.
@@ -315,6 +317,109 @@ the plan alone.
      - Each chain now starts with its share of the smaller domains and ends
        in ``clk_core`` (run L16).
      - Sign-off crossings and ``scripts/check_floorplan.py`` on L17.
+
+Review of the design as built
+=============================
+
+The signed-off design of run L17 (``N_CPG`` = 5, the mirrored macro row and
+the tree builder's clock) was reviewed once more from the requirements, the
+specification, the run records, the constraints and the flow settings,
+looking for faults that chip integration would meet. Nothing was run for
+the review. Its cases are B1 to B6. Their fixes were judged on layout L21
+and its whole sign-off run (runs/signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - B1
+     - Both scan modes gave the three clock pins one ideal tester edge with
+       50 ps of hold uncertainty. At ss ``clk_core`` reached its sinks at
+       2.65 to 2.89 ns and ``clk_dac`` at 0.75 to 0.80 ns, and about 100
+       ``clk_dac`` to ``clk_core`` crossings held only through padding
+       repaired to +0.1 ns on placement parasitics (sign-off's worst hold
+       +0.064 ns). A 0.15 ns lag of ``clk_core`` at the top failed them, and
+       no document gave the top a limit.
+     - medium
+     - The top may deliver the tester edge to the three pins up to 0.3 ns
+       apart in either order, derived in *cfr plan*, Constraints. Both scan
+       constraint files time every ordered pair of clocks with it as
+       inter-clock uncertainty. Scan-mode hold is repaired after the tree and
+       again on the global routes. The integration notes state the limit.
+     - Whole sign-off in ``scan_shift`` and ``scan_capture`` at ss, tt and
+       ff; the hold report.
+     - Passed on L20, worst hold in the scan modes +0.070 ns; 291 hold
+       buffers, 0.51% of cell area.
+   * - B2
+     - The delivered constraints took their port budgets from a helper of the
+       sign-off installation, which references the mean clock arrival only
+       when the tree is flagged built. Read on the netlist and SPEF without
+       the flag, ``sym_`` hold slack fell by 2.77 ns at ss and ``pd_`` setup
+       by 0.78 ns.
+     - medium
+     - The flow, sign-off and the hand-off all reference each port budget to
+       the register nearest the mean clock arrival. The flow reads the
+       constraints again once the tree is built and carries the reference
+       pins in its stage constraints. ``make views`` writes stand-alone
+       constraints with those pins resolved on the routed extraction.
+     - The view check: a fresh timing session from the view folder alone
+       against sign-off's port slacks, and its bad input (the unresolved
+       file).
+     - Passed on L20 (runs/signoff.rst).
+   * - B3
+     - The hold and clock reports passed one extraction to every corner, so
+       their ss and ff rows differed only in library. The hand-off set
+       lacked the chain order and the hold report, and the integration notes
+       quoted an older run.
+     - low
+     - Each corner is timed on its own extraction with the RC rules that
+       sign-off pairs with it, and every row names its file. The chain order
+       and hold report are views, and the notes come from the release
+       layout.
+     - Clock and hold reports on L20; ``make views``.
+     - Passed on L20.
+   * - B4
+     - The written reason of the SRAM address and mask slew exception said
+       the constraints hold these pins to 0.25 ns, but the only limit was
+       0.75 ns on the whole design. Port-1 address pins of the capture
+       macros sit 320 to 420 um below the register channel. On L17 the
+       worst SRAM input reached 0.539 ns at ss, with 355 pins over 0.25 ns.
+     - low
+     - A limit of 0.25 ns on every SRAM input at every corner, derived in
+       *cfr plan*, SRAM input slew. The flow's run-time Liberty copies carry
+       it, so repair sizes and buffers the drivers; ``make signoff`` fails
+       above it; the written reason says what is true.
+     - ``scripts/sram_slew.py`` at ss, tt and ff, and its bad input (one
+       address net heavily loaded).
+     - Passed on L20, worst 0.179 ns at ss.
+   * - B5
+     - Global routing left 276 overflowed tracks on 263 edges on L17, while
+       the south-west fifth of the core holds only taps.
+     - low
+     - The cause was the 60 um channel west of the delay line, the only
+       east-side path between the bands, which also carried the delay line's
+       read data. It is now 100 um, the delay line is mirrored (A1.4), the
+       pulse-row channels are 80 um with blocked mouths, and the placement
+       density is 0.50.
+     - Global-route overflow and the congestion picture
+       (runs/congestion.rst).
+     - 52 tracks on 50 edges on L21, each at most three over, with free
+       tracks; 0 detailed-routing violations. Still open and listed there
+       with its cause.
+   * - B6
+     - The cell count in the limits stood as a pending miss, though sign-off
+       fails only at 1.5 times it.
+     - low
+     - The row is gone. The plan's sizing section and the README give the
+       design's own size against the estimate.
+     - None needed.
+     - Done.
 
 Cases worked through that held: the outline and both utilization figures,
 the guard, channel widths and macro fits, the 6.9 um edge rule, pin counts

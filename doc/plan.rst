@@ -259,6 +259,33 @@ delay is not known. Data change half a cycle after the edge, so hold at the
 registering flop is not a concern. Capture reads on ``clk_reg`` (50 ns) have
 more than 20 ns.
 
+SRAM input slew
+---------------
+
+The macros' Liberty views are characterized for input slews up to 0.04 ns
+only, with setup and hold tables that do not change over that range, and
+they limit the address and mask pins to 0.04 ns, which no standard cell can
+drive. No view tells how a slower edge moves the instant at which the macro
+samples. We take that instant to lie anywhere between 30% and 70% of the
+supply, so an edge with a 10-90% slew ``s`` can move it by up to
+``s/4`` either way. This error must stay inside the 0.1 ns hold margin
+that the flow repairs to at every endpoint, the macro pins included. We
+limit every SRAM data, address, select and write-enable input to 0.25 ns at
+every corner, which keeps the error to 0.0625 ns and leaves a third of the
+margin for the difference between the flow's estimate and extraction.
+
+- The flow's run-time copies of the macro Liberty views carry this limit on
+  each input pin in place of the kit's 0.04 ns, so that repair sizes and
+  buffers the drivers to it (with the 30% slew margin, to 0.175 ns at the
+  slow corner).
+- ``scripts/sram_slew.py`` measures the slew at every SRAM input pin of the
+  routed design at ss, tt and ff, each on its own extraction, and
+  ``make signoff`` fails above the limit. On run L20 the worst pin was
+  0.179 ns at ss (``din0[28]`` of pulse table 2, driven by a ``buf_2``
+  through 47 um of wire), 0.108 ns at tt and 0.081 ns at ff.
+- Sign-off holds these pins to the constraints' design-wide 0.75 ns, as its
+  macro-pin exception says.
+
 Clocks, resets and modes
 ========================
 
@@ -348,6 +375,16 @@ all three modes.
 - Scan modes: the tester drives all three clock pins from one clock, so all
   cross-domain paths are timed for setup and hold. Ports have 25% of the period
   (10 ns) as input and output delay.
+- Scan modes, tester-clock skew: the top brings the tester clock to the three
+  pins on branches of its own, ``clk_core`` at the north centre and
+  ``clk_dac`` on the east edge 2.7 mm away. We allow the three pins to see
+  the tester edge up to 0.3 ns apart, in either order. The figure is the
+  on-chip variation of two top-level branches of up to 3.0 ns insertion each
+  at ss (the block's own ``clk_dac`` limit), one early and one late by the
+  5% derate, 2 x 0.15 ns. Each ordered pair of the three clocks gets it as
+  inter-clock uncertainty, on top of the clock's own: 0.35 ns for hold, and
+  0.7 ns (into ``clk_core`` and ``clk_dac``) or 1.8 ns (into ``clk_reg``)
+  for setup. The integration notes give the top this limit.
 
 Clock trees
 ===========
@@ -362,11 +399,48 @@ gate does not add a second level above it. The tree builder balances the
 leaves of every gate against those of all the others, and the macro clock
 pins are sinks of the same tree.
 
+The trees are built to the budget below. The skew limit is split in two
+halves: the builder is bound to half of it, and the other half is left for
+routing, extraction at the slow corner and the 5% derates. Insertion is
+measured at ss, where it is largest. Each budget is the specification's
+limit less a margin for the difference between the builder's estimate and
+the extracted tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - setting
+     - value and reason
+   * - cells
+     - inverter pairs: ``inv_4``, ``inv_6``, ``inv_8``, ``inv_12``,
+       ``inv_16``, ``clkinv_4``, ``clkinv_8``, ``clkinv_16``. An inverter
+       pair has less delay than a buffer of the same drive. A tree of
+       clock buffers reached the ``clk_core`` sinks 1.0 to 1.1 ns later
+       (runs L18 and L18g in runs/congestion.rst).
+   * - skew bound at the builder
+     - 0.3 ns, half of the 0.6 ns limit. Without a bound the builder spends
+       skew on timing.
+   * - clustering and slew
+     - the builder's own: clusters fill to the fanout limit, and the slew
+       aim comes from the libraries. A 0.2 ns slew aim at the register pins
+       added up to 1.2 ns of insertion (run L18b), and the typical clock-pin
+       slew stays under sign-off's 150 ps without it.
+   * - layers
+     - ``met3`` and ``met4`` for every clock net. The upper half of the tree
+       levels get double width and spacing.
+   * - insertion budget at ss
+     - ``clk_core`` 3.1 ns, ``clk_reg`` 3.1 ns, ``clk_dac`` 2.6 ns: the
+       limits less 0.4 ns, since the extracted tree at the slow corner came
+       0.1 to 0.3 ns later than the builder's estimate (runs L17 and L20).
+   * - skew budget at ss
+     - 0.3 ns at the builder, 0.6 ns after extraction with derates.
+
 The project's clock report (``scripts/clock_report.py``) judges skew and
 insertion against the limits in every mode and at every corner, from the
-clock pin to every register and macro clock pin. On the routed design of run
-L17, with the flow's own extraction and the derates, it passed everywhere and
-gave the same latencies in all three modes:
+clock pin to every register and macro clock pin, each corner on its own
+extraction. On the routed design of run L20 it passed everywhere and gave
+the same latencies in all three modes:
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +451,17 @@ gave the same latencies in all three modes:
      - skew at ss
      - latency at ff
    * - ``clk_core``
-     - 2.65 to 2.89 ns
-     - 0.24 ns
-     - 1.03 to 1.16 ns
+     - 2.58 to 2.79 ns
+     - 0.21 ns
+     - 0.98 to 1.08 ns
    * - ``clk_reg``
-     - 1.09 to 1.44 ns
-     - 0.35 ns
-     - 0.43 to 0.57 ns
+     - 1.22 to 1.40 ns
+     - 0.18 ns
+     - 0.48 to 0.56 ns
    * - ``clk_dac``
-     - 0.75 to 0.80 ns
-     - 0.05 ns
-     - 0.32 to 0.35 ns
+     - 0.75 to 0.84 ns
+     - 0.09 ns
+     - 0.30 to 0.34 ns
 
 - ``clk_reg`` serves the register channel and the capture row, where all of
   its sinks lie.
@@ -399,32 +473,20 @@ gave the same latencies in all three modes:
   from the scan-mode hold repair (see `Test`_). The reverse direction has
   hold slack, and chain crossings are covered by their lockup latches.
 
-The clk_core trunk
-------------------
-
-The plan first called for a placed ``clk_core`` trunk, with large clock
-buffers and double-width, double-spacing wires on met3 and met4, the gates
-moved onto taps of the trunk, and the leaves of each gate built by the tree
-builder. We built and measured it. The trunk reached every gate within 3 ps,
-1.32 ns after the pin (runs L3 to L9, at ``N_CPG`` = 4). The leaves behind
-each gate were built alone, however, and at ``N_CPG`` = 5 the CPG pool and
-capture groups each span most of the die behind a single gate. Their leaves
-ended 2.54 to 4.21 ns after the pin at ss, with 277 hold buffers (run L11),
-which misses both the skew and the insertion limit. The tree builder,
-balancing the leaves of all gates together, gave 2.47 to 3.02 ns at ss
-(0.55 ns skew) with 214 hold buffers in all, 107 of them from the scan-mode
-pass (run L15).
-
-We therefore use the tree builder's tree. The trunk script stays in flow/
-(``flow/clock_trunk.tcl``) and is selected by setting ``CLOCK_TREE_HOOK`` to
-it.
+The plan first called for a placed ``clk_core`` trunk with one gate level
+at its taps. We built and measured it in runs L3 to L11. At ``N_CPG`` = 5 the
+CPG pool and capture groups each span most of the die behind a single gate,
+and their leaves ended 2.54 to 4.21 ns after the pin at ss, which misses both
+limits (runs/clock_tree.rst). The trunk scripts were taken out of the flow
+after commit ``c5e2b02``, where they can still be found.
 
 Floorplan
 =========
 
-The figures in this section are those of the floorplan of run L17, generated
+The figures in this section are those of the floorplan of run L21, generated
 by ``flow/floorplan.py`` from the synthesized netlist at ``N_CPG`` = 5, and
-of the placed design of the same run.
+of the placed design of the same run. The outline has not changed since run
+L17.
 
 Outline
 -------
@@ -480,7 +542,7 @@ gives.
    * - placed, synthesized cells and macros
      - 48.0% of the placeable core, 43.3% of the whole core
    * - placed, all cells with taps and repair
-     - 49.7% of the placeable core, 44.9% of the whole core
+     - 49.8% of the placeable core, 45.0% of the whole core
 
 Sign-off counts the whole core, keep-out included, so its figure is
 48% x ``A_placeable / (A_placeable + A_guard)``, 43.3% here. The floorplan
@@ -495,14 +557,15 @@ row just above the guard, whose lower rail would cross the blockage edge.
 
 The south-west corner is left open to placement, because the measured
 insertion, not the wire length from the pin, is the limit (*cfr design
-review*, A1.1). On run L17 the placer put only tap cells there.
+review*, A1.1). On runs L17 to L21 the placer put only tap cells there.
 
 Macro arrangement
 -----------------
 
-Macros are placed on the manufacturing grid with channels of 60.26 um (60 um
-rounded up to whole sites), and every top edge lies 0.8 um above a multiple
-of 6.9 um.
+Macros are placed on the manufacturing grid, and every top edge lies 0.8 um
+above a multiple of 6.9 um. The capture row has channels of 60.26 um (60 um
+rounded up to whole sites), the pulse row 80.04 um, and the channel west of
+the delay line is 100.28 um.
 
 .. list-table::
    :header-rows: 1
@@ -535,15 +598,15 @@ of 6.9 um.
    * - pulse table 1
      - ``u_cpg_pool.g_table[1].u_table.u_macro``
      - MX
-     - 747.96, 812.46 to 1,431.06, 1,229.00
+     - 767.74, 812.46 to 1,450.84, 1,229.00
    * - pulse table 2
      - ``u_cpg_pool.g_table[2].u_table.u_macro``
      - MX
-     - 1,491.32, 812.46 to 2,174.42, 1,229.00
+     - 1,530.88, 812.46 to 2,213.98, 1,229.00
    * - delay line
      - ``u_delay.u_line.u_macro``
-     - R0
-     - 2,234.68, 810.80 to 2,714.46, 1,208.30
+     - MX
+     - 2,314.26, 810.80 to 2,794.04, 1,208.30
 
 - North: a channel of 83.12 um under the north edge holds ``cfr_regs``, the
   bridge and the capture read mux. Below it the four capture buffers stand
@@ -555,13 +618,21 @@ of 6.9 um.
   writes, faces the band under the capture row, and port 1's data faces the
   band south of the row. Copy ``k`` serves CPG ``2k`` on port 0 and CPG
   ``2k + 1`` on port 1.
-- Delay line: in the fourth column, one channel above the guard. A strip of
-  203.32 um is left between it and the east edge.
+- Delay line: east of the pulse row, one channel above the guard, mirrored
+  (MX) so that its write port faces the shaper in the middle band and its
+  read port faces ``cfr_cancel`` south of the row. In R0 its read data ran up
+  the channel west of it and overflowed at the keep-out corner (run L21). A
+  strip of 123.74 um is left between it and the east edge for the ``pd_``
+  pins.
 - Logic: the stream runs from west to east in the band of 259.66 um between
   the pulse row and the capture row (symbol input, shaper, detector, error
-  unit). The placer puts the five CPGs in the band south of the pulse row,
-  and ``cfr_cancel`` and ``cfr_out_fifo`` below pulse table 2, next to the
-  north-west corner of the keep-out guard (run L17).
+  unit). The placer puts the five CPGs, ``cfr_cancel`` and ``cfr_out_fifo``
+  in the band south of the pulse row, west of the keep-out guard (run L21).
+- Channels: the channel west of the delay line is the only way on the east
+  side between the middle band and the band south of the pulse row, and at
+  60 um it overflowed from end to end (run L17). It is 100 um wide. The pulse
+  row's channels are 80 um, because both neighbours' side address pins sit
+  in their upper part (runs/congestion.rst).
 
 Two pulse tables fit side by side west of the guard. Three in a row need
 3 x 683.1 um plus two channels, 2,170 um, while the core holds only
@@ -578,7 +649,9 @@ but five of its address bits sit low on the east edge and two on the south
 edge near the east corner. The MX pulse tables have these sides mirrored
 from north to south. Soft blockages fill the channels between neighbouring
 macros, except the 200 um where the side address pins are (the bottom of an
-R0 macro, the top of an MX one).
+R0 macro, the top of an MX one). The last 40 um at the channel's mouth stay
+blocked too, since cells there took the tracks of the nets entering the
+channel (global-route overflow fell from 57 to 15 tracks, runs L19 and L20).
 
 Pins
 ----
@@ -640,11 +713,11 @@ Test
 ====
 
 - Eight scan chains, stitched by location after the first global placement,
-  with lengths within 5% of each other. In run L17 they hold 582 or 583
+  with lengths within 5% of each other. In run L20 they hold 582 or 583
   flops each, 4,663 in all.
 - Each chain starts with its share of the ``clk_reg`` and ``clk_dac`` flops
   and ends in ``clk_core``, with a ``dlxtn`` lockup latch at each change of
-  domain. In run L17 chain 0 holds 272 ``clk_reg`` flops and then 311
+  domain. In run L20, as in L17, chain 0 holds 272 ``clk_reg`` flops and then 311
   ``clk_core``, chain 1 holds 64 ``clk_dac`` and then 519 ``clk_core``, and
   chains 2 to 7 are ``clk_core`` only, so two latches are needed.
 - Every change of domain is therefore between ``clk_core`` and one of the
@@ -660,8 +733,10 @@ Test
   introduced the present order.
 - No chain ends on the first stage of a synchronizer, to avoid driving a
   ``scan_out`` pin from a flop that can go metastable.
-- Hold in the scan modes is repaired once more after the clock tree, under
-  the ``scan_capture`` constraints (101 buffers in run L17). The ``func``
+- Hold in the scan modes is repaired twice more, under the
+  ``scan_capture`` constraints with the tester-clock skew: after the clock
+  tree on placement parasitics, and again on the global routes in a session
+  of its own (116 and 75 buffers in run L20). The ``func``
   repair cannot see these paths, and sign-off found hold misses on the
   ``clk_dac`` to ``clk_core`` crossings in the test modes, down to -1.35 ns
   at ss on 47 endpoints (run L13).
