@@ -40,8 +40,10 @@ views: layout
 floorplan: synth
 
 # CHECKS
+# The locked goals include the die area, which only a run on the layout measures, so they are
+# judged in the whole sign-off run.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out build/signoff/early -j $(SIGNOFF_THREADS)
