@@ -91,15 +91,15 @@ scan-shift-self-test:
 	$(CHECK_PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 		--work $(abspath $(CHECK_DIR))/scan_lockup --self-test tests/cases/scan_no_lockup.txt
 
-clock-report:
+clock-report: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/clock
 
-clock-report-self-test:
+clock-report-self-test: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
 
-hold-report:
+hold-report: parasitics
 	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/hold
 
@@ -109,11 +109,11 @@ hold-report-self-test:
 # SRAM input slew limit, every corner
 SRAM_SLEW_LIMIT_NS ?= 0.25
 
-sram-slew:
+sram-slew: parasitics
 	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
 		--spef '$(CORNER_SPEF)' --work $(abspath $(CHECK_DIR))/sram_slew
 
-sram-slew-self-test:
+sram-slew-self-test: parasitics
 	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
 		--spef '$(CORNER_SPEF)' --work $(abspath $(CHECK_DIR))/sram_slew_self_test \
 		--self-test tests/cases/sram_slew_heavy_address.tcl
@@ -122,7 +122,7 @@ own-checks: SCAN_NETLIST = $(ROUTED_NETLIST)
 own-checks: xcheck scan-shift clock-report hold-report sram-slew
 own-checks-self-test: SCAN_NETLIST = $(ROUTED_NETLIST)
 own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test \
-	sram-slew-self-test
+	sram-slew-self-test views-self-test
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global and detailed placement with its stop conditions, then the

@@ -95,6 +95,13 @@ scheme = "synchroniser"
 from = ["u_core_regs.capture_run"]
 reason = "Capture run flag, into clk_reg, which gates capture reads."
 
+# HAND-OFF
+# The east-edge pin order handed to the predistorter owner is committed, and must equal the one
+# that make views writes from the routed layout.
+[[rebuilt]]
+committed = "doc/east_pins.txt"
+built = "build/views/east_pins.txt"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
