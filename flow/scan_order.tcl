@@ -5,12 +5,12 @@ set block [ord::get_db_block]
 # Buffers, delay cells and inverters that repair put on a chain are walked through. Every other
 # load of a net is functional and ends the walk there.
 proc pass_through {inst} {
-  regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp)_[0-9]+$} \
+  regexp {__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp)_[0-9]+$} \
     [[$inst getMaster] getName]
 }
 
 proc is_inverter {inst} {
-  regexp {__(inv|clkinv|clkinvlp)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__(inv|bufinv|clkinv|clkinvlp)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 proc output_net {inst} {
