@@ -19,7 +19,7 @@ STEP_ROW = re.compile(rf"^\s+({NUMBER})\s+({NUMBER})\s+(?:[v^]\s+)?(clock (\S+) 
                       r"time borrowed from endpoint)$")
 TOTAL_ROW = re.compile(rf"^\s+({NUMBER})\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))$")
 BORROW_ROW = re.compile(rf"^(\S+ nominal pulse width|clock latency difference|library setup time|"
-                        rf"max time borrow|actual time borrow)\s+({NUMBER})$")
+                        rf"CRPR difference|max time borrow|actual time borrow)\s+({NUMBER})$")
 WARNING_ROW = re.compile(r"^\[WARNING [A-Z]+-\d+\] ")
 POINT = re.compile(r"^(\S+)(?: \((.+)\))?$")
 
