@@ -5,7 +5,11 @@ cfr integration notes
 ``cfr`` is delivered as a hard block for the transmit chain, between the
 modulator and the predistorter. Its ports, registers and reset behaviour are
 specified in *cfr interface* and its floorplan and clocking in *cfr plan*.
-These notes give what the chip top must provide and what it receives.
+These notes give what the chip top must provide and what it receives. Every
+figure is from the release layout, run L21, and its whole sign-off run
+(runs/signoff.rst), unless a line says otherwise. Figures that involve the
+SRAM macros are estimates, because the macros have a typical timing and
+power view only (see `What rests on estimates`_).
 
 Clocks
 ======
@@ -42,9 +46,56 @@ predistorter sees as a gap.
 All crossings inside the block are synchronized. In the functional mode the
 crossings are constrained to one ``clk_core`` period of delay by the block's
 own constraints, and the top times only its paths to and from the block's
-pins. In both scan modes the tester drives all three clock pins from
-one clock, and all cross-domain paths are timed (*cfr plan*, Clocks, resets
-and modes).
+pins.
+
+Insertion delay
+---------------
+
+Insertion runs from the clock pin to the clock pins of the block's registers
+and SRAM macros. The clock report (``scripts/clock_report.py``) read it on
+L21 with each corner's own extraction and the functional constraints, in
+which a ``sky130_fd_sc_hd__buf_4`` drives the pin. The figures are late
+arrivals with the constraints' 5% late derate, and are the same in all three
+modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_core`` (4,339 sinks)
+     - 2.647 to 2.894 ns
+     - 1.500 to 1.637 ns
+     - 1.011 to 1.116 ns
+   * - ``clk_dac`` (65 sinks)
+     - 1.335 to 1.355 ns
+     - 0.760 to 0.780 ns
+     - 0.519 to 0.539 ns
+   * - ``clk_reg`` (277 sinks)
+     - 1.454 to 1.583 ns
+     - 0.827 to 0.905 ns
+     - 0.561 to 0.622 ns
+
+The limits are 3.5 ns for ``clk_core`` and ``clk_reg`` and 3.0 ns for
+``clk_dac``, with 0.6 ns of skew in each domain. The Liberty views carry the
+same delays as clock-tree path tables over the slew at the pin, from each
+corner's own extraction.
+
+Tester clock in the scan modes
+------------------------------
+
+In ``scan_shift`` and ``scan_capture`` the top drives all three clock pins
+from one 25 MHz tester clock, and every cross-domain path is timed. The top
+must deliver the tester edge to the three pins within **0.3 ns of each
+other, in either order**, at every corner. ``clk_core`` enters at the north
+centre and ``clk_dac`` on the east edge 2.7 mm away, so the top balances its
+two branches to that figure. The block's scan constraints carry the 0.3 ns
+as inter-clock uncertainty on every pair of clocks, and the block closes
+hold with it (worst scan-mode hold +0.080 ns at ff, +0.351 ns at ss).
+*cfr plan*, Constraints, derives the figure.
 
 Resets
 ======
@@ -52,252 +103,151 @@ Resets
 ``rst_core_n``, ``rst_dac_n`` and ``rst_reg_n`` are active low. Each can be
 asserted at any time, alone or with the others, and is released through a
 synchronizer inside the block, so the top needs no synchronizer of its own.
-Each must be held for the minimum length given in *cfr interface*, Resets,
-with all three clocks running. At power-up all three are asserted together.
+Each must be held low for at least 200 ns with all three clocks running
+(*cfr interface*, Resets). At power-up all three are asserted together.
 While ``test_mode`` is 1 the synchronizers are bypassed and the tester drives
-the resets directly.
+the resets directly, timed as inputs of their own clock.
+
+Port budgets
+============
+
+The budgets below are the specification's, in ``func`` at ss. Each is
+counted from the mean clock arrival at the block's registers of that clock,
+not from the clock pin, so the top adds that latency when it closes its side
+of the path. The stand-alone constraints in the view set name the register
+whose arrival is nearest the mean at all three corners as the
+``-reference_pin`` of each budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - port
+     - budget
+     - reference
+   * - ``sym_`` inputs, ``sym_ready``
+     - input delay 6.0 ns, input hold 0.3 ns; output delay 5.3 ns
+     - ``clk_core``, ``u_core_regs.ring_t2_entry[2][17]$_DFFE_PP1P_/CLK``
+   * - ``pd_data``, ``pd_valid``
+     - output delay 5.3 ns; held 0.4 ns after the edge at the neighbour
+     - ``clk_dac``, ``u_out_fifo.read_pointer[4]$_DFFE_PP_/CLK``
+   * - ``reg_`` inputs and outputs
+     - input delay 25 ns, output delay 20 ns
+     - ``clk_reg``, ``u_capture.g_buffer[1].u_sram.rdata1[18]$_DFFE_PP_/CLK``
+
+The mean arrivals on L21, which the reference pins meet within 3 ps, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_core``
+     - 2.658 ns
+     - 1.509 ns
+     - 1.029 ns
+   * - ``clk_dac``
+     - 1.283 ns
+     - 0.735 ns
+     - 0.507 ns
+   * - ``clk_reg``
+     - 1.492 ns
+     - 0.848 ns
+     - 0.579 ns
+
+In the scan modes every port has 10 ns (a quarter of the tester period) of
+input and output delay against its own clock.
 
 Predistorter port
 =================
 
 ``pd_data`` and ``pd_valid`` are launched by ``clk_dac`` flops inside the
-block. Their output delay and hold budgets (*cfr plan*, Constraints) are
-taken against ``clk_dac`` at the block pin. The top must clock the
-predistorter's input flops with an insertion delay close to the block's own
-``clk_dac`` insertion, so that both budgets hold.
-
-The ``clk_dac`` insertion delay runs from the pin to the clock pins of the
-block's 65 ``clk_dac`` registers (64 flops and one lockup latch). The clock
-report (``scripts/clock_report.py``) read it on the routed layout of run L15
-(``N_CPG`` = 5) with that run's extracted parasitics and the functional
-constraints, in which a ``sky130_fd_sc_hd__buf_4`` drives the pin. The
-figures are late arrivals, with the constraints' 5% late derate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - corner
-     - min (ns)
-     - max (ns)
-     - skew (ns)
-   * - ss_100C_1v60
-     - 0.752
-     - 0.807
-     - 0.055
-   * - tt_025C_1v80
-     - 0.451
-     - 0.486
-     - 0.034
-   * - ff_n40C_1v95
-     - 0.322
-     - 0.348
-     - 0.027
-
-With the early derate the earliest arrival is 0.681, 0.408 and 0.291 ns at
-ss, tt and ff. The Liberty views carry this delay as clock tree path tables
-over the slew at the pin, from each corner's own extraction.
+block and leave the east edge just north of the keep-out. Their output delay
+and hold are taken against ``clk_dac`` at the mean arrival above, so a
+``pd_`` bit leaves the pin about that latency after the edge at the
+``clk_dac`` pin. The predistorter's input flops must be clocked with an
+insertion delay close to it, so that both budgets hold. On L21 sign-off
+measured +5.189 ns of setup slack on the ``pd_`` outputs at ss and
++0.237 ns of output hold at ff.
 
 East-edge pin order
 -------------------
 
-The predistorter port leaves the east edge north of the keep-out. The 35
-pins of that edge (``clk_dac``, ``rst_dac_n``, ``pd_valid`` and ``pd_data``)
-sit on met3 at a pitch of 5.44 um, with ``clk_dac`` at the south end,
-5.78 um north of the keep-out guard (y = 750.72 um). Each pin is
-2 um long and 0.3 um wide and ends at the die's east edge (x = 2922.38 um).
-The table below is generated by ``scripts/pin_order.py`` from the routed DEF
-of run L15, from south to north, with y at the pin centre. ``make views``
-writes the same order to ``build/views/east_pins.txt``.
+The 35 pins of the east edge (``clk_dac``, ``rst_dac_n``, ``pd_valid`` and
+``pd_data``) sit on met3 at a pitch of 5.44 um, with ``clk_dac`` at the south
+end, 5.78 um north of the keep-out guard (y = 750.72 um). Each pin is 2 um
+long and 0.3 um wide and ends at the die's east edge (x = 2922.38 um).
+``make views`` writes the order from the routed DEF with
+``scripts/pin_order.py``, and the committed copy below is compared with it by
+sign-off's rebuilt check, so the two cannot drift apart.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 35 20 30
-
-   * - position
-     - pin
-     - layer
-     - y (um)
-   * - 1
-     - ``clk_dac``
-     - met3
-     - 756.500
-   * - 2
-     - ``rst_dac_n``
-     - met3
-     - 761.940
-   * - 3
-     - ``pd_valid``
-     - met3
-     - 767.380
-   * - 4
-     - ``pd_data[0]``
-     - met3
-     - 772.820
-   * - 5
-     - ``pd_data[1]``
-     - met3
-     - 778.260
-   * - 6
-     - ``pd_data[2]``
-     - met3
-     - 783.700
-   * - 7
-     - ``pd_data[3]``
-     - met3
-     - 789.140
-   * - 8
-     - ``pd_data[4]``
-     - met3
-     - 794.580
-   * - 9
-     - ``pd_data[5]``
-     - met3
-     - 800.020
-   * - 10
-     - ``pd_data[6]``
-     - met3
-     - 805.460
-   * - 11
-     - ``pd_data[7]``
-     - met3
-     - 810.900
-   * - 12
-     - ``pd_data[8]``
-     - met3
-     - 816.340
-   * - 13
-     - ``pd_data[9]``
-     - met3
-     - 821.780
-   * - 14
-     - ``pd_data[10]``
-     - met3
-     - 827.220
-   * - 15
-     - ``pd_data[11]``
-     - met3
-     - 832.660
-   * - 16
-     - ``pd_data[12]``
-     - met3
-     - 838.100
-   * - 17
-     - ``pd_data[13]``
-     - met3
-     - 843.540
-   * - 18
-     - ``pd_data[14]``
-     - met3
-     - 848.980
-   * - 19
-     - ``pd_data[15]``
-     - met3
-     - 854.420
-   * - 20
-     - ``pd_data[16]``
-     - met3
-     - 859.860
-   * - 21
-     - ``pd_data[17]``
-     - met3
-     - 865.300
-   * - 22
-     - ``pd_data[18]``
-     - met3
-     - 870.740
-   * - 23
-     - ``pd_data[19]``
-     - met3
-     - 876.180
-   * - 24
-     - ``pd_data[20]``
-     - met3
-     - 881.620
-   * - 25
-     - ``pd_data[21]``
-     - met3
-     - 887.060
-   * - 26
-     - ``pd_data[22]``
-     - met3
-     - 892.500
-   * - 27
-     - ``pd_data[23]``
-     - met3
-     - 897.940
-   * - 28
-     - ``pd_data[24]``
-     - met3
-     - 903.380
-   * - 29
-     - ``pd_data[25]``
-     - met3
-     - 908.820
-   * - 30
-     - ``pd_data[26]``
-     - met3
-     - 914.260
-   * - 31
-     - ``pd_data[27]``
-     - met3
-     - 919.700
-   * - 32
-     - ``pd_data[28]``
-     - met3
-     - 925.140
-   * - 33
-     - ``pd_data[29]``
-     - met3
-     - 930.580
-   * - 34
-     - ``pd_data[30]``
-     - met3
-     - 936.020
-   * - 35
-     - ``pd_data[31]``
-     - met3
-     - 941.460
+.. literalinclude:: east_pins.txt
+   :language: none
 
 Power
 =====
 
-The block's supply nets are ``VPWR`` and ``VGND``, and its power pins are
-its met5 horizontal straps, which follow the chip's pitch (*cfr plan*, Power
-grid). The SRAM macros' ``vccd1`` and ``vssd1`` pins join these nets inside
-the block. The top connects its grid to these straps. The block uses met1 to
-met4 for signals and met5 for power, so the top routes no signals over it.
+The block's supply nets are ``VPWR`` and ``VGND``. Its power pins are its met5
+horizontal straps, 1.6 um wide at the chip's 27.2 um pitch (*cfr plan*, Power
+grid). The SRAM macros'
+``vccd1`` and ``vssd1`` pins join these nets inside the block. The top
+connects its grid to these straps. The block uses met1 to met4 for signals
+and met5 for power, so the top routes no signals over it.
 
-The block's static drop limit applies to its own grid, from its met5 pins
-to its cells and macros. The top's grid drop to those pins adds to it, so the
-chip's drop limit must be shared between the two levels.
+At the workload of the top-level testbench, sign-off estimates 92.8 mW, of
+which 66.0 mW is in the SRAMs (5 mW each while active, as the specification
+assumes). The static drop from the met5 pins to the cells and macros is
+0.79 mV, 0.044% of the supply. The drop limit of 3% per rail is shared
+between the block and the top, since the two add. We claim 0.5% of it
+(9 mV) for the block's own grid, ten times its measured drop, and leave
+2.5% to the top's grid up to the block's pins.
 
 Keep-out
 ========
 
-The south-east corner of the block is a square of one quarter of the
-outline width with a 20 um guard on its north and west sides (*cfr plan*,
-Floorplan). It holds no cells, no signal routing on met1 to met5
-and no power grid. The hand-off LEF leaves it free for the transmit
-synthesizer, whose ``clk_dac`` enters the block at the south end of the east
-pins.
+The south-east corner of the block is a square of one quarter of the outline
+width with a 20 um guard on its north and west sides (x 2,171.66 to
+2,922.38 um, y 0 to 750.72 um, guard included). It holds no cells, no
+signal routing on met1 to met5 and no power grid. ``clk_dac`` enters the
+block at the south end of the east pins, just north of it.
+
+The technology has no overlap layer, so the LEF's ``SIZE`` is the whole
+rectangle (2922.38 by 1993.76 um). Its obstructions cover nwell, pwell, li1
+and met1 to met5 over the whole die except the keep-out, where the abstract
+has no obstruction and no pin on any layer. ``make views`` checks the layout
+clear of cells, pins, signal wires and grid there before it writes the LEF.
+The top places the transmit synthesizer inside that square and may route
+there on every layer from li1 to met5. Nothing in the abstract keeps the
+top's cells out of the 20 um guard, so the top must keep its own cells
+outside the guard where the separation matters.
 
 Scan
 ====
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-with ``scan_en`` and ``test_mode`` on the north edge. Each chain holds a
-lockup latch at each change of clock domain. The chain order is
-written by the placement step and is handed over with the netlist.
+with ``scan_en`` and ``test_mode`` on the north edge. ``test_mode`` bypasses
+the reset synchronizers. ``scan_en`` selects the chains, opens every clock
+gate and deselects every SRAM. The chains hold 582 or 583 flops each, 4,663
+in all. Each chain starts with its share of the ``clk_reg`` and ``clk_dac``
+flops and ends in ``clk_core``, with a ``dlxtn`` lockup latch at each change
+of domain (two in all). ``scan_chains.txt`` in the view set gives each chain
+in order, in the netlist's instance names, traced from the routed database.
+Shift and capture run at 25 MHz.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF per corner, SDC per mode) from the last routed design into
-``build/views/``. None has been built yet. The scan chain order, the east-edge
-pin order from the routed DEF and the hold-buffer report against the 8%
-budget are handed over with them.
+``make views`` builds the views below from the routed database into
+``build/views/``, and fails when one is missing or the set disagrees with
+itself. Its view check reads only the folder's netlist, parasitics and
+stand-alone constraints, with the kit's libraries and the SRAM views, and
+reproduced sign-off's port slacks in ``func`` at ss and ff on all 1,026 port
+paths of L21 within 5 ps (``view_check.txt``). The project's own functional
+constraints, which take their budgets from the sign-off installation, fail
+that check.
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +258,45 @@ budget are handed over with them.
      - contents
    * - layout
      - ``cfr.gds``
-     - block with the SRAM macros merged
+     - block with the SRAM macros merged, pin shapes on the pin datatype
    * - abstract
      - ``cfr.lef``
-     - outline, pins, obstructions outside the keep-out
-   * - timing
-     - ``cfr_ss_100C_1v60.lib``, ``cfr_tt_025C_1v80.lib``,
-       ``cfr_ff_n40C_1v95.lib``
-     - functional-mode timing at each corner
+     - whole rectangle, 160 signal pins, met5 supply pins, obstructions
+       outside the keep-out
    * - netlist
      - ``cfr.v``
-     - routed netlist with the scan chains stitched
+     - routed netlist with the scan chains and the antenna diodes, naming
+       exactly the instances that the parasitics name (36,687)
+   * - physical netlist
+     - ``cfr_physical.v``
+     - every cell with taps, fill and decap, and supply connections, for LVS
+       at the top
    * - parasitics
-     - ``cfr_<corner>.spef``
-     - extracted parasitics for each corner
+     - ``cfr_ss_100C_1v60.spef``, ``cfr_tt_025C_1v80.spef``,
+       ``cfr_ff_n40C_1v95.spef``
+     - extracted with the maximum, nominal and minimum RC rules
    * - constraints
      - ``cfr_func.sdc``, ``cfr_scan_shift.sdc``, ``cfr_scan_capture.sdc``
-     - one per mode
+     - stand-alone, reference pins resolved, tester-clock skew in the scan
+       modes
+   * - timing models
+     - ``cfr_<mode>_<corner>.lib``, nine files
+     - each mode at each corner, from that mode's constraints, each written
+       in a session of its own
+   * - reports
+     - ``scan_chains.txt``, ``hold_report.txt``, ``east_pins.txt``,
+       ``reference_pins.txt``, ``view_check.txt``
+     - chain order, hold buffers against the 8% budget (214 buffers, 0.43%
+       of the standard-cell area), pin order, reference pins and their
+       latencies, view check
+
+What rests on estimates
+=======================
+
+The SRAM macros have a typical (TT, 1.8 V, 25 C) Liberty view only. Every
+path into or out of a macro, at every corner, uses that view with a 10%
+derate, so the SRAM read and write margins, the clock latency of the macro
+pins, the power of the macros and the static drop that it causes are
+estimates. The macros' input slew limit of 0.25 ns is the project's own
+(*cfr plan*, SRAM input slew), since their views are characterized only up
+to 0.04 ns.

@@ -173,9 +173,10 @@ north of the keep-out (see `Floorplan`_).
 
 The cell count in the locked limits (76,000) is a ceiling set at twice the
 original plan, and sign-off fails only above 1.5 times it. It is not the
-design's size. The design has 28,704 synthesized cells by sign-off's size
-check and 35,878 placed instances with taps, tree and repair buffers (layout
-run L17), against the estimate of about 38,000 instances.
+design's size. The design has 28,856 synthesized cells by sign-off's size
+check and 36,679 placed instances with the tree and repair buffers, taps
+excluded (layout run L21, after the capture fix), against the estimate of
+about 38,000 instances.
 
 Memories
 ========
@@ -280,9 +281,10 @@ margin for the difference between the flow's estimate and extraction.
   slow corner).
 - ``scripts/sram_slew.py`` measures the slew at every SRAM input pin of the
   routed design at ss, tt and ff, each on its own extraction, and
-  ``make signoff`` fails above the limit. On run L20 the worst pin was
-  0.179 ns at ss (``din0[28]`` of pulse table 2, driven by a ``buf_2``
-  through 47 um of wire), 0.108 ns at tt and 0.081 ns at ff.
+  ``make signoff`` fails above the limit. On run L21 the worst pin was
+  0.165 ns at ss (``din0[24]`` of capture buffer 1, driven by a
+  ``clkbuf_2``), 0.102 ns at tt and 0.077 ns at ff. On run L17, before the
+  limit, 355 pins were over 0.25 ns at ss and the worst reached 0.539 ns.
 - Sign-off holds these pins to the constraints' design-wide 0.75 ns, as its
   macro-pin exception says.
 
@@ -432,14 +434,14 @@ the extracted tree.
    * - insertion budget at ss
      - ``clk_core`` 3.1 ns, ``clk_reg`` 3.1 ns, ``clk_dac`` 2.6 ns: the
        limits less 0.4 ns, since the extracted tree at the slow corner came
-       0.1 to 0.3 ns later than the builder's estimate (runs L17 and L20).
+       0.1 to 0.4 ns later than the builder's estimate (runs L17 to L21).
    * - skew budget at ss
      - 0.3 ns at the builder, 0.6 ns after extraction with derates.
 
 The project's clock report (``scripts/clock_report.py``) judges skew and
 insertion against the limits in every mode and at every corner, from the
 clock pin to every register and macro clock pin, each corner on its own
-extraction. On the routed design of run L20 it passed everywhere and gave
+extraction. On the routed design of run L21 it passed everywhere and gave
 the same latencies in all three modes:
 
 .. list-table::
@@ -451,17 +453,17 @@ the same latencies in all three modes:
      - skew at ss
      - latency at ff
    * - ``clk_core``
-     - 2.58 to 2.79 ns
-     - 0.21 ns
-     - 0.98 to 1.08 ns
+     - 2.65 to 2.89 ns
+     - 0.25 ns
+     - 1.01 to 1.12 ns
    * - ``clk_reg``
-     - 1.22 to 1.40 ns
-     - 0.18 ns
-     - 0.48 to 0.56 ns
+     - 1.45 to 1.58 ns
+     - 0.13 ns
+     - 0.56 to 0.62 ns
    * - ``clk_dac``
-     - 0.75 to 0.84 ns
-     - 0.09 ns
-     - 0.30 to 0.34 ns
+     - 1.34 to 1.36 ns
+     - 0.02 ns
+     - 0.52 to 0.54 ns
 
 - ``clk_reg`` serves the register channel and the capture row, where all of
   its sinks lie.
@@ -713,11 +715,11 @@ Test
 ====
 
 - Eight scan chains, stitched by location after the first global placement,
-  with lengths within 5% of each other. In run L20 they hold 582 or 583
+  with lengths within 5% of each other. In run L21 they hold 582 or 583
   flops each, 4,663 in all.
 - Each chain starts with its share of the ``clk_reg`` and ``clk_dac`` flops
   and ends in ``clk_core``, with a ``dlxtn`` lockup latch at each change of
-  domain. In run L20, as in L17, chain 0 holds 272 ``clk_reg`` flops and then 311
+  domain. In run L21, as in L17, chain 0 holds 272 ``clk_reg`` flops and then 311
   ``clk_core``, chain 1 holds 64 ``clk_dac`` and then 519 ``clk_core``, and
   chains 2 to 7 are ``clk_core`` only, so two latches are needed.
 - Every change of domain is therefore between ``clk_core`` and one of the
@@ -736,7 +738,7 @@ Test
 - Hold in the scan modes is repaired twice more, under the
   ``scan_capture`` constraints with the tester-clock skew: after the clock
   tree on placement parasitics, and again on the global routes in a session
-  of its own (116 and 75 buffers in run L20). The ``func``
+  of its own (109 and 58 buffers in run L21). The ``func``
   repair cannot see these paths, and sign-off found hold misses on the
   ``clk_dac`` to ``clk_core`` crossings in the test modes, down to -1.35 ns
   at ss on 47 endpoints (run L13).
@@ -752,11 +754,10 @@ until the chains are stitched.
 Timing as built
 ===============
 
-Every figure below is from run L17. Flow timing is ``func`` at ss for setup
-and at ff for hold, with the derates and the locked uncertainty, and TNS is
-0 on every clock. Paths through the SRAMs are estimates, because their
-timing views are typical only. Sign-off's own figures are those of the whole
-sign-off run on L17, recorded in runs/.
+Every figure below is from run L21 and its whole sign-off run, with the
+derates, the locked uncertainty and each corner's own extraction. Paths
+through the SRAMs are estimates, because their timing views are typical
+only. runs/signoff.rst lists the worst path of each clock and mode.
 
 .. list-table::
    :header-rows: 1
@@ -765,28 +766,28 @@ sign-off run on L17, recorded in runs/.
    * - figure
      - value
      - source
-   * - setup WNS, placed, ideal clocks: ``clk_core``, ``clk_dac``,
-       ``clk_reg``
-     - +0.527, +4.286, +17.385 ns
-     - flow, placement parasitics
-   * - setup WNS, routed: ``clk_core``, ``clk_dac``, ``clk_reg``
-     - +1.270, +4.797, +16.697 ns
-     - flow, own extraction
-   * - hold WNS at ff, routed: ``clk_core``, ``clk_dac``, ``clk_reg``
-     - +0.112, +0.103, +0.109 ns
-     - flow, own extraction
+   * - setup slack at ss: ``clk_core``, ``clk_dac`` (``func``), ``clk_reg``
+       (``scan_shift``)
+     - +1.703, +4.691, +16.140 ns
+     - sign-off
+   * - hold slack, worst of three modes at ff, tt, ss
+     - +0.080, +0.170, +0.351 ns
+     - sign-off
    * - ``clk_core`` skew and insertion at ss, every mode
-     - 0.24 ns, 2.89 ns
+     - 0.25 ns, 2.89 ns
      - clock report, passed
-   * - hold buffers: 30 after the tree, 101 in the scan-mode pass, 59 after
-       global routing
-     - 190 cells, 1,378.8 um2
+   * - hold buffers in all modes (the scan-mode passes added 109 after the
+       tree and 58 on the global routes)
+     - 214 cells, 1,624.1 um2
      - hold report, passed
    * - hold buffers against the standard-cell area without taps and fill
-     - 0.37%, against 8%
+     - 0.43%, against 8%
      - hold report
+   * - SRAM input slew, worst at ss
+     - 0.165 ns, against 0.25 ns
+     - SRAM slew report, passed
    * - global routing overflow
-     - 276 tracks on 263 edges, none short of tracks
+     - 52 tracks on 50 edges, none short of tracks
      - flow
    * - detailed routing violations
      - 0
@@ -798,3 +799,8 @@ RTL freeze
 The RTL is frozen at commit ``42f130f``, the commit that set ``N_CPG`` to 5. From there on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit
 message. Coverage (90% of lines and branches) runs in CI with the testbench and the mutants.
+
+One change has been made since. Commit ``070840c`` makes ``cfr_capture`` write the first
+sample of a capture run to entry 0: the pointer's clear and the first write fell in one cycle,
+and the sample went to the row that the pointer held before. The bench run
+``+test=capture_start`` showed it against *cfr interface*, CAPTURE, and passes since.
