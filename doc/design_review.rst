@@ -18,7 +18,8 @@ RTL with ``N_CPG`` = 5: the eleven bench runs through the sign-off bench
 check, and both unit runners (34 and 18 items), all passing. The layout
 checks ran first on the routed database built at ``N_CPG`` = 4. The layout
 rows give the results of runs L15 and L17 at ``N_CPG`` = 5. The whole sign-off
-run on L17, gate-level simulation of every bench run included, passed.
+runs on L17 and, after the capture fix, on L21, gate-level simulation of every
+bench run included, passed.
 
 First review
 ============
@@ -354,8 +355,8 @@ and its whole sign-off run (runs/signoff.rst).
        again on the global routes. The integration notes state the limit.
      - Whole sign-off in ``scan_shift`` and ``scan_capture`` at ss, tt and
        ff; the hold report.
-     - Passed on L20, worst hold in the scan modes +0.070 ns; 291 hold
-       buffers, 0.51% of cell area.
+     - Passed on L21: worst hold in the scan modes +0.080 ns at ff and
+       +0.351 ns at ss; 214 hold buffers, 0.43% of cell area.
    * - B2
      - The delivered constraints took their port budgets from a helper of the
        sign-off installation, which references the mean clock arrival only
@@ -371,7 +372,8 @@ and its whole sign-off run (runs/signoff.rst).
      - The view check: a fresh timing session from the view folder alone
        against sign-off's port slacks, and its bad input (the unresolved
        file).
-     - Passed on L20 (runs/signoff.rst).
+     - Passed on L21, 1,026 port paths within 5 ps of sign-off; the
+       unresolved file fails it (runs/signoff.rst).
    * - B3
      - The hold and clock reports passed one extraction to every corner, so
        their ss and ff rows differed only in library. The hand-off set
@@ -382,8 +384,8 @@ and its whole sign-off run (runs/signoff.rst).
        sign-off pairs with it, and every row names its file. The chain order
        and hold report are views, and the notes come from the release
        layout.
-     - Clock and hold reports on L20; ``make views``.
-     - Passed on L20.
+     - Clock and hold reports on L21; ``make views``.
+     - Passed on L21.
    * - B4
      - The written reason of the SRAM address and mask slew exception said
        the constraints hold these pins to 0.25 ns, but the only limit was
@@ -397,7 +399,7 @@ and its whole sign-off run (runs/signoff.rst).
        above it; the written reason says what is true.
      - ``scripts/sram_slew.py`` at ss, tt and ff, and its bad input (one
        address net heavily loaded).
-     - Passed on L20, worst 0.179 ns at ss.
+     - Passed on L21, worst 0.165 ns at ss (0.539 ns on L17).
    * - B5
      - Global routing left 276 overflowed tracks on 263 edges on L17, while
        the south-west fifth of the core holds only taps.
