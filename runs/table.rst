@@ -6,7 +6,8 @@ derates (10% on the SRAMs) and the locked uncertainty: setup at ss_100C_1v60, ho
 ff_n40C_1v95, from flow/report_timing.tcl unless marked (6r: the flow's final report). Overflow
 is the global router's tracks over the adjusted capacity, all on edges that still had free
 tracks. Area is standard cells plus macros from the final report. L2 to L9 used the RTL at
-N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros).
+N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros), and L21 the
+capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,48 @@ N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros).
      - 0
      - 2,557,729 (375,247 cells)
      - signoff.rst
+   * - L18
+     - GDS, east channel 120 um, clock-buffer tree, 0.3 ns skew bound
+     - +1.08 (6r)
+     - 0
+     - n/a
+     - 71
+     - 0
+     - n/a
+     - congestion.rst
+   * - L18b to L18g45
+     - GDS, tree settings and placement density, one at a time
+     - +0.32 to +1.62 (6r)
+     - 0
+     - n/a
+     - 63 to 581
+     - 0
+     - n/a
+     - congestion.rst
+   * - L19, L19r
+     - GDS, pulse-row channels 80 um, east channel 100 um; L19r with R0 tables
+     - +1.53, +1.36 (6r)
+     - 0
+     - n/a
+     - 57, 265
+     - 0
+     - n/a
+     - congestion.rst
+   * - L20
+     - GDS, channel mouths blocked; whole sign-off, timing and decks passed
+     - +0.94 (6r); sign-off +1.108
+     - 0
+     - +0.089 (sign-off) / 291
+     - 15
+     - 0
+     - 2,553,011 (370,530 cells)
+     - signoff.rst
+   * - L21
+     - GDS, capture fix, delay line MX; whole sign-off PASS
+     - +1.60 (6r); sign-off +1.703
+     - 0
+     - +0.080 (sign-off, all modes and corners) / 214
+     - 52
+     - 0
+     - 2,562,561 (380,080 cells)
+     - signoff.rst, congestion.rst
