@@ -43,8 +43,12 @@ padded to 9.5 ns (L7); it was fixed before L8.
 On the N_CPG = 5 floorplan the capture and pulse-table groups each span most of the die behind
 one gate, so the trunk's single-level groups could not meet the 0.6 ns skew and 3.5 ns insertion
 targets, while the tree builder balancing every gate's leaves met both with margin and needed
-far fewer hold buffers. The flow therefore leaves the whole tree to the tree builder; the trunk
-script stays in flow/ and is selected with CLOCK_TREE_HOOK. This departs from the plan's clock
-structure and is listed in the design review as an architecture change awaiting its own review.
+far fewer hold buffers. The flow therefore leaves the whole tree to the tree builder. This
+departed from the plan's clock structure and was reviewed as such (design review, A1).
+
+The trunk scripts (``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl``, selected with
+``CLOCK_TREE_HOOK``) were taken out of the flow after commit ``c5e2b02``, where they can still be
+found. The tree is now built to the settings and budget in the plan's clock-tree section
+(runs L18 to L21 in runs/congestion.rst).
 
 Not run: the trunk on the final N_CPG = 5 layout after the sym_ pin move and the scan fixes.

@@ -12,6 +12,10 @@ with 8 threads (L18a to L18f used 4; L18e repeated with 8 gave the same
 result to the last digit). Overflow is the global router's figure after the
 scan-mode hold repair on the global routes, just before detailed routing.
 
+These runs were judged at global route and on the flow's own final timing (the run table). The
+whole sign-off run on L21, with its worst setup path per clock at ss and worst hold path per
+mode at ff, is recorded in runs/signoff.rst.
+
 Cause
 -----
 
