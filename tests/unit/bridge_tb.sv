@@ -376,8 +376,8 @@ module bridge_tb;
 
       // capture writes
       if (u_capture.write_now) begin
-        capture_entry[u_capture.pointer] = sample_data;
-        capture_known[u_capture.pointer] = 1'b1;
+        capture_entry[u_capture.entry] = sample_data;
+        capture_known[u_capture.entry] = 1'b1;
       end
     end
   end
