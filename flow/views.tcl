@@ -1,6 +1,11 @@
 # DESIGN
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
+
+# A self-test changes the design here, before the checks below.
+if {[info exists ::env(VIEWS_BAD_CHANGE)]} {
+  source $::env(VIEWS_BAD_CHANGE)
+}
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 
