@@ -177,8 +177,8 @@ $(VIEWS_STAGE)/cfr_%.lib:
 # SELF-TESTS
 # The view check must refuse the project's own functional constraints, which take their port
 # budgets from the sign-off helper, and pass only when the port slacks then disagree. The scan
-# order check must refuse a swapped and a missing flop, and the pin order check a pd_ pin off
-# the east edge.
+# order check must refuse a swapped and a missing flop, the pin order check a pd_ pin off the
+# east edge, and the abstract's keep-out check a cell moved into the keep-out.
 views-self-test:
 	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --routed-def $(VIEWS_ROUTED)/6_final.def \
 		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
@@ -186,3 +186,10 @@ views-self-test:
 	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
 		--plan $(VIEWS_ROUTED)/3_chains.json --self-test
 	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_ROUTED)/6_final.def --self-test
+	mkdir -p $(VIEWS_WORK)/keepout_bad
+	! VIEWS_BAD_CHANGE=tests/cases/views_keepout_intruder.tcl VIEWS_WORK=$(VIEWS_WORK)/keepout_bad \
+		VIEWS_LEF=$(VIEWS_WORK)/keepout_bad/cfr.lef VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+		$(LAYPNR) -exit -no_init -threads 1 flow/views.tcl > $(VIEWS_WORK)/keepout_bad/views.log 2>&1
+	grep -q 'moved .* into the keep-out' $(VIEWS_WORK)/keepout_bad/views.log
+	grep 'shapes in the keep-out, first {cell ' $(VIEWS_WORK)/keepout_bad/views.log
+	@echo "KEEP-OUT SELF-TEST PASS: the cell moved into the keep-out fails"
