@@ -155,10 +155,15 @@ routing ended with 0 violations. Of the 47 entries in the congestion report,
 address pins of both neighbours meet the CPGs' address drivers, 22 in the
 north channel around the ``clk_core`` pin, where the capture buffers'
 port-1 data (128 bits) meets the register port, and 6 in the middle band.
-No edge is more than three tracks over. We left them: the north channel can
-grow only by taking height from the middle band, which overflowed first
-(L18), and the runs above show that the overflow moves by tens of tracks
-from one netlist to the next at these settings.
+No edge is more than three tracks over. We left them, for three reasons
+found in runs after L21. A north channel of 100 um leaves no room in the
+middle band for the ``sym_`` pins west of pulse table 0, and the floorplan
+script refuses it. Pulse-row channels of 100 um with an 80 um east channel
+(L21w) overflowed by 1,170 tracks on 1,061 edges and missed setup by
+0.04 ns, as the placer packed the middle band again. And the runs above show
+that the overflow moves by tens to hundreds of tracks from one netlist or
+setting to the next, so a figure near zero on one netlist would not hold on
+the next.
 
 .. image:: congestion.png
    :width: 640

@@ -183,3 +183,12 @@ capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
      - 0
      - 2,562,561 (380,080 cells)
      - signoff.rst, congestion.rst
+   * - L21w
+     - GDS, pulse-row channels 100 um, east channel 80 um (not adopted)
+     - -0.04 (6r)
+     - n/a
+     - n/a
+     - 1,170
+     - n/a
+     - n/a
+     - congestion.rst
