@@ -189,6 +189,6 @@ capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
      - n/a
      - n/a
      - 1,170
-     - n/a
+     - 1
      - n/a
      - congestion.rst
