@@ -57,6 +57,31 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# ECO 1 SOURCES
+# Release 1.1 is an ECO on the release 1.0 layout. Its RTL, bench, model and vectors are the
+# release 1.0 files with the patches in eco/ applied, in name order, to a copy in build/eco/src.
+# The copy is rebuilt when a patch or a patched file changes content.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_FILES := $(sort $(shell find rtl tb model tests/unit tests/cases -type f) $(wildcard tests/*.py)) design.json
+ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_SOURCE_FILES),$(ECO_PATCHES))
+ECO_SOURCE_STAMP := $(ECO_SRC)/key-$(ECO_SOURCE_KEY)
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE_STAMP)
+
+$(ECO_SOURCE_STAMP):
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/unit tests/cases tests/*.py $(ECO_SRC)/tests/
+	cp design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
 # UNIT BENCHES AND MODEL
 .PHONY: unit model-test
 unit:
