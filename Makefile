@@ -3,10 +3,11 @@
 content_key = $(shell { cat $(1); printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16)
 
 SIGNOFF_CONFIG := signoff/cfr.toml
+ECO_SIGNOFF_CONFIG := signoff/cfr_eco1.toml
 SIGNOFF_THREADS ?= 4
 EARLY_DESIGN ?= build/synth/cfr.v
 
-.PHONY: all synth equiv early bench signoff
+.PHONY: all synth equiv early bench bench-eco1 signoff
 .DEFAULT_GOAL := all
 
 # SYNTHESIS, LAYOUT AND SIMULATION
@@ -15,14 +16,14 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/views.mk
 
-all: views
+all: views views-eco1
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
 # setting, hook or constraint changes content; the stamp is named after their hash. Scripts
-# that only read the routed design are left out.
+# that only read the routed design, and the ECO's stages, which start from it, are left out.
 LAYOUT_REPORT_SCRIPTS = flow/views%.tcl flow/extract.tcl flow/resolve_constraints.tcl flow/scan_order.tcl \
-	flow/report_timing.tcl flow/picture.py flow/gds_pin_metal.py
+	flow/report_timing.tcl flow/picture.py flow/gds_pin_metal.py flow/eco_%
 LAYOUT_KEY_INPUTS = $(SYNTH_NETLIST) \
 	$(filter-out $(LAYOUT_REPORT_SCRIPTS),$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk))) \
 	$(sort $(wildcard constraints/*.sdc)) tools/layout.mk
@@ -45,16 +46,22 @@ floorplan: synth
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+bench-eco1: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco1
+
 early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out build/signoff/early -j $(SIGNOFF_THREADS)
 
 
 # SIGN-OFF
 # The command and the own checks both run, and a miss of either fails the target.
-signoff: views
+# Release 1.0 and release 1.1 (ECO 1) are both rebuilt and signed off, each with its own checks.
+signoff: views views-eco1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 # ECO 1 SOURCES
@@ -148,6 +155,32 @@ own-checks: xcheck scan-shift clock-report hold-report sram-slew
 own-checks-self-test: SCAN_NETLIST = $(ROUTED_NETLIST)
 own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test \
 	sram-slew-self-test views-self-test
+
+# RELEASE 1.1 VIEWS AND OWN CHECKS
+# The same views and checks as for release 1.0, on the ECO's routed layout and its own extraction.
+ECO_FINAL := $(ECO_DIR)/layout/final
+ECO_PARASITICS := $(ECO_DIR)/parasitics
+ECO_CHECK_DIR := build/checks_eco1
+ECO_VIEWS_VARS = VIEWS_ODB=$(ECO_FINAL)/cfr.odb VIEWS_DEF=$(ECO_FINAL)/cfr.def VIEWS_GDS=$(ECO_FINAL)/cfr.gds \
+	VIEWS_CHAINS=$(ECO_FINAL)/chains.json VIEWS_DIR=build/views_eco1 VIEWS_WORK=build/views_eco1_work \
+	PARASITICS_DEF=$(ECO_FINAL)/cfr.def PARASITICS_DIR=$(ECO_PARASITICS) CHECK_DIR=$(ECO_CHECK_DIR) \
+	VIEWS_SIGNOFF_SLACK=build/signoff/views_slack_eco1 VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+ECO_CHECK_VARS = ROUTED_DEF=$(ECO_FINAL)/cfr.def ROUTED_NETLIST=$(ECO_FINAL)/cfr.v SCAN_CHAINS=$(ECO_FINAL)/chains.json \
+	PARASITICS_DEF=$(ECO_FINAL)/cfr.def PARASITICS_DIR=$(ECO_PARASITICS) CORNER_SPEF='$(ECO_PARASITICS)/cfr_{corner}.spef' \
+	CHECK_DIR=$(ECO_CHECK_DIR) XCHECK_RTL=$(ECO_SRC)/rtl
+
+.PHONY: views-eco1 own-checks-eco1 check-floorplan-eco1
+views-eco1: eco-layout
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+own-checks-eco1: eco-layout
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory check-floorplan-eco1
+
+check-floorplan-eco1:
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/cfr.def --netlist $(ECO_DIR)/synth/cfr.v \
+		--chains $(ECO_FINAL)/chains.json --settings flow/config.mk $(LAYOUT_ABS)/gen/floorplan.mk \
+		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global and detailed placement with its stop conditions, then the
