@@ -7,6 +7,7 @@ CHECK_DIR ?= build/checks
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_BAD_DIR := $(CHECK_DIR)/xcheck_bad
 XCHECK_PATCH ?= tests/cases/xcheck_scratch_no_reset.patch
+XCHECK_RTL ?= rtl
 XCHECK_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
@@ -27,12 +28,12 @@ endef
 .PHONY: xcheck xcheck-self-test
 
 xcheck:
-	$(call xcheck_run,$(abspath rtl),$(XCHECK_DIR))
+	$(call xcheck_run,$(abspath $(XCHECK_RTL)),$(XCHECK_DIR))
 	test "$$(cat $(XCHECK_DIR)/exit_code)" = 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
 xcheck-self-test:
 	rm -rf $(XCHECK_BAD_DIR)/copy && mkdir -p $(XCHECK_BAD_DIR)/copy
-	cp -r rtl $(XCHECK_BAD_DIR)/copy/
+	cp -r $(XCHECK_RTL) $(XCHECK_BAD_DIR)/copy/rtl
 	patch -p1 -d $(XCHECK_BAD_DIR)/copy < $(XCHECK_PATCH)
 	$(call xcheck_run,$(abspath $(XCHECK_BAD_DIR)/copy/rtl),$(XCHECK_BAD_DIR)/run)
 	test "$$(cat $(XCHECK_BAD_DIR)/run/exit_code)" != 0

@@ -13,6 +13,10 @@ VIEWS_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_THREADS ?= 4
 VIEWS_ROUTED ?= build/layout/results/sky130hd/cfr/base
+VIEWS_ODB ?= $(VIEWS_ROUTED)/6_final.odb
+VIEWS_DEF ?= $(VIEWS_ROUTED)/6_final.def
+VIEWS_GDS ?= $(VIEWS_ROUTED)/6_final.gds
+VIEWS_CHAINS ?= $(VIEWS_ROUTED)/3_chains.json
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views_work
 VIEWS_STAGE := $(VIEWS_WORK)/stage
@@ -24,7 +28,7 @@ CHECK_DIR ?= build/checks
 # The view check compares port slacks with a sign-off run of the same layout. Where the views'
 # own slack-only folder is missing or from another layout, a slack-only sign-off run is made into
 # it. A folder named on the command line is only read.
-VIEWS_SIGNOFF_SLACK := build/signoff/views_slack
+VIEWS_SIGNOFF_SLACK ?= build/signoff/views_slack
 VIEWS_SIGNOFF ?= $(VIEWS_SIGNOFF_SLACK)
 VIEWS_SIGNOFF_CONFIG ?= signoff/cfr.toml
 VIEWS_TOLERANCE_PS ?= 5
@@ -53,7 +57,7 @@ VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(
 # PARASITICS
 # One SPEF for each corner, which the views copy and the own reports read. The folder's stamp is
 # named after a hash of the routed DEF, the script, the LEFs and the rules.
-PARASITICS_DEF ?= $(VIEWS_ROUTED)/6_final.def
+PARASITICS_DEF ?= $(VIEWS_DEF)
 PARASITICS_INPUTS := $(PARASITICS_DEF) flow/extract.tcl $(VIEWS_LEFS) $(VIEWS_MK) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_RC_RULES,$(corner)))
 
@@ -74,7 +78,7 @@ $(PARASITICS_DIR)/cfr_%.spef:
 	mv $@.partial $@
 
 # VIEWS
-VIEWS_INPUTS := $(addprefix $(VIEWS_ROUTED)/,6_final.odb 6_final.gds 3_chains.json) \
+VIEWS_INPUTS := $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS) \
 	$(PARASITICS_INPUTS) $(VIEWS_MODES:%=constraints/cfr_%.sdc) /opt/signoff/sdc.tcl \
 	flow/views.tcl flow/views_corner.tcl flow/views_netlist.tcl flow/resolve_constraints.tcl \
 	flow/scan_order.tcl flow/gds_pin_metal.py scripts/pin_order.py scripts/scan_order.py \
@@ -88,7 +92,7 @@ views:
 		$(MAKE) --no-print-directory -f $(VIEWS_MK) $(VIEWS_DIR)/key-$$key
 
 # $(call views_laypnr,script,log,variables)
-views_laypnr = $(3) VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+views_laypnr = $(3) VIEWS_DB=$(VIEWS_ODB) \
 	$(LAYPNR) -exit -no_init -threads 1 $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }
 
 $(VIEWS_DIR)/key-%:
@@ -98,7 +102,7 @@ $(VIEWS_DIR)/key-%:
 	$(MAKE) --no-print-directory -f $(VIEWS_MK) parasitics
 	$(foreach corner,$(VIEWS_CORNERS),cp $(PARASITICS_DIR)/cfr_$(corner).spef $(VIEWS_STAGE)/ &&) true
 
-	$(KLAYOUT_PYTHON) flow/gds_pin_metal.py $(VIEWS_ROUTED)/6_final.gds $(VIEWS_STAGE)/cfr.gds > $(VIEWS_LOGS)/gds_pins.log
+	$(KLAYOUT_PYTHON) flow/gds_pin_metal.py $(VIEWS_GDS) $(VIEWS_STAGE)/cfr.gds > $(VIEWS_LOGS)/gds_pins.log
 
 	$(call views_laypnr,flow/views_netlist.tcl,netlist, \
 		VIEWS_NETLIST=$(VIEWS_STAGE)/cfr.v VIEWS_PHYSICAL_NETLIST=$(VIEWS_STAGE)/cfr_physical.v)
@@ -117,18 +121,18 @@ $(VIEWS_DIR)/key-%:
 
 	$(call views_laypnr,flow/scan_order.tcl,scan_order,SCAN_ORDER_TRACE=$(VIEWS_WORK)/scan_trace.txt)
 	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
-		--plan $(VIEWS_ROUTED)/3_chains.json --source 6_final.odb --out $(VIEWS_STAGE)/scan_chains.txt
+		--plan $(VIEWS_CHAINS) --source $(notdir $(VIEWS_ODB)) --out $(VIEWS_STAGE)/scan_chains.txt
 
 # The hold report is handed over whatever its verdict, which the log gives. It is removed first,
 # so a run that writes none leaves none to copy.
 	rm -f $(CHECK_DIR)/hold/hold_report.txt
-	$(MAKE) --no-print-directory hold-report ROUTED_DEF=$(abspath $(VIEWS_ROUTED))/6_final.def \
+	$(MAKE) --no-print-directory hold-report ROUTED_DEF=$(abspath $(VIEWS_DEF)) \
 		PARASITICS_DIR=$(abspath $(PARASITICS_DIR)) CORNER_SPEF='$(abspath $(PARASITICS_DIR))/cfr_{corner}.spef' \
 		CHECK_DIR=$(CHECK_DIR) > $(VIEWS_LOGS)/hold_report.log 2>&1 || true
 	tail -n 1 $(VIEWS_LOGS)/hold_report.log
 	cp $(CHECK_DIR)/hold/hold_report.txt $(VIEWS_STAGE)/hold_report.txt
 
-	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_ROUTED)/6_final.def --out $(VIEWS_STAGE)/east_pins.txt \
+	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --out $(VIEWS_STAGE)/east_pins.txt \
 		--rst $(VIEWS_WORK)/east_pins.rst
 
 	! grep -H '^\[ERROR' $(VIEWS_LOGS)/*.log
@@ -136,10 +140,10 @@ $(VIEWS_DIR)/key-%:
 
 	$(if $(filter $(VIEWS_SIGNOFF_SLACK),$(VIEWS_SIGNOFF)), \
 		$(VIEWS_PYTHON) scripts/view_check.py --current --signoff $(VIEWS_SIGNOFF) \
-		--routed-def $(VIEWS_ROUTED)/6_final.def --views $(VIEWS_STAGE) --work $(VIEWS_WORK)/check || \
+		--routed-def $(VIEWS_DEF) --views $(VIEWS_STAGE) --work $(VIEWS_WORK)/check || \
 		signoff run $(VIEWS_SIGNOFF_CONFIG) --only slack --out $(VIEWS_SIGNOFF) -j $(VIEWS_THREADS) \
 		> $(VIEWS_LOGS)/signoff_slack.log 2>&1 || tail -n 5 $(VIEWS_LOGS)/signoff_slack.log)
-	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_STAGE) --routed-def $(VIEWS_ROUTED)/6_final.def \
+	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_STAGE) --routed-def $(VIEWS_DEF) \
 		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 		--work $(VIEWS_WORK)/check --report $(VIEWS_STAGE)/view_check.txt
 
@@ -151,7 +155,7 @@ $(VIEWS_DIR)/key-%:
 # Read on the routed design with every corner's parasitics and the tree flagged as built, so that
 # the budget helper picks its reference pins as at sign-off; those are then written out.
 $(VIEWS_STAGE)/cfr_%.sdc:
-	RESOLVE_CORNERS="$(VIEWS_CORNERS)" RESOLVE_LEFS="$(VIEWS_LEFS)" RESOLVE_DEF=$(VIEWS_ROUTED)/6_final.def \
+	RESOLVE_CORNERS="$(VIEWS_CORNERS)" RESOLVE_LEFS="$(VIEWS_LEFS)" RESOLVE_DEF=$(VIEWS_DEF) \
 		$(foreach corner,$(VIEWS_CORNERS),RESOLVE_LIBS_$(corner)="$(call VIEWS_LIBS,$(corner))" \
 		RESOLVE_SPEF_$(corner)=$(PARASITICS_DIR)/cfr_$(corner).spef) \
 		RESOLVE_MODE=$* RESOLVE_SDC=constraints/cfr_$*.sdc RESOLVE_OUT=$@ RESOLVE_REPORT=$(VIEWS_WORK)/$*.references \
@@ -167,7 +171,7 @@ VIEWS_CORNER_OF = $(patsubst $(call VIEWS_MODE_OF,$(1))_%,%,$(1))
 
 $(VIEWS_STAGE)/cfr_%.lib:
 	grep -v '^set_driving_cell' $(VIEWS_STAGE)/cfr_$(call VIEWS_MODE_OF,$*).sdc > $(VIEWS_WORK)/cfr_$*_model.sdc
-	VIEWS_MODE=$(call VIEWS_MODE_OF,$*) VIEWS_CORNER=$(call VIEWS_CORNER_OF,$*) VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+	VIEWS_MODE=$(call VIEWS_MODE_OF,$*) VIEWS_CORNER=$(call VIEWS_CORNER_OF,$*) VIEWS_DB=$(VIEWS_ODB) \
 		VIEWS_LIBS="$(call VIEWS_LIBS,$(call VIEWS_CORNER_OF,$*))" \
 		VIEWS_SPEF=$(PARASITICS_DIR)/cfr_$(call VIEWS_CORNER_OF,$*).spef \
 		VIEWS_SDC=$(VIEWS_WORK)/cfr_$*_model.sdc VIEWS_LIB=$@ \
@@ -180,15 +184,15 @@ $(VIEWS_STAGE)/cfr_%.lib:
 # order check must refuse a swapped and a missing flop, the pin order check a pd_ pin off the
 # east edge, and the abstract's keep-out check a cell moved into the keep-out.
 views-self-test:
-	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --routed-def $(VIEWS_ROUTED)/6_final.def \
+	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --routed-def $(VIEWS_DEF) \
 		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 		--work $(VIEWS_WORK)/check_bad --self-test $(VIEWS_BAD_SDC)
 	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
-		--plan $(VIEWS_ROUTED)/3_chains.json --self-test
-	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_ROUTED)/6_final.def --self-test
+		--plan $(VIEWS_CHAINS) --self-test
+	$(VIEWS_PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --self-test
 	mkdir -p $(VIEWS_WORK)/keepout_bad
 	! VIEWS_BAD_CHANGE=tests/cases/views_keepout_intruder.tcl VIEWS_WORK=$(VIEWS_WORK)/keepout_bad \
-		VIEWS_LEF=$(VIEWS_WORK)/keepout_bad/cfr.lef VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb \
+		VIEWS_LEF=$(VIEWS_WORK)/keepout_bad/cfr.lef VIEWS_DB=$(VIEWS_ODB) \
 		$(LAYPNR) -exit -no_init -threads 1 flow/views.tcl > $(VIEWS_WORK)/keepout_bad/views.log 2>&1
 	grep -q 'moved .* into the keep-out' $(VIEWS_WORK)/keepout_bad/views.log
 	grep 'shapes in the keep-out, first {cell ' $(VIEWS_WORK)/keepout_bad/views.log
