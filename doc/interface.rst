@@ -10,6 +10,10 @@ up and reads its status and the capture buffers through a register port on
 including the bit-exact arithmetic. The design behind it is described in
 *cfr plan*.
 
+This is release 1.1. It adds to release 1.0 a stop of the capture run by a
+dropped peak (`Stop by a dropped peak`_), with one control and one status
+bit. The ports are the same in both releases.
+
 A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
 is the cycle, one in four, in which the block can take a symbol. ``DEPTH`` is
 the delay-line depth, 47 cycles in this design, and reads back from
@@ -282,8 +286,9 @@ Registers of the ``clk_reg`` domain are answered directly. Registers of the
 ``clk_core``. Outside resets, each access is acknowledged within 24
 ``clk_reg`` cycles of the edge at which ``reg_req`` is first seen high. A
 pulse-table write that waits for the CPGs may take 48. A write to ``CTRL`` is
-acknowledged only once a new ``CAPTURE_RUN`` value has crossed to
-``clk_reg``, so a capture read that follows the acknowledge sees it.
+acknowledged only once the ``CAPTURE_RUN`` value that it leaves has crossed
+to ``clk_reg``. The capture reads that follow it are given under
+`Capture reads and writes`_.
 
 Register map
 ============
@@ -397,7 +402,18 @@ CTRL (0x000)
      - ``CAPTURE_RUN``
      - 0
      - write output samples to the capture buffers. A write that takes it
-       from 0 to 1 clears ``CAPTURE_POINTER`` and ``CAPTURE_WRAPPED``.
+       from 0 to 1 clears ``CAPTURE_POINTER`` and ``CAPTURE_WRAPPED``. The
+       block clears it when a dropped peak ends the run. While
+       ``CAPTURE_TRIGGERED`` is 1 a write cannot set it.
+   * - 3
+     - ``CAPTURE_ON_DROP``
+     - 0
+     - the first dropped peak of a capture run ends the run 1,024 samples
+       later (see `Stop by a dropped peak`_)
+
+``CAPTURE_ON_DROP`` and ``STATUS.CAPTURE_TRIGGERED`` are new in release 1.1.
+Release 1.0 has neither field. There ``CTRL`` bit 3 and ``STATUS`` bit 7 read 0
+and ignore writes, and a capture run ends only when firmware ends it.
 
 STATUS (0x001)
 --------------
@@ -449,6 +465,11 @@ wins, so the bit stays set.
      - 0
      - live
      - the delay line has been filled since the core reset
+   * - 7
+     - ``CAPTURE_TRIGGERED``
+     - 0
+     - sticky
+     - a dropped peak ended the capture run
 
 Counters (0x002 to 0x005)
 -------------------------
@@ -548,9 +569,81 @@ both 1, each output sample offered to the FIFO is written to entry
 ``CAPTURE_WRAPPED`` is set, the oldest entry is the one at
 ``CAPTURE_POINTER``.
 
-A capture read returns the entry only while capture is stopped and returns 0
-while ``CAPTURE_RUN`` is 1. Writes to the window are ignored. The contents
-survive all resets and are undefined after power-up.
+A run ends when firmware clears ``CAPTURE_RUN`` or ``ENABLE``, or when a
+dropped peak stops it. A capture read returns the entry only while capture is
+stopped, and returns 0 while ``CAPTURE_RUN`` is 1 as seen in ``clk_reg``.
+Writes to the window are ignored. The contents survive all resets and are
+undefined after power-up.
+
+Stop by a dropped peak
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CAPTURE_ON_DROP`` set, the capture buffers keep the samples around the
+first peak that the CPGs had to drop, so that firmware can see an uncorrected
+peak and retune the ring targets. The *strobe* is the event that
+``DROP_COUNT`` counts, one cycle for each peak that found every CPG busy
+while ``CANCEL_EN`` was 1.
+
+- A strobe arms a count of capture writes if ``ENABLE``, ``CAPTURE_RUN`` and
+  ``CAPTURE_ON_DROP`` are all 1, no count is armed and ``CAPTURE_TRIGGERED`` is
+  0. The last condition follows from ``CAPTURE_RUN`` being 1, because
+  ``CAPTURE_RUN`` is never 1 while ``CAPTURE_TRIGGERED`` is 1.
+- The count takes the capture writes of the cycles after the strobe. The
+  write in the strobe's own cycle is not counted.
+- In the cycle of the 1,024th counted write the sample is written as usual,
+  and at the end of that cycle ``CAPTURE_RUN`` is cleared and
+  ``CAPTURE_TRIGGERED`` is set. That sample is the last of the run, and
+  ``CAPTURE_POINTER`` then names the entry after it.
+- Further strobes while the count is armed, and strobes after the stop, are
+  counted by ``DROP_COUNT`` and otherwise ignored.
+- The count is dropped without a stop when ``ENABLE``, ``CAPTURE_RUN`` or
+  ``CAPTURE_ON_DROP`` is written 0, and by ``rst_core_n``. A write that takes
+  ``CAPTURE_RUN`` from 0 to 1 starts a run with no count armed.
+- While ``CAPTURE_TRIGGERED`` is 1 a ``CTRL`` write leaves ``CAPTURE_RUN`` at 0
+  and does not clear ``CAPTURE_POINTER`` or ``CAPTURE_WRAPPED``. Its other bits
+  take effect. A stale copy of ``CTRL`` written back therefore keeps the
+  snapshot. Firmware writes 1 to ``STATUS`` bit 7 and then sets
+  ``CAPTURE_RUN`` to start a new run.
+
+The sample whose detection raised the strobe (sample ``n`` of the model) is
+offered to the FIFO and the capture buffers 38 cycles after the strobe. The
+strobe comes 11 cycles after the sample leaves the shaper (3 in the detector,
+7 in the error unit and 1 in the CPG allocation), and the sample reaches the
+capture buffers ``DEPTH + 2`` = 49 cycles after it leaves the shaper. While
+``ENABLE`` is 1 and the delay line is filled, every cycle offers one sample,
+so the peak's sample is the 38th counted write and the stop comes 986 writes
+after it. After a core reset the first sample is offered in cycle
+``DEPTH + 2``, and no strobe can come before it, because the taps and ring
+targets must first be written again. With ``P`` the
+value of ``CAPTURE_POINTER`` after the stop, and entries taken modulo 2,048:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - entries
+     - samples
+   * - ``P - 987``
+     - ``n``, the sample of the dropped peak
+   * - ``P - 1024`` to ``P - 1``
+     - ``n - 37`` to ``n + 986``, the counted writes
+   * - ``P`` to ``P + 1023``
+     - ``n - 1061`` to ``n - 38``, if ``CAPTURE_WRAPPED`` is 1
+
+Underrun slots change nothing in this. An underrun enters a zero symbol, and
+the stream, the capture writes and the count go on at one sample a cycle.
+
+A run that wrote fewer than 1,024 samples up to and including the strobe's
+cycle has not wrapped at the stop. ``CAPTURE_WRAPPED`` then reads 0, ``P`` is
+at least 1,025, and the sample of the dropped peak is at entry ``P - 987``
+(38 or more) with no wrap-around. Entry 0 holds the first sample of the run,
+and entries ``P`` to 2,047 hold what they held before the run.
+
+The strobe must come after the write that sets the last of ``ENABLE``,
+``CAPTURE_RUN`` and ``CAPTURE_ON_DROP`` (see
+`Capture stop by a dropped peak`_). A peak among the first 38 samples of a
+run started by one write of all three was dropped before that write and does
+not arm the count.
 
 Arithmetic
 ==========
@@ -666,8 +759,8 @@ rst_core_n alone
 
 - The core registers return to their reset values. ``ENABLE`` is 0, so
   ``sym_ready`` is 0 from the assertion on. The shaper, detector, CPGs,
-  counters, capture pointer, delay fill and FIFO writer are cleared, and
-  started pulses are abandoned.
+  counters, capture pointer, count of the capture stop, delay fill and FIFO
+  writer are cleared, and started pulses are abandoned.
 - The pulse table, the delay-line rows and the capture buffers keep their
   contents.
 - The FIFO reader sees the session end and lowers ``pd_valid`` within 4
@@ -740,10 +833,18 @@ overtaken by a new pulse.
 Capture reads and writes
 ------------------------
 
-- A read raised after the ``reg_ack`` of the write that clears
-  ``CAPTURE_RUN`` returns the entry.
-- A read raised after the ``reg_ack`` of the write that sets ``CAPTURE_RUN``
-  returns 0.
+- A read raised after the ``reg_ack`` of a ``CTRL`` write sees what a
+  ``CTRL`` read would return just after that write, also when the write meets
+  a stop. It returns the entry if the write left ``CAPTURE_RUN`` at 0 (it
+  wrote 0, a stop came in its core cycle or earlier, or
+  ``CAPTURE_TRIGGERED`` kept it at 0). It returns 0 if the write left
+  ``CAPTURE_RUN`` at 1, unless a stop has come since, as below.
+- A read raised after the ``reg_ack`` of a ``CTRL`` or ``STATUS`` read that
+  shows the stop (``CAPTURE_RUN`` 0 or ``CAPTURE_TRIGGERED`` 1) returns the
+  entry.
+- A read returns data only once ``clk_reg`` has seen the stop, which takes up
+  to 3 ``clk_reg`` cycles. A read raised after a stop that no ``CTRL`` or
+  ``STATUS`` read has shown returns 0 or the entry.
 - Reads do not disturb the writer. The writer is stopped whenever a read
   returns data, so a read cannot meet a write of the same row.
 - After a core reset ``CAPTURE_RUN`` is 0. For about 3 ``clk_reg`` cycles
@@ -782,9 +883,101 @@ Register accesses and resets
   repeated, and a repeated read returns the value after the reset.
 - A core access raised in the first cycle after ``rst_core_n`` rises is held
   until the core is out of reset and then performed.
+- A ``CTRL`` write performed a second time after the core reset is judged
+  against the reset values. ``CAPTURE_TRIGGERED`` is then 0, so the repeated
+  write sets ``CAPTURE_RUN`` if it holds a 1 there, although the first could
+  not.
 - ``rst_reg_n`` during a pending core write: the write is performed once or
   abandoned, and its address and data are not mixed with another access.
 - ``rst_dac_n`` has no effect on the register port.
+
+Capture stop by a dropped peak
+------------------------------
+
+A register write takes effect at the end of one core cycle, its *decode
+cycle*. Below, ``s`` is the cycle of a strobe, ``S`` the cycle of the stop
+(the cycle of the 1,024th counted write) and ``c`` the decode cycle of a
+write. A unit testbench that places ``c`` and ``s`` by core cycle can check
+each rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - meeting
+     - write before (``c < s`` or ``c < S``)
+     - same cycle (``c = s`` or ``c = S``)
+     - write after (``c > s`` or ``c > S``)
+   * - strobe with no count armed, and a ``CTRL`` write
+     - the strobe is judged against the written values
+     - the strobe is judged against the values before the write, and a write
+       that sets ``ENABLE``, ``CAPTURE_RUN`` or ``CAPTURE_ON_DROP`` to 0 keeps
+       it from arming
+     - the count is armed in ``s``, and the write drops it if it sets one of
+       the three to 0
+   * - stop and a ``CTRL`` write
+     - the write takes effect, and the count is dropped with no stop if it
+       sets one of the three to 0
+     - ``CAPTURE_RUN`` ends 0 and ``CAPTURE_TRIGGERED`` is set, whatever the
+       write holds. Its other bits take effect, ``ENABLE`` and
+       ``CAPTURE_ON_DROP`` included
+     - ``CAPTURE_RUN`` stays 0 and ``CAPTURE_POINTER`` is not cleared. The
+       other bits take effect
+   * - stop and a ``STATUS`` write with bit 7 set
+     - bit 7 is set in ``S``
+     - bit 7 stays set, because the event wins
+     - bit 7 is cleared, and ``CAPTURE_RUN`` stays 0
+   * - strobe and a ``DROP_COUNT`` clear
+     - the strobe arms and is counted
+     - the strobe arms, and ``DROP_COUNT`` misses it
+     - the strobe arms and is counted before the clear
+
+These need no table:
+
+- A strobe in ``S`` or while a count is armed is only counted. After ``S``,
+  ``CAPTURE_RUN`` is 0 and strobes are only counted.
+- A ``STATUS`` write does not change whether a strobe arms. It cannot change
+  ``ENABLE``, ``CAPTURE_RUN`` or ``CAPTURE_ON_DROP``, and ``CAPTURE_RUN`` is 0
+  whenever ``CAPTURE_TRIGGERED`` is 1.
+- A ``DROP_COUNT`` clear and the stop do not touch each other.
+- ``rst_core_n`` clears ``CAPTURE_ON_DROP``, ``CAPTURE_TRIGGERED``,
+  ``CAPTURE_RUN``, ``CAPTURE_POINTER`` and the count. If it falls before the
+  edge that ends ``S``, there is no stop. The buffers keep the snapshot, but
+  the pointer that locates it is lost.
+- ``rst_dac_n`` alone changes nothing here. Capture writes do not depend on
+  the FIFO, so an armed count goes on and the stop comes as without the
+  reset.
+- ``rst_reg_n`` alone changes nothing in the core, and an armed count goes
+  on. A pending ``CTRL`` or ``STATUS`` write is performed once or abandoned,
+  and if performed it follows the table for its decode cycle.
+
+The core cycle of a register write is not visible at the port. It lies
+between the edge at which ``reg_req`` is seen and the ``reg_ack``. A
+testbench at the ports therefore accepts these outcomes and no others:
+
+- A ``CTRL`` write that leaves ``ENABLE``, ``CAPTURE_RUN`` and
+  ``CAPTURE_ON_DROP`` at 1 (a stale shadow copy), raised while a count is
+  armed or after the stop, has one outcome. The stop comes as without the
+  write, with ``CAPTURE_RUN`` 0, ``CAPTURE_TRIGGERED`` 1, and the pointer and
+  snapshot of the model, and the other bits are as written.
+- A ``CTRL`` write that sets one of the three to 0, raised while a count is
+  armed, has two. Either it was decoded before ``S``, there is no stop,
+  ``CAPTURE_TRIGGERED`` stays 0 and ``CTRL`` reads as written. Or it was
+  decoded in or after ``S``, and the outcome is the stop's, with the written
+  bits other than ``CAPTURE_RUN``. A write raised after a read has shown the
+  stop has only the second.
+- A ``CTRL`` write that makes all three 1 while peaks are dropped arms the
+  count with the first strobe after its decode cycle. The arming peak is one
+  of those whose strobe falls between ``reg_req`` and ``reg_ack``, or else the
+  first after the ``reg_ack``. Each candidate gives its own pointer and
+  snapshot, and exactly one of them must match. A testbench that places the strobe only through ``pd_data`` widens
+  the window by the FIFO transit.
+- A ``STATUS`` write of bit 7 raised while a count is armed and before a read
+  has shown the stop leaves ``CAPTURE_TRIGGERED`` at 1 or 0. ``CAPTURE_RUN``
+  is 0, and the pointer and snapshot are the same in both cases.
+- A ``DROP_COUNT`` clear raised near a strobe does not change which peak
+  arms. ``DROP_COUNT`` may be one lower, as under `Counters (0x002 to 0x005)`_.
+- A capture read follows the rules under `Capture reads and writes`_.
 
 FIFO start, overflow and underflow
 ----------------------------------
