@@ -15,6 +15,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/eco.mk
 
 all: views views-eco1
 
