@@ -178,8 +178,10 @@ own-checks-eco1: eco-layout
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory check-floorplan-eco1
 
+# The final DEF loses the keep-out's routing blockages in the stock final step, as release 1.0's
+# does, so the check reads the copy written with them.
 check-floorplan-eco1:
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/cfr.def --netlist $(ECO_DIR)/synth/cfr.v \
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/cfr_blockages.def --netlist $(ECO_DIR)/synth/cfr.v \
 		--chains $(ECO_FINAL)/chains.json --settings flow/config.mk $(LAYOUT_ABS)/gen/floorplan.mk \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
 

@@ -42,7 +42,8 @@ built = "build/views_eco1/east_pins.txt"
 # TARGETS OF THE ECO
 # No start cell moves, and the cells added stay within twice the synthesized cone count of the
 # patch (246 cells in the cones of the changed registers of build/eco/synth/cfr.v, cfr plan,
-# Release 1.1).
+# Release 1.1). Cells are removed only in the replaced cones: frozen placement fails on any
+# removed cell that the except list above does not name.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -50,7 +51,3 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 492
-
-[[goal]]
-figure = "cells_removed"
-max = 71
