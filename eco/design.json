@@ -69,8 +69,8 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_dac",
-      "+test=reset_reg",
+      "+test=reset_dac +verilator+rand+reset+2 +verilator+seed+31",
+      "+test=reset_reg +verilator+rand+reset+2 +verilator+seed+47",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+23",
       "+test=phase",
       "+test=peaks",
