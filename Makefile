@@ -132,8 +132,11 @@ clock-report-self-test: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
 		--work $(abspath $(CHECK_DIR))/clock_self_test --self-test tests/cases/clock_slow_leaf.tcl
 
+# Hold buffers go by the names that the repair gives them, with the ECO's prefix in release 1.1.
+HOLD_PATTERN ?= hold\d+
 hold-report: parasitics
 	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
+		--pattern '$(HOLD_PATTERN)' \
 		--work $(abspath $(CHECK_DIR))/hold
 
 hold-report-self-test:
@@ -165,10 +168,11 @@ ECO_CHECK_DIR := build/checks_eco1
 ECO_VIEWS_VARS = VIEWS_ODB=$(ECO_FINAL)/cfr.odb VIEWS_DEF=$(ECO_FINAL)/cfr.def VIEWS_GDS=$(ECO_FINAL)/cfr.gds \
 	VIEWS_CHAINS=$(ECO_FINAL)/chains.json VIEWS_DIR=build/views_eco1 VIEWS_WORK=build/views_eco1_work \
 	PARASITICS_DEF=$(ECO_FINAL)/cfr.def PARASITICS_DIR=$(ECO_PARASITICS) CHECK_DIR=$(ECO_CHECK_DIR) \
-	VIEWS_SIGNOFF_SLACK=build/signoff/views_slack_eco1 VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+	VIEWS_SIGNOFF_SLACK=build/signoff/views_slack_eco1 VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	HOLD_PATTERN='(eco1_)?hold\d+'
 ECO_CHECK_VARS = ROUTED_DEF=$(ECO_FINAL)/cfr.def ROUTED_NETLIST=$(ECO_FINAL)/cfr.v SCAN_CHAINS=$(ECO_FINAL)/chains.json \
 	PARASITICS_DEF=$(ECO_FINAL)/cfr.def PARASITICS_DIR=$(ECO_PARASITICS) CORNER_SPEF='$(ECO_PARASITICS)/cfr_{corner}.spef' \
-	CHECK_DIR=$(ECO_CHECK_DIR) XCHECK_RTL=$(ECO_SRC)/rtl
+	CHECK_DIR=$(ECO_CHECK_DIR) XCHECK_RTL=$(ECO_SRC)/rtl HOLD_PATTERN='(eco1_)?hold\d+'
 
 .PHONY: views-eco1 own-checks-eco1 check-floorplan-eco1
 views-eco1: eco-layout
