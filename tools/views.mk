@@ -88,7 +88,7 @@ VIEWS_INPUTS := $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS) \
 # The key is worked out only when the views are asked for, since hashing the routed database
 # takes a few seconds.
 views:
-	+key=$$({ cat $(VIEWS_INPUTS); $(LAYPNR) --version; $(OPENROAD) -version; } | sha256sum | cut -c1-16) && \
+	+key=$$({ cat $(VIEWS_INPUTS); echo '$(HOLD_PATTERN)'; $(LAYPNR) --version; $(OPENROAD) -version; } | sha256sum | cut -c1-16) && \
 		$(MAKE) --no-print-directory -f $(VIEWS_MK) $(VIEWS_DIR)/key-$$key
 
 # $(call views_laypnr,script,log,variables)
