@@ -147,7 +147,7 @@
      writes = meta[META_PARAM_C];
      configure();
      load_pulse("b020");
-@@ -1930,6 +1952,507 @@
+@@ -1930,6 +1952,513 @@
      wait_index(pd_index + 100);
    endtask
  
@@ -193,6 +193,20 @@
 +  function automatic int stop_sample(input int peak);
 +    return peak + COUNT_WRITES - STROBE_LEAD;
 +  endfunction
++
++  // A register write with the clk_core edges around its decode cycle: the edge after reg_req
++  // rises and the edge before the task returns.
++  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, output longint first_edge,
++                             output longint last_edge);
++    fork
++      reg_write(address, data);
++      begin
++        wait (access_pending);
++        first_edge = core_cycle + 1;
++      end
++    join
++    last_edge = core_cycle;
++  endtask
 +
 +  task automatic wait_edge(input longint number);
 +    while (core_cycle < number) begin
@@ -418,17 +432,15 @@
 +    drop_start("drop_gaps", ARMED);
 +    run_window(run_low, run_high, peak);
 +    wait_edge(write_edge(peak - STROBE_LEAD) - 8);
-+    first_edge = core_cycle;
-+    reg_write(DROP_COUNT, 0);
-+    last_edge = core_cycle;
++    timed_write(DROP_COUNT, 0, first_edge, last_edge);
 +    stop_expect(peak, ARMED);
 +    wait_done();
 +    wait_core(100);
 +    reg_expect(PEAK_COUNT, meta[META_STARTED], 32'h0000_FFFF);
 +    reg_read(DROP_COUNT, data);
 +    $display("NOTE DROP_COUNT %0d after a clear at the arming strobe, %0d to %0d allowed", data,
-+             strobes_after(sample_at_edge(last_edge)), strobes_after(sample_at_edge(first_edge + 1)));
-+    if (data < strobes_after(sample_at_edge(last_edge)) || data > strobes_after(sample_at_edge(first_edge + 1))) begin
++             strobes_after(sample_at_edge(last_edge)), strobes_after(sample_at_edge(first_edge)));
++    if (data < strobes_after(sample_at_edge(last_edge)) || data > strobes_after(sample_at_edge(first_edge))) begin
 +      fail($sformatf("DROP_COUNT %0d after a clear at the arming strobe", data));
 +    end
 +    reg_expect(UNDERRUN_COUNT, meta[META_GAPS], 32'h0000_FFFF);
@@ -476,11 +488,9 @@
 +    drop_start("drop_wrap", ENABLE | CANCEL_EN | CAPTURE_RUN);
 +    run_window(run_low, run_high, peak);
 +    wait_edge(write_edge(int'(drop_mem[1]) - STROBE_LEAD) - 12);
-+    first_edge = core_cycle + 2;
-+    reg_write(CTRL, ARMED);
-+    last_edge = core_cycle + 1;
-+    arm_low = sample_at_edge(first_edge);
-+    arm_high = sample_at_edge(last_edge);
++    timed_write(CTRL, ARMED, first_edge, last_edge);
++    arm_low = sample_at_edge(first_edge + 1);
++    arm_high = sample_at_edge(last_edge + 1);
 +    $display("NOTE CAPTURE_ON_DROP set with the first armed sample between %0d and %0d, peaks %0d to %0d can arm",
 +             arm_low, arm_high, arming_peak(arm_low), arming_peak(arm_high));
 +    wait_index(stop_sample(arming_peak(arm_high)) + 60);
@@ -496,10 +506,8 @@
 +    last = stop_sample(peak);
 +    stop_edge = write_edge(last);
 +    wait_edge(stop_edge - 8);
-+    first_edge = core_cycle;
-+    reg_write(CTRL, ENABLE | CANCEL_EN | CAPTURE_RUN);
-+    last_edge = core_cycle;
-+    can_precede = (first_edge + 1 < stop_edge);
++    timed_write(CTRL, ENABLE | CANCEL_EN | CAPTURE_RUN, first_edge, last_edge);
++    can_precede = (first_edge < stop_edge);
 +    can_follow = (last_edge >= stop_edge);
 +    wait_index(last + 60);
 +    reg_read(CTRL, data);
@@ -526,10 +534,8 @@
 +    last = stop_sample(peak);
 +    stop_edge = write_edge(last);
 +    wait_edge(stop_edge - 8);
-+    first_edge = core_cycle;
-+    reg_write(STATUS, 32'h0000_0080);
-+    last_edge = core_cycle;
-+    can_precede = (first_edge + 1 <= stop_edge);
++    timed_write(STATUS, 32'h0000_0080, first_edge, last_edge);
++    can_precede = (first_edge <= stop_edge);
 +    can_follow = (last_edge > stop_edge);
 +    wait_index(last + 60);
 +    reg_expect(CTRL, ENABLE | CANCEL_EN | CAPTURE_ON_DROP);
@@ -655,7 +661,7 @@
    // MAIN
    initial begin : main
      real limit_us;
-@@ -2060,7 +2583,7 @@
+@@ -2060,7 +2589,7 @@
        run_reg_clock();
      join_none
  
@@ -664,7 +670,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -2085,6 +2608,10 @@
+@@ -2085,6 +2614,10 @@
        "capture_start": test_capture_start();
        default:      fail({"unknown test ", test_name});
      endcase
