@@ -804,3 +804,100 @@ One change has been made since. Commit ``070840c`` makes ``cfr_capture`` write t
 sample of a capture run to entry 0: the pointer's clear and the first write fell in one cycle,
 and the sample went to the row that the pointer held before. The bench run
 ``+test=capture_start`` showed it against *cfr interface*, CAPTURE, and passes since.
+
+Release 1.1: capture stopped by a dropped peak
+==============================================
+
+Release 1.1 adds one function for the predistortion firmware. The capture
+buffers keep the samples around the first peak that the CPGs had to drop, so
+that firmware can see an uncorrected peak and retune the ring targets.
+``CTRL.CAPTURE_ON_DROP`` (bit 3) arms the stop, and ``STATUS.CAPTURE_TRIGGERED``
+(bit 7) reports it. *cfr interface*, Stop by a dropped peak, gives the
+behaviour, every meeting with a register write or a reset, and the capture
+entry of the dropped peak's sample (``CAPTURE_POINTER - 987``).
+
+Design
+------
+
+The logic sits in ``cfr_core_regs``, beside ``CAPTURE_RUN``, which it clears.
+Thirteen flops are added, all on the always-enabled control leaf of
+``clk_core`` and all scan flops: the two register bits, an arm flag and a
+10-bit count of capture writes. The count has no reset, since it is loaded
+when it is armed. ``cfr_core_regs`` takes ``sample_valid`` of the cancellation
+output to count capture writes, and the ``CTRL`` and ``STATUS`` read paths return the new
+bits. ``cfr_capture`` is unchanged. The stop reaches ``clk_reg`` on the
+existing ``CAPTURE_RUN`` synchronizer, so there is no new crossing, port or
+timing exception.
+
+ECO
+---
+
+The block is past release, so the change is made as an ECO on the routed
+database of release 1.0 (run L21), not by a new layout. ``rtl/`` and ``tb/``
+stay as released, and ``make`` still rebuilds L21 from them. The change is a
+set of patches in ``eco/`` (RTL, model, testbench, vectors and unit bench),
+which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy is
+synthesized with the release's script and constraints. With the unpatched
+copy this gives the release netlist byte for byte.
+
+``eco/registers.txt`` lists the registers whose next-state cone the patch
+changes: the 13 new ones, ``capture_run``, ``capture_clear`` and read-data bits
+3 and 7. The fan-in cones of these 17 registers hold 246 cells in the ECO
+netlist. This is the patch's synthesized cone count, and the ECO may add at
+most twice as many cells (492). The stages are scripts in ``flow/`` and each
+saves its database:
+
+#. ``eco_patch.tcl`` copies the cones into the routed database (register names
+   match; gates and nets are new, named ``eco1_*``), reuses a gate of the
+   routed design only where its function in the routed netlist is the same,
+   and sweeps the gates that the old cones leave dead.
+#. ``eco_place.tcl`` places each new cell at the centre of its connections
+   and legalizes it with every start cell locked.
+#. ``eco_scan.tcl`` stitches each new flop into the ``clk_core`` chain segment
+   in front of a neighbouring flop, and connects its clock and reset pins to
+   the leaf nets of the nearest register with the same gated clock and reset.
+   The tree is not rebuilt.
+#. ``eco_repair.tcl`` repairs slew, capacitance, setup and hold in ``func``,
+   ``scan_shift`` and ``scan_capture``, one mode a session, at all three
+   corners, on the release's extraction with the new nets estimated from the
+   global routes. Only new cells are added or sized.
+#. ``eco_route.tcl`` routes the changed nets incrementally, repairs antennas
+   and fills. The stock final step then writes the database, DEF, netlist and
+   merged GDS, and ``make parasitics`` extracts each corner.
+
+``signoff/cfr_eco1.toml`` signs the result off with the same locked limits.
+Its frozen table starts from L21 and keeps ports, pins, pin order, outline,
+placement and the clock tree. It names the 71 removed gates and the 13 new
+clock sinks, and its goals hold ``cells_moved`` to 0 and ``cells_added`` to 492.
+
+Release 1.1 as built
+--------------------
+
+The figures are from ECO run E1 (runs/eco1.rst) on the layout of L21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - cells added, of which new registers, copied gates, repair buffers,
+       antenna diodes
+     - 300: 13, 222, 64, 1
+     - ECO report
+   * - cells removed, start cells moved or resized
+     - 71, 0, 0
+     - ECO report, sign-off frozen check
+   * - scan chains
+     - 8 of 582 to 589 flops, 1.2% apart
+     - floorplan check
+   * - worst setup at ss, worst hold at ff, every mode
+     - +1.701 ns, +0.080 ns (release 1.0: +1.702, +0.081)
+     - ECO report
+   * - paths into the new and changed registers, ``func``
+     - setup +1.891 ns at ss, hold +0.298 ns at ff
+     - ECO report
+   * - hold buffers, all modes
+     - 215 cells (one new), 0.43% of cell area
+     - hold report
