@@ -99,6 +99,20 @@ unit:
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
+# Release 1.1's unit benches and model tests run on the patched copy: the capture-stop bench
+# with its planted fault, and the control benches, whose core registers the patch changes.
+.PHONY: unit-eco1 model-test-eco1 xcheck-eco1
+unit-eco1: eco-source
+	$(ECO_SRC)/tests/unit/run_capture_drop.sh
+	$(ECO_SRC)/tests/unit/run_capture_drop.sh --self-test
+	BUILD_DIR=$(abspath $(ECO_DIR)/unit_control) $(ECO_SRC)/tests/unit/run_control.sh
+
+model-test-eco1: eco-source
+	cd $(ECO_SRC) && python3 -m unittest discover -s tests -p 'test_*.py'
+
+xcheck-eco1: eco-source
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(ECO_SRC)/rtl CHECK_DIR=$(ECO_CHECK_DIR)
+
 # OWN CHECKS
 # Checks that the sign-off command does not make. Each has a self-test on a bad input that passes
 # only when the check fails there.
@@ -193,7 +207,8 @@ check-floorplan-eco1:
 # The flow runs through global and detailed placement with its stop conditions, then the
 # equivalence proof and the early sign-off check run on what it placed.
 .PHONY: ci ci-layout
-ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout
+ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
+	bench-eco1 unit-eco1 model-test-eco1 xcheck-eco1
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad
