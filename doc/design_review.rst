@@ -429,6 +429,104 @@ and pitches, the SRAM read margin (about 4.9 ns with the measured skew), the
 test-mode hold across domains, the latency of 66 cycles at five CPGs, and the
 register map at five CPGs (the 19-bit sum holds five pulses).
 
+Review of release 1.1
+=====================
+
+Release 1.1 stops a capture run 1,024 samples after the first dropped peak
+(*cfr plan*, Release 1.1). The change was reviewed before its RTL from the
+requirements, the plan with its release 1.1 section, the released
+specification and the register, capture, CPG-pool and bridge RTL. Its cases
+are C1 to C4, and each fix is in *cfr interface*, Stop by a dropped peak. The
+tests are those of the patched copy (``make eco-source``). Top-level runs are
+named by ``+test=``, and the unit cases are those of
+``tests/unit/capture_drop_tb.sv`` in ``eco/40-tests.patch``, which
+``make unit-eco1`` runs with its planted fault. Results are from the bench
+group of ``signoff/cfr_eco1.toml`` (12 runs) and the unit bench (34 cases),
+all passing on the patched RTL of ECO run E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - C1
+     - Firmware writes ``CTRL`` = 0b1111, a peak is dropped and 1,024 writes
+       later the block clears ``CAPTURE_RUN``. Firmware then clears
+       ``CANCEL_EN`` by writing 0b1101 from its shadow copy. Decoded after
+       the stop, the write set ``CAPTURE_RUN`` again, cleared the pointer and
+       overwrote the snapshot. Decoded in the stop cycle, the written 1 won,
+       and ``CAPTURE_TRIGGERED`` was never set.
+     - high
+     - The stop wins over a ``CTRL`` write in its cycle, whose other bits
+       take effect. While ``CAPTURE_TRIGGERED`` is 1 a ``CTRL`` write cannot
+       set ``CAPTURE_RUN`` or clear the pointer.
+     - Unit cases "C1 CTRL write of d" and "of f" decoded one cycle before,
+       in and after the stop. Top-level ``+test=capture``: a stale shadow
+       write during the count and after the trigger, the snapshot compared
+       with the model again, ``CAPTURE_RUN`` 0 until the status bit is
+       cleared.
+     - Passed. The planted fault (the stop loses to the write) fails the
+       four cases decoded in the stop cycle.
+   * - C2
+     - The count is armed and the run has wrapped. Firmware clears
+       ``ENABLE``, so capture writes stop, but a peak among the samples in
+       flight is dropped 5 cycles later and arms a count at 0 writes. After
+       ``ENABLE`` is set again the stop comes 1,024 writes later, and the
+       entry named for the dropped peak holds an unrelated sample.
+     - medium
+     - A strobe arms only while ``ENABLE``, ``CAPTURE_RUN`` and
+       ``CAPTURE_ON_DROP`` are 1, and a write of any of them to 0 drops the
+       count without a stop.
+     - Unit cases "C2 strobe N cycles after ENABLE is cleared" and "C2
+       disable and enable with the count armed". Top-level
+       ``+test=capture_start``: a disable just before the first strobe and a
+       re-enable on a stream without drops, with no stop after it.
+     - Passed.
+   * - C3
+     - The top-level bench cannot place a register write in a core cycle,
+       and a write near the stop has three legal outcomes. A design in which
+       the stop wrongly lost in its own cycle produced one of them and
+       passed.
+     - medium
+     - The meeting rules are tested in a unit bench of ``cfr_core_regs``
+       with ``cfr_capture`` that places each decode cycle and strobe by core
+       cycle. The top-level bench accepts exactly the outcome set of each
+       write's window, counted from the first ``clk_core`` edge after
+       ``reg_req`` rises.
+     - The unit bench, one case for each rule of *cfr interface*, Capture
+       stop by a dropped peak, decoded one cycle before, in and after the
+       strobe or the stop, and its self-test with the planted fault
+       ``tests/cases/eco1_stop_loses.patch``. Top-level ``+test=peaks``
+       for the outcome sets.
+     - Passed; the self-test reports the fault caught.
+   * - C4
+     - Firmware clears ``DROP_COUNT`` while monitoring, and the first drop
+       falls in that cycle. The counter misses it, so a trigger on the
+       counted event would not arm, and a later drop would be reported as
+       the first.
+     - low
+     - The raw dropped-peak strobe arms, and the specification says so.
+     - Unit cases "C4 DROP_COUNT clear decoded at the strobe" -1, 0 and +1.
+       Top-level ``+test=capture_start``: a ``DROP_COUNT`` clear at the
+       arming strobe.
+     - Passed.
+
+Each of the twelve faulty copies of the RTL that were tried while the
+benches were written (a count off by one, the strobe's own write counted,
+the restart or the pointer clear not held off, arming without ``ENABLE``, a
+disable that keeps the count, arming on the counted event, re-arming on a
+later strobe, a status clear that beats the stop, same-cycle writes judged
+against the new values, no reset on the arm flag, and the stop losing to
+the write) failed the unit bench. The five of them that show at the ports
+also failed the top-level bench. These copies were not kept. The reset runs
+place each reset at one random point of the stop's crossing to ``clk_reg``,
+not at every cycle of it.
+
 Changes to the plan
 ===================
 

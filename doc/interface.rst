@@ -597,7 +597,9 @@ while ``CANCEL_EN`` was 1.
 - Further strobes while the count is armed, and strobes after the stop, are
   counted by ``DROP_COUNT`` and otherwise ignored.
 - The count is dropped without a stop when ``ENABLE``, ``CAPTURE_RUN`` or
-  ``CAPTURE_ON_DROP`` is written 0, and by ``rst_core_n``. A write that takes
+  ``CAPTURE_ON_DROP`` is written 0, and by ``rst_core_n``. ``CANCEL_EN`` does
+  not touch it, so a count armed before ``CANCEL_EN`` is cleared goes on to
+  its stop. A write that takes
   ``CAPTURE_RUN`` from 0 to 1 starts a run with no count armed.
 - While ``CAPTURE_TRIGGERED`` is 1 a ``CTRL`` write leaves ``CAPTURE_RUN`` at 0
   and does not clear ``CAPTURE_POINTER`` or ``CAPTURE_WRAPPED``. Its other bits
