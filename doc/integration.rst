@@ -11,6 +11,33 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the release 1.0 layout that lets a dropped peak end
+a capture run (*cfr plan*, Release 1.1). For chip integration:
+
+- Ports, pin shapes, pin order, outline, keep-out, power pins and the clock
+  trees are those of release 1.0. The frozen check of
+  ``signoff/cfr_eco1.toml`` holds them to L21, and the east-edge pin order
+  equals ``doc/east_pins.txt``. No cell of release 1.0 moved.
+- Two register bits are new: ``CTRL.CAPTURE_ON_DROP`` (bit 3) and
+  ``STATUS.CAPTURE_TRIGGERED`` (bit 7), in *cfr interface*. In release 1.0 they
+  read 0 and ignore writes. ``ID`` is the same in both releases, so firmware
+  that must tell them apart writes ``CTRL`` bit 3 and reads it back.
+- The timing views change, since 300 cells were added, 71 removed and 785
+  nets routed again. Release 1.1's views are built from the ECO layout into
+  ``build/views_eco1/`` by ``make views-eco1`` and must replace release
+  1.0's as a set. On E1 the clock report reads insertion delays within
+  5 ps of those below (``clk_core`` 2.642 to 2.899 ns at ss, 4,352 sinks),
+  the view check reproduces sign-off's port slacks on 1,026 of 1,026 paths
+  within 5 ps, the netlist has 36,916 instances, the chains hold 582 to 589
+  flops and the hold report counts 215 buffers (0.43%). The tester-clock
+  skew and the port budgets are unchanged.
+
+Figures in the rest of these notes are from release 1.0 (L21) where a line
+does not name E1, the layout of release 1.1.
+
 Clocks
 ======
 
