@@ -57,10 +57,14 @@ early: $(EARLY_DESIGN)
 # SIGN-OFF
 # The command and the own checks both run, and a miss of either fails the target.
 # Release 1.0 and release 1.1 (ECO 1) are both rebuilt and signed off, each with its own checks.
+# The two sign-off runs go side by side, each logging to a file beside its folder.
 signoff: views views-eco1
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/cfr.log build/signoff/cfr_eco1.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
