@@ -59,6 +59,7 @@ early: $(EARLY_DESIGN)
 # Release 1.0 and release 1.1 (ECO 1) are both rebuilt and signed off, each with its own checks.
 # The two sign-off runs go side by side, each logging to a file beside its folder.
 signoff: views views-eco1
+	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 & release=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 & eco=$$!; \
