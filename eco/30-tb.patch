@@ -43,7 +43,42 @@
    bit          judging;            // the first reset has acted
    bit          core_reset_held;    // rst_core_n was low at the previous clk_core edge too
    bit          dac_reset_held;
-@@ -973,10 +988,10 @@
+@@ -898,6 +913,10 @@
+   // RESETS
+   task automatic reset_core(input int length_ns = RESET_NS);
+     real asserted;
++    // The simulator can miss an asynchronous reset edge made in a time step in which other
++    // processes resume from delays, and takes it only at the next clock edge. The edge is
++    // therefore moved into a time step of its own.
++    #0.001;
+     rst_core_n = 0;
+     slot_reference = -1;
+     asserted = $realtime;
+@@ -927,6 +946,7 @@
+       stop_write = first_edge + STOP_WRITES - 1;
+       stop_armed = clear;
+     end
++    #0.001;                                // own time step, see reset_core
+     rst_dac_n = 0;
+     #1;
+     if (pd_valid !== 1'b0) begin
+@@ -938,6 +958,7 @@
+ 
+   // The host's register master is reset with the port, so the request drops too.
+   task automatic reset_reg(input int length_ns = RESET_NS);
++    #0.001;                                // own time step, see reset_core
+     rst_reg_n = 0;
+     reg_req = 0;
+     holding = 0;
+@@ -955,6 +976,7 @@
+     expect_valid = 0;
+     slot_reference = -1;
+     underruns_seen = 0;
++    #0.001;                                // own time step, see reset_core
+     rst_core_n = 0;
+     rst_dac_n = 0;
+     rst_reg_n = 0;
+@@ -973,10 +995,10 @@
    // CASES
    task automatic load_case(input string name);
      case_name = name;
@@ -58,7 +93,7 @@
      case_slots = meta[META_SLOTS];
      case_head = meta[META_HEAD];
      case_samples = meta[META_SAMPLES];
-@@ -986,7 +1001,7 @@
+@@ -986,7 +1008,7 @@
      var_count = meta[META_VARIANTS];
      var_matched = -1;
      if (var_count > 0) begin
@@ -67,7 +102,7 @@
      end
      if (case_slots == 0 || case_slots > MAX_SLOTS || case_samples > MAX_SAMPLES) begin
        fail($sformatf("case %s did not load", name));
-@@ -1003,7 +1018,7 @@
+@@ -1003,7 +1025,7 @@
    endtask
  
    task automatic load_pulse(input string name);
@@ -76,7 +111,7 @@
      for (int k = 0; k < 512; k++) begin
        reg_write(PULSE_TABLE + 12'(k), pulse_mem[k], k < 511, TABLE_CYCLES);
      end
-@@ -1023,7 +1038,9 @@
+@@ -1023,7 +1045,9 @@
      gap_allowed = 0;
      ready_forbidden = 0;
      offering = 1;
@@ -86,7 +121,7 @@
      expect_valid = 1;
      wait_core(8);
      steady = 1;
-@@ -1117,22 +1134,24 @@
+@@ -1117,22 +1141,24 @@
    endtask
  
    // Unlisted bits read 0 in every register, whatever was written to them. CTRL is written with
@@ -116,7 +151,7 @@
      wait_core(12);
      ready_forbidden = 1;
      wait_core(depth + 160);
-@@ -1189,8 +1208,11 @@
+@@ -1189,8 +1215,11 @@
      reg_expect(ID, ID_VALUE);
      reg_expect(12'h00A, 0);
      reg_expect(12'h7FF, 0);
@@ -129,7 +164,7 @@
      register_map_check();
      reg_expect(DISCARD_COUNT, 0);
  
-@@ -1221,7 +1243,7 @@
+@@ -1221,7 +1250,7 @@
      expect_peak_counts();
      reg_expect(UNDERRUN_COUNT, 0);
      reg_read(STATUS, data);
@@ -138,7 +173,7 @@
        fail($sformatf("STATUS after the workload reads %h, expected 51", data));
      end
      discard_check("workload");
-@@ -1644,7 +1666,7 @@
+@@ -1644,7 +1673,7 @@
      real took [0:31];
      power_up();
      load_case("pulse");
@@ -147,7 +182,7 @@
      writes = meta[META_PARAM_C];
      configure();
      load_pulse("b020");
-@@ -1930,6 +1952,513 @@
+@@ -1930,6 +1959,513 @@
      wait_index(pd_index + 100);
    endtask
  
@@ -661,7 +696,7 @@
    // MAIN
    initial begin : main
      real limit_us;
-@@ -2060,7 +2589,7 @@
+@@ -2060,7 +2596,7 @@
        run_reg_clock();
      join_none
  
@@ -670,7 +705,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -2085,6 +2614,10 @@
+@@ -2085,6 +2621,10 @@
        "capture_start": test_capture_start();
        default:      fail({"unknown test ", test_name});
      endcase
