@@ -14,3 +14,18 @@ cfr,setup_slack_ns,1.70266
 cfr,synth_cells,28856
 cfr,timed_endpoints,41136
 cfr,wire_length_um,1.92599e+06
+cfr_eco1,bench_latency_cycles,69
+cfr_eco1,bench_throughput_pct,100
+cfr_eco1,cell_area_um2,381900
+cfr_eco1,core_area_um2,5.77649e+06
+cfr_eco1,die_area_um2,5.82652e+06
+cfr_eco1,excepted_endpoints,278
+cfr_eco1,exceptions,15
+cfr_eco1,hold_slack_ns,0.079911
+cfr_eco1,max_delays_ns,13.333
+cfr_eco1,period_ns,13.333
+cfr_eco1,power_mw,92.6744
+cfr_eco1,setup_slack_ns,1.7018
+cfr_eco1,synth_cells,28887
+cfr_eco1,timed_endpoints,41236
+cfr_eco1,wire_length_um,1.95573e+06
