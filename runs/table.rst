@@ -192,3 +192,12 @@ capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
      - 1
      - n/a
      - congestion.rst
+   * - E1
+     - release 1.1 ECO on L21: 300 cells added, 71 removed, none moved; GDS, whole sign-off
+     - sign-off +1.702
+     - 0
+     - +0.080 (sign-off, all modes and corners) / 215
+     - 50
+     - 0
+     - 2,564,382 (381,900 cells)
+     - eco1.rst
