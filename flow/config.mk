@@ -2,7 +2,7 @@ export DESIGN_NAME = cfr
 export DESIGN_NICKNAME = cfr
 export PLATFORM = sky130hd
 
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
 LAYOUT_DIR ?= $(PROJECT_DIR)/build/layout
 SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/cfr.v
 FUNC_SDC ?= $(PROJECT_DIR)/constraints/cfr_func.sdc

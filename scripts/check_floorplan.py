@@ -256,7 +256,7 @@ class Netlist:
 
 
 # CHECKS
-def check_utilization(findings, design, sizes, netlist_names, core, placeable_box_area):
+def check_utilization(findings, design, sizes, netlist_names, core, placeable_box_area, judged=True):
     synthesized = 0.0
     placed = 0.0
     for name, component in design["components"].items():
@@ -275,6 +275,10 @@ def check_utilization(findings, design, sizes, netlist_names, core, placeable_bo
           f"({core_area / 1e6:.3f} mm2)")
     print(f"utilization: all placed cells with taps and repair {100 * placed / placeable:.1f}% placeable, "
           f"{100 * placed / core_area:.1f}% whole core")
+    if not judged:
+        print(f"utilization: not judged, since the outline is taken from another layout "
+              f"(release 1.0 starts at {TARGET_UTILIZATION}%)")
+        return
     findings.check(abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"utilization {start:.1f}% of the placeable core, target {TARGET_UTILIZATION}% "
                    f"+/- {UTILIZATION_TOLERANCE}")
@@ -471,6 +475,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
+    parser.add_argument("--outline-from-release", action="store_true",
+                        help="report the utilization without judging it against the release's start")
     args = parser.parse_args()
 
     findings = Findings()
@@ -489,7 +495,8 @@ def main():
     blocked = max((area(intersection(box, core)) for kind, _, box in design["blockages"]
                    if kind == "hard" and overlaps(box, keepout)), default=area(intersection(keepout, core)))
 
-    check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked)
+    check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked,
+                      judged=not args.outline_from_release)
     check_keepout(findings, design, sizes, core, keepout)
     check_pins(findings, design, die, keepout)
     check_macros(findings, design, sizes, core, keepout)

@@ -1,16 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cfr_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/cfr_scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/cfr_scan_capture.sdc"]
-
 # MACROS
 # The run-time LEF copies add a gate area to every input pin, which the kit's LEFs lack.
 [[macro]]
@@ -20,15 +7,6 @@ lef = "build/layout/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/layout/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-# SCAN PORTS IN FUNCTIONAL MODE
-# The chains end on the scan ports in every mode, and the specification budgets them only for the
-# tester. In functional mode they get the tester's share, a quarter of the clk_core period.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]

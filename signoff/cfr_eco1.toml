@@ -1,4 +1,4 @@
-include = ["signoff/cfr.limits.toml", "signoff/cfr.common.toml"]
+include = ["signoff/cfr.limits.toml", "signoff/cfr.grade75.toml", "signoff/cfr.common.toml"]
 design = "eco/design.json"
 
 [files]

@@ -1,0 +1,1 @@
+../cfr_scan_capture.sdc
