@@ -16,6 +16,8 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade90.mk
+include tools/baseline90.mk
 
 all: views views-eco1
 
@@ -27,7 +29,7 @@ LAYOUT_REPORT_SCRIPTS = flow/views%.tcl flow/extract.tcl flow/resolve_constraint
 	flow/report_timing.tcl flow/picture.py flow/gds_pin_metal.py flow/eco_%
 LAYOUT_KEY_INPUTS = $(SYNTH_NETLIST) \
 	$(filter-out $(LAYOUT_REPORT_SCRIPTS),$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk))) \
-	$(sort $(wildcard constraints/*.sdc)) tools/layout.mk
+	$(sort $(wildcard constraints/*.sdc)) tools/layout.mk $(LAYOUT_EXTRA_KEY_INPUTS)
 .PHONY: layout
 layout: synth
 	+key=$$(cat $(LAYOUT_KEY_INPUTS) | sha256sum | cut -c1-16); \

@@ -4,6 +4,9 @@
 
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_DIR ?= build/layout
+LAYOUT_CONFIG ?= flow/config.mk
+# A grade built in release 1.0's footprint names the release's generated floorplan folder here.
+FLOORPLAN_FROM ?=
 SYNTH_NETLIST ?= build/synth/cfr.v
 FUNC_SDC ?= constraints/cfr_func.sdc
 SCAN_CAPTURE_SDC ?= constraints/cfr_scan_capture.sdc
@@ -21,7 +24,7 @@ LAYOUT_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.le
 LAYOUT_MACRO_LEFS := $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_ABS)/macros/$(m).lef)
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
 	WORK_HOME=$(LAYOUT_ABS) \
 	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	FUNC_SDC=$(abspath $(FUNC_SDC)) \
@@ -54,9 +57,18 @@ $(LAYOUT_ABS)/macros/.done: flow/macro_views.py
 	touch $@
 
 # FLOORPLAN
+ifeq ($(FLOORPLAN_FROM),)
 $(LAYOUT_ABS)/gen/floorplan.tcl: flow/floorplan.py $(SYNTH_NETLIST) $(LAYOUT_ABS)/macros/.done
 	$(LAYOUT_PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --out-dir $(LAYOUT_ABS)/gen \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
+else
+# The outline, rows, macros, blockages and pins come from the release's floorplan script as it
+# stands, never from this netlist's area.
+.PHONY: $(LAYOUT_ABS)/gen/floorplan.tcl
+$(LAYOUT_ABS)/gen/floorplan.tcl: $(LAYOUT_ABS)/macros/.done
+	mkdir -p $(@D)
+	cp $(FLOORPLAN_FROM)/floorplan.tcl $(FLOORPLAN_FROM)/floorplan.mk $(FLOORPLAN_FROM)/floorplan.json $(@D)/
+endif
 
 floorplan: $(LAYOUT_ABS)/gen/floorplan.tcl
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
@@ -79,7 +91,7 @@ place:
 check-floorplan:
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
 		--netlist $(SYNTH_NETLIST) --chains $(LAYOUT_RESULTS)/3_chains.json \
-		--settings flow/config.mk $(LAYOUT_ABS)/gen/floorplan.mk \
+		--settings flow/config.mk $(LAYOUT_CONFIG) $(LAYOUT_ABS)/gen/floorplan.mk $(CHECK_FLOORPLAN_OPTIONS) \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
 
 place-ci: floorplan
