@@ -22,6 +22,7 @@ VIEWS_WORK ?= build/views_work
 VIEWS_STAGE := $(VIEWS_WORK)/stage
 VIEWS_LOGS := $(VIEWS_WORK)/logs
 VIEWS_MODES := func scan_shift scan_capture
+VIEWS_SDC_DIR ?= constraints
 PARASITICS_DIR ?= build/parasitics
 CHECK_DIR ?= build/checks
 
@@ -79,7 +80,7 @@ $(PARASITICS_DIR)/cfr_%.spef:
 
 # VIEWS
 VIEWS_INPUTS := $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS) \
-	$(PARASITICS_INPUTS) $(VIEWS_MODES:%=constraints/cfr_%.sdc) /opt/signoff/sdc.tcl \
+	$(PARASITICS_INPUTS) $(VIEWS_MODES:%=$(VIEWS_SDC_DIR)/cfr_%.sdc) /opt/signoff/sdc.tcl \
 	flow/views.tcl flow/views_corner.tcl flow/views_netlist.tcl flow/resolve_constraints.tcl \
 	flow/scan_order.tcl flow/gds_pin_metal.py scripts/pin_order.py scripts/scan_order.py \
 	scripts/view_check.py scripts/view_check.tcl scripts/hold_report.py scripts/hold_report.tcl \
@@ -128,7 +129,7 @@ $(VIEWS_DIR)/key-%:
 	rm -f $(CHECK_DIR)/hold/hold_report.txt
 	$(MAKE) --no-print-directory hold-report ROUTED_DEF=$(abspath $(VIEWS_DEF)) \
 		PARASITICS_DIR=$(abspath $(PARASITICS_DIR)) CORNER_SPEF='$(abspath $(PARASITICS_DIR))/cfr_{corner}.spef' \
-		CHECK_DIR=$(CHECK_DIR) > $(VIEWS_LOGS)/hold_report.log 2>&1 || true
+		CHECK_DIR=$(CHECK_DIR) CHECK_SDC='$(VIEWS_SDC_DIR)/cfr_{mode}.sdc' > $(VIEWS_LOGS)/hold_report.log 2>&1 || true
 	tail -n 1 $(VIEWS_LOGS)/hold_report.log
 	cp $(CHECK_DIR)/hold/hold_report.txt $(VIEWS_STAGE)/hold_report.txt
 
@@ -139,12 +140,12 @@ $(VIEWS_DIR)/key-%:
 	sha256sum $(VIEWS_INPUTS) > $(VIEWS_STAGE)/sources.sha256
 
 	$(if $(filter $(VIEWS_SIGNOFF_SLACK),$(VIEWS_SIGNOFF)), \
-		$(VIEWS_PYTHON) scripts/view_check.py --current --signoff $(VIEWS_SIGNOFF) \
+		$(VIEWS_PYTHON) scripts/view_check.py --current --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_SDC_DIR) \
 		--routed-def $(VIEWS_DEF) --views $(VIEWS_STAGE) --work $(VIEWS_WORK)/check || \
 		signoff run $(VIEWS_SIGNOFF_CONFIG) --only slack --out $(VIEWS_SIGNOFF) -j $(VIEWS_THREADS) \
 		> $(VIEWS_LOGS)/signoff_slack.log 2>&1 || tail -n 5 $(VIEWS_LOGS)/signoff_slack.log)
 	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_STAGE) --routed-def $(VIEWS_DEF) \
-		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+		--signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_SDC_DIR) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 		--work $(VIEWS_WORK)/check --report $(VIEWS_STAGE)/view_check.txt
 
 	mv $(VIEWS_STAGE) $(VIEWS_DIR)
@@ -158,7 +159,7 @@ $(VIEWS_STAGE)/cfr_%.sdc:
 	RESOLVE_CORNERS="$(VIEWS_CORNERS)" RESOLVE_LEFS="$(VIEWS_LEFS)" RESOLVE_DEF=$(VIEWS_DEF) \
 		$(foreach corner,$(VIEWS_CORNERS),RESOLVE_LIBS_$(corner)="$(call VIEWS_LIBS,$(corner))" \
 		RESOLVE_SPEF_$(corner)=$(PARASITICS_DIR)/cfr_$(corner).spef) \
-		RESOLVE_MODE=$* RESOLVE_SDC=constraints/cfr_$*.sdc RESOLVE_OUT=$@ RESOLVE_REPORT=$(VIEWS_WORK)/$*.references \
+		RESOLVE_MODE=$* RESOLVE_SDC=$(VIEWS_SDC_DIR)/cfr_$*.sdc RESOLVE_OUT=$@ RESOLVE_REPORT=$(VIEWS_WORK)/$*.references \
 		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/resolve_constraints.tcl \
 		> $(VIEWS_LOGS)/constraints_$*.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/constraints_$*.log; exit 1; }
 	grep '^resolve:' $(VIEWS_LOGS)/constraints_$*.log
@@ -185,7 +186,7 @@ $(VIEWS_STAGE)/cfr_%.lib:
 # east edge, and the abstract's keep-out check a cell moved into the keep-out.
 views-self-test:
 	$(VIEWS_PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --routed-def $(VIEWS_DEF) \
-		--signoff $(VIEWS_SIGNOFF) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+		--signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_SDC_DIR) --sta $(VIEWS_STA) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 		--work $(VIEWS_WORK)/check_bad --self-test $(VIEWS_BAD_SDC)
 	$(VIEWS_PYTHON) scripts/scan_order.py --trace $(VIEWS_WORK)/scan_trace.txt \
 		--plan $(VIEWS_CHAINS) --self-test
