@@ -19,7 +19,7 @@ include tools/eco.mk
 include tools/grade90.mk
 include tools/baseline90.mk
 
-all: views views-eco1
+all: views views-eco1 views-grade90
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
@@ -57,19 +57,22 @@ early: $(EARLY_DESIGN)
 
 
 # SIGN-OFF
-# The command and the own checks both run, and a miss of either fails the target.
-# Release 1.0 and release 1.1 (ECO 1) are both rebuilt and signed off, each with its own checks.
-# The two sign-off runs go side by side, each logging to a file beside its folder.
-signoff: views views-eco1
+# The command and the own checks both run, and a miss of either fails the target. Releases 1.0,
+# 1.1 (ECO 1) and 1.2 (the 90 MHz grade) are all rebuilt and signed off, each with its own checks.
+# Two sign-off runs go side by side, which is what the memory holds: release 1.1's starts when
+# release 1.0's ends. Each logs to a file beside its folder.
+signoff: views views-eco1 views-grade90
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE90_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_90.log 2>&1 & grade=$$!; \
 	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/cfr.log build/signoff/cfr_eco1.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 || status=1; \
+	wait $$grade || status=1; \
+	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/cfr.log build/signoff/cfr_eco1.log build/signoff/cfr_90.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-grade90 || status=1; \
 	exit $$status
 
 # ECO 1 SOURCES
@@ -131,6 +134,7 @@ PARASITICS_DIR ?= build/parasitics
 CORNER_SPEF ?= $(PARASITICS_DIR)/cfr_{corner}.spef
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
+CHECK_SDC ?= constraints/cfr_{mode}.sdc
 
 .PHONY: own-checks own-checks-self-test scan-shift scan-shift-self-test clock-report \
 	clock-report-self-test hold-report hold-report-self-test sram-slew sram-slew-self-test
@@ -147,7 +151,7 @@ scan-shift-self-test:
 
 clock-report: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
-		--work $(abspath $(CHECK_DIR))/clock
+		--sdc '$(CHECK_SDC)' --work $(abspath $(CHECK_DIR))/clock
 
 clock-report-self-test: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
@@ -157,7 +161,7 @@ clock-report-self-test: parasitics
 HOLD_PATTERN ?= hold\d+
 hold-report: parasitics
 	$(CHECK_PYTHON) scripts/hold_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
-		--pattern '$(HOLD_PATTERN)' \
+		--pattern '$(HOLD_PATTERN)' --sdc '$(CHECK_SDC)' \
 		--work $(abspath $(CHECK_DIR))/hold
 
 hold-report-self-test:
@@ -168,7 +172,7 @@ SRAM_SLEW_LIMIT_NS ?= 0.25
 
 sram-slew: parasitics
 	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
-		--spef '$(CORNER_SPEF)' --work $(abspath $(CHECK_DIR))/sram_slew
+		--spef '$(CORNER_SPEF)' --sdc '$(CHECK_SDC)' --work $(abspath $(CHECK_DIR))/sram_slew
 
 sram-slew-self-test: parasitics
 	$(CHECK_PYTHON) scripts/sram_slew.py --sta $(CHECK_STA) --limit $(SRAM_SLEW_LIMIT_NS) --def $(ROUTED_DEF) \
@@ -209,6 +213,49 @@ check-floorplan-eco1:
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/cfr_blockages.def --netlist $(ECO_DIR)/synth/cfr.v \
 		--chains $(ECO_FINAL)/chains.json --settings flow/config.mk $(LAYOUT_ABS)/gen/floorplan.mk \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
+
+# RELEASE 1.2 VIEWS AND OWN CHECKS
+# The same views and checks on the 90 MHz grade's layout, its own extraction and its constraints.
+GRADE90_RESULTS := $(GRADE90_LAYOUT_DIR)/results/sky130hd/cfr/base
+GRADE90_PARASITICS := $(GRADE90_DIR)/parasitics
+GRADE90_CHECK_DIR := build/checks_grade90
+GRADE90_VIEWS_VARS = VIEWS_ROUTED=$(GRADE90_RESULTS) VIEWS_CHAINS=$(GRADE90_RESULTS)/3_chains.json \
+	VIEWS_DIR=build/views_grade90 VIEWS_WORK=build/views_grade90_work VIEWS_SDC_DIR=$(GRADE90_SDC_DIR) \
+	PARASITICS_DEF=$(GRADE90_RESULTS)/6_final.def PARASITICS_DIR=$(GRADE90_PARASITICS) CHECK_DIR=$(GRADE90_CHECK_DIR) \
+	VIEWS_SIGNOFF_SLACK=build/signoff/views_slack_grade90 VIEWS_SIGNOFF_CONFIG=$(GRADE90_SIGNOFF_CONFIG)
+GRADE90_CHECK_VARS = ROUTED_DEF=$(GRADE90_RESULTS)/6_final.def ROUTED_NETLIST=$(GRADE90_RESULTS)/6_final.v \
+	SCAN_CHAINS=$(GRADE90_RESULTS)/3_chains.json PARASITICS_DEF=$(GRADE90_RESULTS)/6_final.def \
+	PARASITICS_DIR=$(GRADE90_PARASITICS) CORNER_SPEF='$(GRADE90_PARASITICS)/cfr_{corner}.spef' \
+	CHECK_DIR=$(GRADE90_CHECK_DIR) XCHECK_RTL=$(GRADE90_RTL) CHECK_SDC='$(GRADE90_SDC_DIR)/cfr_{mode}.sdc'
+GRADE90_SIGNOFF_CONFIG := signoff/cfr_90.toml
+
+.PHONY: views-grade90 own-checks-grade90 check-floorplan-grade90 check-footprint-grade90 \
+	check-footprint-self-test check-abstract-grade90
+views-grade90: grade90-layout
+	$(MAKE) --no-print-directory views $(GRADE90_VIEWS_VARS)
+	$(MAKE) --no-print-directory check-abstract-grade90
+
+own-checks-grade90: grade90-layout
+	$(MAKE) --no-print-directory own-checks $(GRADE90_CHECK_VARS)
+	$(MAKE) --no-print-directory check-floorplan-grade90 check-footprint-grade90
+
+check-floorplan-grade90:
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_DIR=$(GRADE90_LAYOUT_DIR) LAYOUT_CONFIG=$(GRADE90_CONFIG) \
+		SYNTH_NETLIST=$(GRADE90_NETLIST) CHECK_FLOORPLAN_OPTIONS=--outline-from-release
+
+# The grade's floorplan must have release 1.0's die, core, rows and pins; the check must find the
+# differences of a floorplan with one row more.
+RELEASE_FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
+check-footprint-grade90:
+	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(RELEASE_FLOORPLAN_DEF) \
+		--design $(GRADE90_RESULTS)/2_floorplan.def
+
+check-footprint-self-test:
+	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(RELEASE_FLOORPLAN_DEF) --self-test
+
+# The grade's abstract must have release 1.0's outline and pins.
+check-abstract-grade90:
+	$(CHECK_PYTHON) scripts/check_abstract.py --reference build/views/cfr.lef --design build/views_grade90/cfr.lef
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global and detailed placement with its stop conditions, then the

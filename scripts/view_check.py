@@ -314,7 +314,7 @@ def compare(args, views, sdc, work):
     return checked, failures, lines
 
 
-def signoff_faults(signoff, routed_def, mode, top):
+def signoff_faults(signoff, routed_def, mode, top, constraint_dir="constraints"):
     # The sign-off run must be of this layout and of the project's current constraints for the mode.
     report = Path(signoff) / "report.json"
     if not report.is_file():
@@ -326,7 +326,7 @@ def signoff_faults(signoff, routed_def, mode, top):
     if len(signed) != 1 or inputs[signed[0]] != routed:
         faults.append(f"{report} is not of {routed_def}: its DEF is {signed} with "
                       f"{[inputs[name][:12] for name in signed]}, the routed DEF has {routed[:12]}")
-    constraints = f"constraints/{top}_{mode}.sdc"
+    constraints = f"{constraint_dir}/{top}_{mode}.sdc"
     if inputs.get(constraints) != sha256(ROOT / constraints):
         faults.append(f"{report} was made with another {constraints}")
     return faults, routed
@@ -340,6 +340,7 @@ def main():
     parser.add_argument("--routed-def", required=True, help="the routed DEF that the views were built from")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of that layout")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--constraints", default="constraints", help="folder of the mode constraints")
     parser.add_argument("--corners", default="ss_100C_1v60,ff_n40C_1v95")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--sta", default="sta")
@@ -362,7 +363,7 @@ def main():
     failures = 0
     try:
         # SIGN-OFF RUN OF THIS LAYOUT
-        faults, routed = signoff_faults(args.signoff, args.routed_def, args.mode, args.top)
+        faults, routed = signoff_faults(args.signoff, args.routed_def, args.mode, args.top, args.constraints)
         if args.current:
             lines += [f"  {fault}" for fault in faults]
             lines.append("sign-off run " + ("is current" if not faults else "is NOT current"))
