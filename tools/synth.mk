@@ -42,6 +42,7 @@ $(SYNTH_STAMP):
 # test inputs are held at 0, since the chains are stitched after placement.
 EQ_DIR := build/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_CONFIG ?= tools/eqcheck.yaml
 
 define run_eqcheck
 	rm -rf $(EQ_DIR)
@@ -53,7 +54,7 @@ define run_eqcheck
 		$(foreach lib,$(SYNTH_LIBS),--lib $(EQ_DIR)/in/$(notdir $(lib))) \
 		--remove-port scan_out --all-boxes --findings $(EQ_DIR)/in/findings.txt \
 		-o $(EQ_DIR)/in/ref.v $(SYNTH_COPY) > $(EQ_DIR)/ref.log 2>&1
-	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	cp $(EQ_CONFIG) $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
