@@ -10,7 +10,7 @@ extraction (ss_100C_1v60 with maximum RC, tt_025C_1v80 nominal, ff_n40C_1v95 min
 three corners in one timing run for each mode and the SRAMs on their typical view with the 10%
 derate.
 
-- func at 90 MHz reads ``constraints/cfr_90_func.sdc``. It differs from ``cfr_func.sdc`` only in
+- func at 90 MHz reads ``constraints/grade90/cfr_func.sdc``. It differs from ``cfr_func.sdc`` only in
   the clk_core and clk_dac periods (11.111 ns) and in the crossing and reset bounds (11.111 ns).
   Port budgets, uncertainty and derates are the released ones.
 - scan_shift and scan_capture read their unchanged constraint files (40 ns).
