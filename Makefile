@@ -250,8 +250,13 @@ check-footprint-grade90:
 	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(RELEASE_FLOORPLAN_DEF) \
 		--design $(GRADE90_RESULTS)/2_floorplan.def
 
+FOOTPRINT_CASES := tests/cases/footprint_bad
 check-footprint-self-test:
 	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(RELEASE_FLOORPLAN_DEF) --self-test
+	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(FOOTPRINT_CASES)/footprint.def \
+		--design $(FOOTPRINT_CASES)/pin_moved.def; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(FOOTPRINT_CASES)/footprint.def \
+		--design $(FOOTPRINT_CASES)/pin_unreadable.def; test $$? -eq 2
 
 # The grade's abstract must have release 1.0's outline and pins.
 check-abstract-grade90:
@@ -260,12 +265,26 @@ check-abstract-grade90:
 # CONTINUOUS INTEGRATION
 # The flow runs through global and detailed placement with its stop conditions, then the
 # equivalence proof and the early sign-off check run on what it placed.
-.PHONY: ci ci-layout
+.PHONY: ci ci-layout ci-grade90 bench-grade90
 ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-	bench-eco1 unit-eco1 model-test-eco1 xcheck-eco1
+	bench-eco1 unit-eco1 model-test-eco1 xcheck-eco1 ci-grade90
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DESIGN=$(LAYOUT_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+
+# The 90 MHz grade is synthesized and proved register by register against release 1.1's RTL,
+# the proof's planted fault is run, and the grade is placed in release 1.0's floorplan, which
+# ci-layout has built. The placed floorplan is compared with the release's, and the early
+# sign-off check reads its constraints and taps. Its bench runs in the whole sign-off run only,
+# since it would take CI past its time.
+ci-grade90: grade90-speed-proof grade90-speed-proof-self-test check-footprint-self-test
+	$(MAKE) --no-print-directory place-ci $(GRADE90_LAYOUT_VARS) CHECK_FLOORPLAN_OPTIONS=--outline-from-release
+	$(MAKE) --no-print-directory check-footprint-grade90
+	signoff run $(GRADE90_SIGNOFF_CONFIG) --early $(GRADE90_RESULTS)/3_place.def --out build/signoff/early_grade90 \
+		-j $(SIGNOFF_THREADS)
+
+bench-grade90: eco-source
+	signoff run $(GRADE90_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_grade90
