@@ -527,6 +527,113 @@ also failed the top-level bench. These copies were not kept. The reset runs
 place each reset at one random point of the stop's crossing to ``clk_reg``,
 not at every cycle of it.
 
+Review of release 1.2
+=====================
+
+Release 1.2 is release 1.1 implemented again from synthesis at 90 MHz in the
+same footprint (*cfr plan*, Release 1.2: the 90 MHz grade). The plan's section
+was reviewed before the grade's flow, with the release 1.0 floorplan script,
+the sign-off files of both released configurations and the equivalence
+setup. Its cases are D1 to D4, and D5 was found by the grade's sign-off run.
+Results are from layout run G2 of the grade (runs/grade90.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - D1
+     - The floorplan script sets the core height from the synthesized area
+       at 48%, in whole 2.72 um rows. A row holds about 1.3% of the
+       netlist's area, less than synthesis at 11.111 ns changes it. One row
+       more gives a die of 2,922.38 x 1,996.48 um, which fails the locked
+       die-area goal, and moves every north pin by 2.72 um, which fails the
+       frozen outline and pins.
+     - high
+     - The grade runs the floorplan script that L21 was built with, whole,
+       and never derives die, core, rows or pins from its own netlist. Its
+       utilization floats and is reported.
+     - ``make check-footprint-grade90`` compares the grade's floorplan with
+       L21's die, core, rows and every pin, in CI and in
+       ``make own-checks-grade90``. ``make check-footprint-self-test`` builds
+       the one-row-more case from L21 and must find its die, core, row and
+       pin differences. The frozen and goals items of the ``cfr_90`` run.
+     - G2: 0 differences over 1,501 rows and 162 pins, utilization 48.0% of
+       the placeable core (release 1.0: 48.0%).
+   * - D2
+     - The CPG pool sum is rewritten as a carry-save tree with one
+       contribution's sign extension wrong. Sign-off compares the layout with
+       a synthesis of the same patched RTL, and its RTL comparison falls back
+       to random runs for a restructured arithmetic cone, which port stimulus
+       hardly reaches. A speed patch kept in ``eco/`` would also change
+       release 1.1.
+     - medium
+     - Speed patches go into ``grade90/speed/`` and are applied after ECO 1's
+       to a copy of their own. The grade's netlist is proved against release
+       1.1's RTL register by register, with no undecided point.
+     - ``make grade90-speed-proof`` (register-by-register proof against
+       release 1.1's RTL) and ``make grade90-speed-proof-self-test`` (the
+       planted wrong sign extension,
+       ``tests/cases/grade90_wrong_sign_extension.patch``), both in CI.
+     - No speed patch was needed. The grade's netlist is equivalent
+       register by register. The planted fault is refused, with the pool sum
+       named among the points that differ.
+   * - D3
+     - The file that both released configurations include named the 75 MHz
+       functional constraints as mode ``func`` and set the ``scan_*`` budget
+       in ``func`` to 3.333 ns. A 90 MHz configuration that includes it would
+       time ``func`` at 13.333 ns or clash with a second ``func`` mode, and a
+       2.778 ns scan budget would fail the constraint check.
+     - medium
+     - The modes and the functional scan-port budget moved into one file per
+       grade (``signoff/cfr.grade75.toml``, ``signoff/cfr.grade90.toml``).
+       The shared part holds nothing that depends on the period. The scan
+       ports keep 3.333 ns in ``func``.
+     - ``signoff validate`` on ``cfr``, ``cfr_eco1`` and ``cfr_90``; the early
+       sign-off check of the grade's placed design in CI; the whole sign-off
+       of all three in one ``make signoff`` run.
+     - All three validate. The release record gives the figures of
+       ``cfr`` and ``cfr_eco1`` beside their earlier ones.
+   * - D4
+     - If 90 MHz is missed after three attempts, the period goal stays
+       pending, ``cfr_90`` ends OPEN and its ``--release`` run fails, while
+       the plan both defined release 1.2 by that run and let the release go
+       on.
+     - low
+     - The fallback release is defined: ``cfr`` and ``cfr_eco1`` PASS,
+       ``cfr_90`` OPEN with only its period rows pending, and README and
+       integration notes say that the grade is not signed off and what it
+       reaches.
+     - The ``make signoff`` record of the release commit.
+     - Not needed: the second layout run met 11.111 ns with +1.119 ns of
+       setup slack at ss.
+   * - D5
+     - Found by sign-off's gate-level run of the grade, not by the review of
+       the plan. Release 1.1 writes the capture entry of the stop sample one
+       ``clk_core`` edge after the stop, through the registered write port,
+       and the asynchronous core reset clears that port's select. A core
+       reset that falls in the cycle after the stop therefore leaves entry
+       ``P - 1`` with the old run's sample, while *cfr interface*, Stop by a
+       dropped peak, says that the buffers keep the snapshot. The bench's
+       ``+test=reset_core`` places the reset 5 to 115 ns after the stop, and
+       from random start 3 at 90 MHz it falls 7.1 ns after the stop edge and
+       4.0 ns before the write edge. Release 1.1's RTL and netlist fail that
+       run at 90 MHz as the grade's do, and the grade's netlist passes it at
+       75 MHz, where none of the three random starts lands in the window.
+     - low
+     - None in release 1.2, which must keep release 1.1's function and is
+       judged by its locked bench. A later change of the RTL can take the
+       write-port select out of the asynchronous reset, so that a write
+       taken at the stop is always completed.
+     - The ``cfr_90`` gate-level run ``+test=reset_core`` from random start
+       3, on the synthesized and on the routed netlist.
+     - Fails, and stands in ``signoff/pending`` with its reason.
+
 Changes to the plan
 ===================
 

@@ -901,3 +901,92 @@ The figures are from ECO run E1 (runs/eco1.rst) on the layout of L21.
    * - hold buffers, all modes
      - 215 cells (one new), 0.43% of cell area
      - hold report
+
+Release 1.2: the 90 MHz grade
+=============================
+
+Release 1.2 is release 1.1 at 90 MHz, for the modem variant that carries
+22.5 Msym/s. Function, registers, register map and latency in cycles are those
+of release 1.1, so firmware and its ``DELAY`` setting do not change. The block
+is implemented again from synthesis and drops into release 1.0's slot with the
+same abstract.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_dac``
+     - ``clk_reg``
+   * - ``func``
+     - 11.111 ns
+     - 11.111 ns, asynchronous
+     - 50 ns
+   * - ``scan_shift``, ``scan_capture``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+
+Uncertainty, derates, the tester-clock skew of the scan modes and every port
+budget stay as in release 1.0. Every crossing and the reset inputs are bounded
+by one ``clk_core`` period, 11.111 ns, with ``set_false_path -hold``. The
+``sym_`` inputs then leave 4.7 ns inside the block after the 0.4 ns
+uncertainty, and the scan ports keep 3.333 ns in ``func``, which leaves 7.4 ns
+inside. The grade's constraints are ``constraints/grade90/``, where the two
+scan files are links to the release's.
+
+Sign-off has one file of modes per grade (``signoff/cfr.grade75.toml``,
+``signoff/cfr.grade90.toml``), since included files add up and none can
+override another. The part that all configurations share,
+``signoff/cfr.common.toml``, holds macros, crossings, scan insertion and the
+allowed latches, none of which depends on the period. ``signoff/cfr_90.toml``
+(run name ``cfr_90``) takes release 1.1's sources and bench
+(``grade90/design.json``, every bench run with ``+period_ns=11.111``), keeps
+ports, pins, pin order and outline of the routed L21 layout in its frozen
+table, rebuilds the east pin order, and has the goals ``period_ns`` and
+``period_clk_dac_ns`` at most 11.111.
+
+Footprint
+---------
+
+The release floorplan script derives the core height from the netlist's area
+at 48%, and one row more would move every north pin and fail the die-area goal
+(review D1). The grade therefore runs the floorplan script that L21 was built
+with (``build/layout/gen``) unchanged: outline, rows, keep-out, macro places,
+channel blockages and every pin come from it, and nothing from the grade's
+netlist. Its utilization floats and is reported beside release 1.0's 48.0%.
+``scripts/check_footprint.py`` compares the grade's floorplan with L21's die,
+core, rows and pins, and ``scripts/check_abstract.py`` compares the two
+abstracts.
+
+Implementation
+--------------
+
+``make grade90-layout`` synthesizes release 1.1's RTL
+(``build/eco/src/rtl``) at 11.111 ns and runs release 1.0's layout stages in
+``build/grade90/layout``, each stage keyed by content. The settings that the
+period moves stand in ``flow/grade90/config.mk``:
+
+- Synthesis at high effort. At medium effort the netlist met 11.111 ns with
+  7% more cells, which overflowed the pulse-row channel in global routing
+  (run G1).
+- Placement density 0.50 as in release 1.0. The baseline on release 1.1
+  (runs/grade90_baseline.rst) shows the paths that fail at 90 MHz to be
+  logic-bound, with at most 0.104 ns of wire, so a denser placement would buy
+  little.
+- Tree skew bound 0.3 ns, half the 0.6 ns limit, and the release's inverter
+  tree. The insertion budget is 3.5 ns (3.0 ns on ``clk_dac``).
+- Setup repair to 0.1 ns past zero, about 1% of the period, for the
+  difference between the flow's estimate and sign-off's extraction. Hold
+  repair keeps its 0.1 ns margin.
+
+A path that these cannot close may be restructured in RTL only inside its
+stage, with the same registers and next-state functions (review D2). Such a
+patch goes into ``grade90/speed/`` and is applied after ECO 1's to a copy of
+its own in ``build/grade90/src``, so release 1.1's copy never sees it.
+``make grade90-speed-proof`` proves the grade's netlist against release 1.1's
+RTL register by register, and must refuse the planted wrong sign extension of
+``tests/cases/grade90_wrong_sign_extension.patch``. No speed patch was needed.

@@ -7,7 +7,8 @@ ff_n40C_1v95, from flow/report_timing.tcl unless marked (6r: the flow's final re
 is the global router's tracks over the adjusted capacity, all on edges that still had free
 tracks. Area is standard cells plus macros from the final report. L2 to L9 used the RTL at
 N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros), and L21 the
-capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
+capture fix of commit ``070840c`` (28,856 cells by sign-off's count). G1 and G2 are the 90 MHz
+grade of release 1.2, timed at 11.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,22 @@ capture fix of commit ``070840c`` (28,856 cells by sign-off's count).
      - 0
      - 2,564,382 (381,900 cells)
      - eco1.rst
+   * - G1
+     - release 1.2 (90 MHz) from release 1.1's RTL: synthesis at 11.111 ns, medium effort,
+       release 1.0's floorplan script; GDS
+     - +1.00 (6r); sign-off slack group +1.050
+     - 0
+     - +0.072 (sign-off slack group) / n/a
+     - 286
+     - 0
+     - 2,627,091 (6r)
+     - grade90.rst
+   * - G2
+     - as G1, synthesis at high effort (29,570 cells); GDS, whole sign-off
+     - +0.99 (6r); sign-off +1.119
+     - 0
+     - +0.088 (sign-off, all modes and corners) / 258
+     - 36
+     - 0
+     - 2,568,407 (385,925 cells)
+     - grade90.rst
