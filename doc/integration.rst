@@ -11,6 +11,50 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.2
+===========
+
+Release 1.2 is the 90 MHz grade of release 1.1 (*cfr plan*, Release 1.2: the
+90 MHz grade), implemented again from synthesis in the same slot. Release 1.1
+stays the 75 MHz grade. For chip integration:
+
+- The abstract is release 1.0's. Outline, keep-out, rows, every pin's shape
+  and place, the power pins and the east-edge pin order are those of L21:
+  ``make check-abstract-grade90`` finds no difference between the two LEFs
+  (162 pins), the frozen check of ``signoff/cfr_90.toml`` holds ports, pins,
+  pin order and outline to L21, and the pin order equals
+  ``doc/east_pins.txt``. Everything inside the core is new: cells, trees and
+  the placement of the logic.
+- ``clk_core`` and ``clk_dac`` run at 11.111 ns. ``clk_reg`` stays at 50 ns and
+  the tester at 40 ns. Port budgets are unchanged in ns, so the ``sym_``
+  inputs leave 4.7 ns inside the block and the ``pd_`` outputs need the same
+  5.3 ns outside.
+- The timing views are new and replace release 1.1's as a set:
+  ``make views-grade90`` builds them into ``build/views_grade90/`` from
+  layout G2 (stand-alone SDC per mode at 90 MHz, Liberty per mode and
+  corner, one session each, SPEF per corner, netlist of 37,673 instances with
+  its diodes, scan chain order, hold report). The view check reproduces
+  sign-off's ``func`` port slacks on 1,027 of 1,027 paths within 5 ps.
+- Insertion delays on G2, with the release's constraints and the same
+  method as below, are: ``clk_core`` 2.718 to 2.977 ns at ss, 1.534 to
+  1.701 ns at tt and 1.039 to 1.155 ns at ff (4,352 sinks); ``clk_dac``
+  1.127 to 1.161 ns at ss, 0.646 to 0.672 ns at tt and 0.443 to 0.465 ns at
+  ff (65 sinks); ``clk_reg`` 1.039 to 1.258 ns at ss, 0.595 to 0.732 ns at
+  tt and 0.405 to 0.503 ns at ff (277 sinks). ``clk_dac`` arrives about
+  0.2 ns earlier than in release 1.0, so a top that balances it against the
+  transmit synthesizer must take the new figures.
+- At the workload of the top-level testbench at 90 MHz, sign-off estimates
+  102.2 mW, of which 70.7 mW is in the SRAMs (5 mW each while active), against
+  92.7 mW for release 1.1 at 75 MHz. The static drop is 0.86 mV (0.048%),
+  within the 0.5% that the block claims of the 3% budget.
+- The chains hold 582 to 589 flops in release 1.1 and 584 to 585 in
+  release 1.2 (``build/views_grade90/scan_chains.txt``), so the tester's
+  patterns must be generated for the grade's own netlist.
+- The grade carries release 1.1's function unchanged, including review item
+  D5: a core reset in the ``clk_core`` cycle after a capture stop loses the
+  snapshot's last entry. Release 1.2 is not signed off while that run stands
+  in the pending list (README).
+
 Release 1.1
 ===========
 

@@ -40,7 +40,8 @@ Runs
      - +1.051 (whole sign-off)
      - +0.072
      - 36 tracks on 33 edges
-     - whole sign-off PASS, own checks pass; the release layout of the grade
+     - every timing, physical and footprint item passes, own checks pass; sign-off OPEN on
+       one gate-level bench run (review D5); the release layout of the grade
 
 G1 met the clock by a wide margin, so the arithmetic that missed on release 1.1 was only mapped
 for 13.333 ns there. The global routes overflowed by 286 tracks, five times L21's 52. The
@@ -56,9 +57,9 @@ than G1's, for 3% less cell area. The estimate called the clock missed by 0.29 n
 repair closed it with the same slack as G1. The overflow fell to 36 tracks, all with free
 tracks: 15 at the keep-out's north-west corner under the delay line, 6 at the north pins and a
 few at the west pulse channel's top (``runs/congestion_grade90.png``). Detailed routing ends with
-0 violations in both runs. No speed patch and no ECO stage were needed, since G2 met every target
-of the sign-off run; the CPG pool, the tree and the macro routes were left as the flow built
-them.
+0 violations in both runs. No speed patch and no ECO stage were needed, since G2 has no timing,
+electrical or routing violation; the CPG pool, the tree and the macro routes were left as the
+flow built them.
 
 Worst paths, G2
 ---------------
@@ -87,3 +88,188 @@ After placement the worst paths run from the pulse-table read registers through 
 multipliers and through the shaper's products. Repair after the tree lifted them past the peak
 detector's curvature, the error unit's CORDIC stages and the shaper pairs, all within 0.1 ns of
 each other at +1.10 to +1.20 ns. Hold at ff after global routing was +0.132 ns on clk_core.
+
+Sign-off of G2
+--------------
+
+The whole run of ``signoff/cfr_90.toml`` on G2 (``--record``, 4 threads, 24 minutes), with
+review item D5 in ``signoff/pending``, ended::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  gatesim      22 of 24 items passed
+            fail synth/test=reset_core,...,period_ns=11.111: fails from seed3: BENCH FAIL (1 errors),
+            after: ERROR 1041283.1 ns [reset_core]: drop_wrap after reset_core at the stop: no
+            candidate run hits; nearest (run from 7, peak 2897, pointer 1829) has 1 entries wrong,
+            first entry 1828 reads (6326, -8126)
+            fail final/test=reset_core,...: the same
+    PASS  goals        6 of 6 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cfr_90 (not signed off): 30 passed; open: gatesim; not applicable: levels, faults, record
+
+The 30 passing groups include lock, design, bench (17 runs at 11.111 ns), coverage, mutants,
+equivalence, the RTL comparison, crossings, the frozen footprint of L21, the rebuilt east pin
+order and the period goals. The run before it, without the pending row, gave the same figures and
+failed on the same two gate-level items.
+
+The gate-level failure is not the grade's. The same run fails on release 1.1's RTL at 90 MHz, and
+on release 1.1's own netlist (``build/eco/synth/cfr.v`` and E1) at 90 MHz, with the same error;
+the grade's netlist passes it at 75 MHz. The RTL with a debug print showed the cause: the stop
+sample's capture write is taken at the stop edge and performed at the next edge through the
+registered write port, and the core reset falls 7.1 ns after the stop edge, 4.0 ns before the
+write edge, so the asynchronous reset clears the port's select and entry ``P - 1`` keeps the old
+run's sample. The specification says that the buffers keep the snapshot, and the locked bench
+checks that. At 75 MHz none of the three random starts places the reset in that cycle. The run
+stands in ``signoff/pending`` as review item D5.
+
+.. list-table:: Figures of G2
+   :header-rows: 1
+
+   * - figure
+     - G2 (90 MHz)
+     - E1, release 1.1 (75 MHz)
+   * - setup slack at ss, func
+     - +1.119 ns
+     - +1.702 ns
+   * - hold slack at ff, every mode
+     - +0.088 ns
+     - +0.080 ns
+   * - synthesized cells, placed cells, cell area
+     - 29,562; 37,665; 385,925 um2
+     - 28,887; 36,908; 381,900 um2
+   * - utilization of the placeable core, synthesized / placed
+     - 48.0% / 49.8% (floorplan check)
+     - release 1.0: 48.0% / 49.7%
+   * - hold buffers, all modes
+     - 258, 0.53% of cell area (194 cross-domain in the scan modes, 50 port, 12 scan chain,
+       2 same domain)
+     - 215, 0.43%
+   * - clk_core skew / insertion at ss
+     - 0.259 / 2.977 ns
+     - 0.26 / 2.90 ns
+   * - clock-pin slew at tt
+     - 116.7 ps
+     - 121.7 ps
+   * - SRAM input slew, worst at ss
+     - 0.172 ns
+     - 0.165 ns
+   * - power at the bench workload
+     - 102.2 mW (SRAMs 70.7 mW, clock 9.6 mW)
+     - 92.7 mW
+   * - static IR drop
+     - 0.048% (0.86 mV)
+     - 0.044%
+   * - coverage, lines / branches; mutants
+     - 100% / 99.2%; 29 of 30, 20 of 20
+     - 100% / 99.2%; 29 of 30, 20 of 20
+
+Power and drop are estimates, since the SRAMs are counted at the locked 5 mW each; the 90 MHz
+workload is the same bench run at 11.111 ns, so the logic's share rises with the clock.
+
+Worst paths
+~~~~~~~~~~~
+
+Generated by ``scripts/worst_paths.py`` from the run's timing reports.
+
+.. list-table:: Worst setup path per path group at ss_100C_1v60
+   :header-rows: 1
+
+   * - group
+     - mode
+     - start
+     - end
+     - slack ns
+     - limited by
+     - detail
+   * - clk_core
+     - func
+     - ``u_cpg_pool.g_table[2].u_table.rdata0[1]$_DFFE_PP_``
+     - ``u_cpg_pool.g_cpg[4].u_cpg.product_q[16]$_DFF_P_``
+     - 1.119
+     - logic depth, 21 stages taking 8.039 of 8.984 ns, largest stage fa_2 1.148 ns
+     - data 8.984 ns, clock latency 2.811 ns at launch, 2.498 ns at capture (-0.313 ns)
+   * - clk_dac
+     - func
+     - ``u_out_fifo.pd_data[10]$_DFFE_PP0P_``
+     - ``pd_data[10]``
+     - 2.349
+     - port budget, output delay -5.300 ns
+     - data 3.053 ns, clock latency 1.160 ns at launch, 1.151 ns at capture (-0.008 ns)
+   * - clk_reg
+     - func
+     - ``reg_addr[9]``
+     - ``u_regs.reg_rdata[5]$_DFFE_PP0P_``
+     - 15.101
+     - port budget, input delay 25.000 ns, 19 stages
+     - data 7.596 ns, clock latency 1.159 ns at launch, 1.064 ns at capture (-0.095 ns)
+   * - path delay
+     - func
+     - ``scan_in[1]``
+     - ``u_out_fifo.u_sync_session.first_stage$_DFF_PP1_``
+     - 2.983
+     - crossing max_delay 11.111 ns, 4 stages
+     - data 1.239 ns
+   * - asynchronous
+     - func
+     - ``u_reset_core.second_stage$_DFF_PN0_``
+     - ``u_out_fifo.u_sync_read_pointer.second_stage[0]$_DFF_PP0_``
+     - 1.975
+     - recovery at a reset pin, 20 stages
+     - data 8.825 ns, clock latency 2.920 ns at launch, 2.513 ns at capture (-0.406 ns)
+
+.. list-table:: Worst hold path per mode at ff_n40C_1v95
+   :header-rows: 1
+
+   * - group
+     - mode
+     - start
+     - end
+     - slack ns
+     - limited by
+     - detail
+   * - clk_reg
+     - func
+     - ``reg_wdata[25]``
+     - ``u_regs.scratch[25]$_DFF_PP0_``
+     - 0.087
+     - port budget, input delay 0.000 ns, 1 stage
+     - data 0.085 ns, clock latency 0.405 ns at launch, 0.411 ns at capture (+0.006 ns)
+   * - clk_reg
+     - scan_shift
+     - ``reg_wdata[25]``
+     - ``u_regs.scratch[25]$_DFF_PP0_``
+     - 0.087
+     - port budget, input delay 0.000 ns, 1 stage
+     - data 0.085 ns, clock latency 0.405 ns at launch, 0.411 ns at capture (+0.006 ns)
+   * - clk_reg
+     - scan_capture
+     - ``reg_wdata[25]``
+     - ``u_regs.scratch[25]$_DFF_PP0_``
+     - 0.087
+     - port budget, input delay 0.000 ns, 1 stage
+     - data 0.085 ns, clock latency 0.405 ns at launch, 0.411 ns at capture (+0.006 ns)
+
+Read from build/signoff/cfr_90/timing, setup.rpt at ss_100C_1v60 and hold.rpt at ff_n40C_1v95 in func, scan_shift, scan_capture. Delays in a driver row include the wire to that cell, so cell and wire delay are not separated.
+
+The worst ``clk_core`` path now runs from a pulse-table read register through a CPG multiplier,
+21 stages with 8.04 ns of logic, and the capture clock comes 0.31 ns before the launch clock. The
+pool sum, the worst path of the baseline, has +1.18 ns after global routing. The worst hold of
+every mode is the ``reg_wdata`` port into ``SCRATCH``, at the locked 0 ns input hold budget.
+
+Own checks on G2
+~~~~~~~~~~~~~~~~
+
+``make own-checks-grade90``: four-state reset (XCHECK PASS), scan shift through all eight chains
+(SCAN PASS, 584 to 585 flops, 2 lockup latches), clock report (CLOCK PASS at every corner and
+mode: ``clk_core`` 0.259 / 2.977 ns, ``clk_dac`` 0.034 / 1.161 ns, ``clk_reg`` 0.219 / 1.258 ns at
+ss), hold report (HOLD PASS, 258 buffers, 0.53%), SRAM input slew (SRAM SLEW PASS, 0.172 ns at
+ss, 0.104 at tt, 0.076 at ff), floorplan check (0 faults, utilization reported and not judged)
+and the footprint check against L21 (0 differences). The views (``make views-grade90``) passed
+their view check (1,027 of 1,027 port paths within 5 ps) and the abstract check against release
+1.0's LEF (0 differences).
+
+Not checked: the gate-level runs use sign-off's three random starts only, and the DRC deck treats
+the SRAMs as black boxes, as for release 1.0.

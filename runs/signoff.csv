@@ -14,6 +14,21 @@ cfr,setup_slack_ns,1.70266
 cfr,synth_cells,28856
 cfr,timed_endpoints,41136
 cfr,wire_length_um,1.92599e+06
+cfr_90,bench_latency_cycles,69
+cfr_90,bench_throughput_pct,100
+cfr_90,cell_area_um2,385925
+cfr_90,core_area_um2,5.77649e+06
+cfr_90,die_area_um2,5.82652e+06
+cfr_90,excepted_endpoints,278
+cfr_90,exceptions,15
+cfr_90,hold_slack_ns,0.087537
+cfr_90,max_delays_ns,11.111
+cfr_90,period_ns,11.111
+cfr_90,power_mw,102.227
+cfr_90,setup_slack_ns,1.11859
+cfr_90,synth_cells,29562
+cfr_90,timed_endpoints,41236
+cfr_90,wire_length_um,1.96991e+06
 cfr_eco1,bench_latency_cycles,69
 cfr_eco1,bench_throughput_pct,100
 cfr_eco1,cell_area_um2,381900
