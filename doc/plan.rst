@@ -990,3 +990,41 @@ its own in ``build/grade90/src``, so release 1.1's copy never sees it.
 ``make grade90-speed-proof`` proves the grade's netlist against release 1.1's
 RTL register by register, and must refuse the planted wrong sign extension of
 ``tests/cases/grade90_wrong_sign_extension.patch``. No speed patch was needed.
+
+Release 1.2 as built
+--------------------
+
+The figures are from layout run G2 and its whole sign-off run (runs/grade90.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - synthesized cells, placed cells
+     - 29,562; 37,665
+     - sign-off
+   * - utilization of the placeable core, synthesized / placed
+     - 48.0% / 49.8% (release 1.0: 48.0% / 49.7%)
+     - floorplan check
+   * - worst setup at ss, worst hold at ff, every mode
+     - +1.119 ns, +0.088 ns
+     - sign-off
+   * - clock tree at ss, ``clk_core`` skew / insertion
+     - 0.259 / 2.977 ns
+     - clock report
+   * - hold buffers, all modes
+     - 258 cells, 0.53% of cell area
+     - hold report
+   * - power at the bench workload, static drop
+     - 102.2 mW, 0.048% (release 1.1 at 75 MHz: 92.7 mW, 0.044%)
+     - sign-off
+   * - global-route overflow before detailed routing
+     - 36 tracks on 33 edges, all with free tracks
+     - flow log
+
+The grade met 11.111 ns on its second layout run, so the D4 fallback was not used, and no speed
+patch or ECO stage was needed. Sign-off stays open on one gate-level run of the locked bench,
+review item D5, which release 1.1 shares.
