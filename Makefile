@@ -258,8 +258,10 @@ check-footprint-self-test:
 	$(CHECK_PYTHON) scripts/check_footprint.py --reference $(FOOTPRINT_CASES)/footprint.def \
 		--design $(FOOTPRINT_CASES)/pin_unreadable.def; test $$? -eq 2
 
-# The grade's abstract must have release 1.0's outline and pins.
+# The grade's abstract must have release 1.0's outline and pins; the check must find a copy of
+# release 1.0's that is one row taller with a moved pin.
 check-abstract-grade90:
+	$(CHECK_PYTHON) scripts/check_abstract.py --reference build/views/cfr.lef --self-test
 	$(CHECK_PYTHON) scripts/check_abstract.py --reference build/views/cfr.lef --design build/views_grade90/cfr.lef
 
 # CONTINUOUS INTEGRATION
