@@ -1,3 +1,61 @@
+Release 1.2
+===========
+
+Release 1.2, the 90 MHz grade, was rebuilt from commit ``f1b5f66`` on a fresh clone with an
+empty build folder, at the default thread counts (8 for the layouts, 4 for each sign-off run and
+the views). It is not signed off: ``cfr_90`` ends OPEN on the gate-level run of review item D5,
+which stands in ``signoff/pending``, and its ``--release`` run therefore fails. ``cfr`` and
+``cfr_eco1`` pass as before.
+
+``make signoff`` rebuilt release 1.0's synthesis and layout L21, the patched sources and ECO
+layout E1 of release 1.1, and the grade's synthesis and layout G2 in L21's floorplan, extracted
+all three layouts and built the three view sets with their checks. It ran ``signoff/cfr.toml``
+and ``signoff/cfr_90.toml`` side by side, then ``signoff/cfr_eco1.toml``, and the own checks on
+each layout. It took 84 minutes, exited 0 and ended::
+
+    VIEW CHECK PASS                          (release 1.0, 1.1 and 1.2)
+    check_abstract: 0 differences (162 pins of build/views_grade90/cfr.lef against build/views/cfr.lef)
+    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF OPEN cfr_90 (not signed off): 30 passed; open: gatesim; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    XCHECK PASS, SCAN PASS, CLOCK PASS, HOLD PASS, SRAM SLEW PASS   (on each of the three layouts)
+    HOLD: 214 buffers on L21, 215 on E1, 258 on G2
+    check_floorplan: 0 faults in build/eco/layout/final/cfr_blockages.def
+    check_floorplan: 0 faults in build/grade90/layout/results/sky130hd/cfr/base/3_place.def
+    check_footprint: 0 differences (die, core, rows, pins compared: 1501 rows and 162 pins ...)
+
+The clone lies outside the folder that holds the specification's lock, so the lock check had
+nothing to compare there (N/A). ``signoff lock`` in the working checkout passed on the same
+commit ("0 of 85 locked files are missing or changed", LOCK PASS).
+
+The ``cfr_90`` run's only open group::
+
+    OPEN  gatesim      22 of 24 items passed
+            fail synth/test=reset_core,verilator+rand+reset+2,verilator+seed+11,period_ns=11.111:
+            fails from seed3: BENCH FAIL (1 errors), after: ERROR 1041283.1 ns [reset_core]:
+            drop_wrap after reset_core at the stop: no candidate run hits; nearest (run from 7,
+            peak 2897, pointer 1829) has 1 entries wrong, first entry 1828 reads (6326, -8126)
+            fail final/...: the same
+
+``signoff run signoff/cfr_90.toml --release`` ran on the same build, beside ``cfr_eco1``'s run,
+with its own output folder, in 30 minutes. The release bars count the pending run as failed::
+
+    FAIL  gatesim      22 of 24 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL cfr_90 (not signed off): 30 passed; failed: gatesim; not applicable: lock, levels, faults
+
+Every figure equals the working checkout's: ``cfr`` setup +1.703 ns, hold +0.080 ns, 92.8 mW,
+28,856 synthesized cells (release 1.0); ``cfr_eco1`` setup +1.702 ns, hold +0.080 ns, 92.7 mW,
+28,887 cells (release 1.1); ``cfr_90`` setup +1.119 ns, hold +0.088 ns, 102.2 mW, 29,562 cells
+(runs/grade90.rst). The record check of each run found its figures within 2% of
+``runs/signoff.csv``. With the modes moved into one file per grade (review D3), ``cfr`` and
+``cfr_eco1`` passed the same groups with the same figures as in their release runs below, the
+lock check aside.
+
+Commits after ``f1b5f66`` add documents and the abstract check's self-test, which ran in the
+working checkout (ABSTRACT SELF-TEST PASS), and change no layout or view. CI (``.ci/run``) passed
+on a clean clone of ``40016de`` with an empty home folder in 14.7 minutes, beside this run.
+
 Release 1.1
 ===========
 
