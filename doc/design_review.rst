@@ -624,14 +624,18 @@ Results are from layout run G2 of the grade (runs/grade90.rst).
        from random start 3 at 90 MHz it falls 7.1 ns after the stop edge and
        4.0 ns before the write edge. Release 1.1's RTL and netlist fail that
        run at 90 MHz as the grade's do, and the grade's netlist passes it at
-       75 MHz, where none of the three random starts lands in the window.
+       75 MHz, where none of sign-off's three random starts lands in the
+       window. Release 1.1's RTL at 75 MHz fails the same check from random
+       starts 6 and 15 of the 16 starts 3 to 18, so release 1.1 has the fault
+       too.
      - low
      - None in release 1.2, which must keep release 1.1's function and is
        judged by its locked bench. A later change of the RTL can take the
        write-port select out of the asynchronous reset, so that a write
        taken at the stop is always completed.
      - The ``cfr_90`` gate-level run ``+test=reset_core`` from random start
-       3, on the synthesized and on the routed netlist.
+       3, on the synthesized and on the routed netlist. A bench-only run of
+       release 1.1's sources at 13.333 ns from random starts 3 to 18.
      - Fails, and stands in ``signoff/pending`` with its reason.
 
 Changes to the plan

@@ -122,8 +122,10 @@ sample's capture write is taken at the stop edge and performed at the next edge 
 registered write port, and the core reset falls 7.1 ns after the stop edge, 4.0 ns before the
 write edge, so the asynchronous reset clears the port's select and entry ``P - 1`` keeps the old
 run's sample. The specification says that the buffers keep the snapshot, and the locked bench
-checks that. At 75 MHz none of the three random starts places the reset in that cycle. The run
-stands in ``signoff/pending`` as review item D5.
+checks that. At 75 MHz none of sign-off's three random starts places the reset in that cycle,
+but a bench-only run of release 1.1's sources at 13.333 ns with ``+test=reset_core`` from random
+starts 3 to 18 failed from starts 6 and 15 with the same error (entry ``P - 1`` wrong), so the
+fault is release 1.1's. The run stands in ``signoff/pending`` as review item D5.
 
 .. list-table:: Figures of G2
    :header-rows: 1
