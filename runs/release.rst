@@ -54,7 +54,8 @@ lock check aside.
 
 Commits after ``f1b5f66`` add documents and the abstract check's self-test, which ran in the
 working checkout (ABSTRACT SELF-TEST PASS), and change no layout or view. CI (``.ci/run``) passed
-on a clean clone of ``40016de`` with an empty home folder in 14.7 minutes, beside this run.
+on a clean clone of ``40016de`` with an empty home folder in 14.7 minutes, beside this run, and
+on a clean clone of ``0c6fe42``, which differs from it in documents only, in 15.9 minutes.
 
 Release 1.1
 ===========
