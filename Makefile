@@ -100,6 +100,28 @@ $(ECO_SOURCE_STAMP):
 	done
 	touch $@
 
+# ECO 2 SOURCES
+# Release 1.3 is release 1.1 with the patches in eco2/ applied, in name order, to a copy of release
+# 1.1's sources in build/eco2/src, so that release 1.1's copy never sees them. The copy is rebuilt
+# when release 1.1's copy or an ECO 2 patch changes content.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_SOURCE_KEY := $(call content_key,$(ECO2_PATCHES),$(ECO_SOURCE_KEY) $(ECO2_PATCHES))
+ECO2_SOURCE_STAMP := $(ECO2_SRC)/key-$(ECO2_SOURCE_KEY)
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_SOURCE_STAMP)
+
+$(ECO2_SOURCE_STAMP): $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_DIR)
+	cp -r $(ECO_SRC) $(ECO2_SRC) && rm -f $(ECO2_SRC)/key-*
+	for patch in $(ECO2_PATCHES); do \
+		echo "eco2: $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
 # UNIT BENCHES AND MODEL
 .PHONY: unit model-test
 unit:

@@ -10,9 +10,11 @@ up and reads its status and the capture buffers through a register port on
 including the bit-exact arithmetic. The design behind it is described in
 *cfr plan*.
 
-This is release 1.1. It adds to release 1.0 a stop of the capture run by a
-dropped peak (`Stop by a dropped peak`_), with one control and one status
-bit. The ports are the same in both releases.
+This is release 1.3. Release 1.1 added to release 1.0 a stop of the capture
+run by a dropped peak (`Stop by a dropped peak`_), with one control and one
+status bit. Release 1.3 keeps the pulse-table and capture writes through a
+core reset (`rst_core_n alone`_), which release 1.1 does not. The ports and
+registers are the same in all releases.
 
 A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
 is the cycle, one in four, in which the block can take a symbol. ``DEPTH`` is
@@ -763,8 +765,10 @@ rst_core_n alone
   ``sym_ready`` is 0 from the assertion on. The shaper, detector, CPGs,
   counters, capture pointer, count of the capture stop, delay fill and FIFO
   writer are cleared, and started pulses are abandoned.
-- The pulse table, the delay-line rows and the capture buffers keep their
-  contents.
+- The pulse table and the capture buffers keep their contents, by the rule
+  below. The delay-line rows are rewritten during the reset, and their
+  samples are not used until the line has been filled again
+  (``DELAY_FILLED``).
 - The FIFO reader sees the session end and lowers ``pd_valid`` within 4
   ``clk_dac`` cycles of the assertion. The samples it puts out before then
   were written before the reset, in order.
@@ -776,6 +780,26 @@ rst_core_n alone
 - ``ENABLE`` stays 0 after the release until firmware sets it, so a symbol
   offered in the first cycles after the release waits for a slot with
   ``sym_ready`` high.
+
+The pulse table and the capture buffers are written one cycle after the
+write is taken: a table write at the edge after its decode, a capture sample
+at the edge after the cycle that offers it. The fall of ``rst_core_n`` never
+changes a pulse-table or capture write port before the next ``clk_core``
+edge, and for each write it holds that:
+
+- a write taken at an edge before the fall is performed at the following
+  edge, to its own entry with its own data
+- a write taken at the edge that meets the fall is performed to its own
+  entry or dropped, and is never written to another entry
+- no write is taken while the core is in reset, nor in the first cycle after
+  the release.
+
+So the entry of a sample offered in a cycle that ends before the fall holds
+that sample after the reset, and no other entry changes. A table write whose
+decode cycle ends before the fall is performed. A table write that meets the
+fall is performed or dropped, so firmware reloads the table after a core
+reset during a table write. A generator's read of the table can be cut by the
+reset, which changes no entry.
 
 After the release, cycle 0 is the first cycle in which the core is out of
 reset. The shaper output of cycle 0 is formed from zero symbols only, and it
