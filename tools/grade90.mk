@@ -1,15 +1,15 @@
-# RELEASE 1.2, THE 90 MHZ GRADE
-# gatesyn synthesizes release 1.1's sources again at the grade's period, eqcheck proves the
+# THE 90 MHZ GRADE
+# gatesyn synthesizes release 1.3's sources again at the grade's period, eqcheck proves the
 # netlist against them, and laypnr lays it out with the stock flow in release 1.0's footprint.
-# ECO_SRC is set in the Makefile after this file is read, so the names below are expanded late
+# ECO2_SRC is set in the Makefile after this file is read, so the names below are expanded late
 # and the keys are worked out in the recipes.
 
 GRADE90_DIR := build/grade90
-# Speed patches, if any, restructure a path inside its stage. They are applied after ECO 1's to a
-# copy of their own, so that release 1.1's copy never sees them.
+# Speed patches, if any, restructure a path inside its stage. They are applied after ECO 2's to a
+# copy of their own, so that release 1.3's copy never sees them.
 GRADE90_SPEED_PATCHES := $(sort $(wildcard grade90/speed/*.patch))
 GRADE90_SRC := $(GRADE90_DIR)/src
-GRADE90_RTL = $(if $(GRADE90_SPEED_PATCHES),$(GRADE90_SRC)/rtl,$(ECO_SRC)/rtl)
+GRADE90_RTL = $(if $(GRADE90_SPEED_PATCHES),$(GRADE90_SRC)/rtl,$(ECO2_SRC)/rtl)
 GRADE90_SYNTH_DIR := $(GRADE90_DIR)/synth
 GRADE90_NETLIST := $(GRADE90_SYNTH_DIR)/cfr.v
 GRADE90_SDC_DIR := constraints/grade90
@@ -25,11 +25,11 @@ GRADE90_NEEDS ?= layout
 .PHONY: grade90-source grade90-synth grade90-equiv grade90-equiv-run grade90-layout \
 	grade90-speed-proof grade90-speed-proof-run grade90-speed-proof-self-test
 
-grade90-source: eco-source
+grade90-source: eco2-source
 	+$(if $(GRADE90_SPEED_PATCHES), \
-	key=$$({ cat $(GRADE90_SPEED_PATCHES); ls $(ECO_SRC)/key-*; } | sha256sum | cut -c1-16); \
+	key=$$({ cat $(GRADE90_SPEED_PATCHES); ls $(ECO2_SRC)/key-*; } | sha256sum | cut -c1-16); \
 	if [ ! -e $(GRADE90_SRC)/key-$$key ]; then \
-		rm -rf $(GRADE90_SRC) && mkdir -p $(GRADE90_SRC) && cp -r $(ECO_SRC)/rtl $(GRADE90_SRC)/ && \
+		rm -rf $(GRADE90_SRC) && mkdir -p $(GRADE90_SRC) && cp -r $(ECO2_SRC)/rtl $(GRADE90_SRC)/ && \
 		for patch in $(GRADE90_SPEED_PATCHES); do \
 			echo "grade90: $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(GRADE90_SRC) < $$patch || exit 1; \
 		done && touch $(GRADE90_SRC)/key-$$key; \
@@ -80,21 +80,21 @@ grade90-layout: grade90-synth $(GRADE90_NEEDS)
 	$(MAKE) --no-print-directory layout $(GRADE90_LAYOUT_VARS)
 
 # SPEED PROOF
-# The grade's netlist is proved against release 1.1's RTL register by register, so that a speed
+# The grade's netlist is proved against release 1.3's RTL register by register, so that a speed
 # patch stands only if every register keeps its next-state function. The proof must find the
 # planted wrong sign extension of one contribution to the CPG pool sum.
 GRADE90_PLANTED := tests/cases/grade90_wrong_sign_extension.patch
 GRADE90_PLANTED_DIR := $(GRADE90_DIR)/planted
 
 grade90-speed-proof: grade90-synth
-	+key=$$({ ls $(GRADE90_SYNTH_DIR)/key-* $(ECO_SRC)/key-*; cat tools/eqcheck_paired.yaml tools/strip_ports.py; \
+	+key=$$({ ls $(GRADE90_SYNTH_DIR)/key-* $(ECO2_SRC)/key-*; cat tools/eqcheck_paired.yaml tools/strip_ports.py; \
 		$(EQCHECK) --version; } | sha256sum | cut -c1-16); \
 	if [ ! -e $(GRADE90_DIR)/speed_eq/key-$$key ]; then \
 		$(MAKE) --no-print-directory grade90-speed-proof-run && touch $(GRADE90_DIR)/speed_eq/key-$$key; \
 	fi
 
 grade90-speed-proof-run: SYNTH_DIR = $(GRADE90_PROOF_SYNTH_DIR)
-grade90-speed-proof-run: SYNTH_COPY = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+grade90-speed-proof-run: SYNTH_COPY = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))
 grade90-speed-proof-run: EQ_DIR = $(GRADE90_PROOF_DIR)
 grade90-speed-proof-run: EQ_NETLIST = $(GRADE90_PROOF_SYNTH_DIR)/cfr.v
 grade90-speed-proof-run: EQ_CONFIG = tools/eqcheck_paired.yaml
@@ -106,9 +106,9 @@ grade90-speed-proof-run:
 # The fault lies behind register writes that no bounded run from reset reaches, so eqcheck finds
 # the differing sum bits but no trace and ends without an answer (exit 2). The test passes only if
 # the proof fails and names the pool sum among the points that differ.
-grade90-speed-proof-self-test: eco-source
+grade90-speed-proof-self-test: eco2-source
 	rm -rf $(GRADE90_PLANTED_DIR) && mkdir -p $(GRADE90_PLANTED_DIR)/src $(GRADE90_PLANTED_DIR)/synth/rtl
-	cp -r $(ECO_SRC)/rtl $(GRADE90_PLANTED_DIR)/src/
+	cp -r $(ECO2_SRC)/rtl $(GRADE90_PLANTED_DIR)/src/
 	patch -p1 -s --no-backup-if-mismatch -d $(GRADE90_PLANTED_DIR)/src < $(GRADE90_PLANTED)
 	cp $(GRADE90_PLANTED_DIR)/src/rtl/*.sv $(GRADE90_PLANTED_DIR)/synth/rtl/
 	$(GATESYN) --run-record $(GRADE90_PLANTED_DIR)/synth/run.json $(GRADE90_SYNTH_SCRIPT) $(GRADE90_PLANTED_DIR)/synth \
