@@ -1,25 +1,25 @@
 {
   "top": "cfr",
   "files": [
-    "build/eco/src/rtl/cfr.sv",
-    "build/eco/src/rtl/cfr_cancel.sv",
-    "build/eco/src/rtl/cfr_capture.sv",
-    "build/eco/src/rtl/cfr_clock_gate.sv",
-    "build/eco/src/rtl/cfr_core_regs.sv",
-    "build/eco/src/rtl/cfr_cpg.sv",
-    "build/eco/src/rtl/cfr_cpg_pool.sv",
-    "build/eco/src/rtl/cfr_delay.sv",
-    "build/eco/src/rtl/cfr_error.sv",
-    "build/eco/src/rtl/cfr_out_fifo.sv",
-    "build/eco/src/rtl/cfr_peak_detect.sv",
-    "build/eco/src/rtl/cfr_reg_bridge.sv",
-    "build/eco/src/rtl/cfr_regs.sv",
-    "build/eco/src/rtl/cfr_reset_sync.sv",
-    "build/eco/src/rtl/cfr_shaper.sv",
-    "build/eco/src/rtl/cfr_sram_256x32.sv",
-    "build/eco/src/rtl/cfr_sram_512x32.sv",
-    "build/eco/src/rtl/cfr_symbol_in.sv",
-    "build/eco/src/rtl/cfr_sync.sv"
+    "build/eco2/src/rtl/cfr.sv",
+    "build/eco2/src/rtl/cfr_cancel.sv",
+    "build/eco2/src/rtl/cfr_capture.sv",
+    "build/eco2/src/rtl/cfr_clock_gate.sv",
+    "build/eco2/src/rtl/cfr_core_regs.sv",
+    "build/eco2/src/rtl/cfr_cpg.sv",
+    "build/eco2/src/rtl/cfr_cpg_pool.sv",
+    "build/eco2/src/rtl/cfr_delay.sv",
+    "build/eco2/src/rtl/cfr_error.sv",
+    "build/eco2/src/rtl/cfr_out_fifo.sv",
+    "build/eco2/src/rtl/cfr_peak_detect.sv",
+    "build/eco2/src/rtl/cfr_reg_bridge.sv",
+    "build/eco2/src/rtl/cfr_regs.sv",
+    "build/eco2/src/rtl/cfr_reset_sync.sv",
+    "build/eco2/src/rtl/cfr_shaper.sv",
+    "build/eco2/src/rtl/cfr_sram_256x32.sv",
+    "build/eco2/src/rtl/cfr_sram_512x32.sv",
+    "build/eco2/src/rtl/cfr_symbol_in.sv",
+    "build/eco2/src/rtl/cfr_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,11 +59,11 @@
   "bench": {
     "top": "cfr_tb",
     "files": [
-      "build/eco/src/tb/cfr_tb.sv"
+      "build/eco2/src/tb/cfr_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "seconds": 6,
     "plusargs": [
@@ -82,7 +82,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/cfr_model.py",
+  "model": "build/eco2/src/model/cfr_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"

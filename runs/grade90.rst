@@ -7,10 +7,11 @@ footprint (*cfr plan*, Release 1.2: the 90 MHz grade). The baseline on release 1
 -0.521 ns, with 9.1 to 9.9 ns of logic on every failing path and at most 0.104 ns of wire. So the
 first lever was synthesis at the new period, with the release's floorplan, flow and hooks.
 
-Each run below is ``make grade90-layout`` at 8 threads: synthesis of ``build/eco/src/rtl`` at
-11.111 ns, the release 1.0 floorplan script taken whole, placement, scan, clock trees, routing,
-antennas, fill and GDS, in about 75 seconds. Timing is from sign-off's slack group on the run's
-own extraction, or from the whole sign-off run where marked.
+Each run below is ``make grade90-layout`` at 8 threads: synthesis at 11.111 ns of
+``build/eco/src/rtl`` (G1, G2) or ``build/eco2/src/rtl`` (G3), the release 1.0 floorplan script
+taken whole, placement, scan, clock trees, routing, antennas, fill and GDS, in about 75 seconds
+(G1, G2) and 2 minutes (G3). Timing is from sign-off's slack group on the run's own extraction,
+or from the whole sign-off run where marked, and the table names the run of each figure.
 
 Runs
 ----
@@ -29,19 +30,33 @@ Runs
      - release 1.1's RTL at 11.111 ns with the release's synthesis script (medium effort) and
        settings, setup repair margin 0.1 ns
      - 31,660 (estimate: met with the trees, +0.21 ns)
-     - +1.050 (sign-off slack group)
-     - +0.072
+     - +1.050 (sign-off slack group on G1)
+     - +0.072 (sign-off slack group on G1)
      - 286 tracks on 244 edges
      - timing met, overflow at the north pins and in the pulse channel between the second
        and third pulse tables
    * - G2
      - synthesis at high effort
      - 29,570 (estimate: -0.29 ns)
-     - +1.051 (whole sign-off)
-     - +0.072
+     - +1.119 (whole sign-off of G2)
+     - +0.088 (whole sign-off of G2, every mode at ff)
      - 36 tracks on 33 edges
      - every timing, physical and footprint item passes, own checks pass; sign-off OPEN on
-       one gate-level bench run (review D5); the release layout of the grade
+       one gate-level bench run (review D5); release 1.2's layout of the grade
+   * - G3a
+     - release 1.3's RTL (``build/eco2/src/rtl``), G2's script and settings
+     - 30,536 (estimate: -2.05 ns)
+     - +0.564 (whole sign-off of G3a)
+     - +0.089 (whole sign-off of G3a)
+     - 106 tracks on 92 edges
+     - sign-off FAIL: slew of the test_mode inverter's net 1.097 ns at ss, limit 0.75 ns
+   * - G3
+     - as G3a, with test_mode's case analysis lifted for the last design repair
+     - 30,536 (the same netlist)
+     - +0.572 (whole sign-off of G3)
+     - +0.089 (whole sign-off of G3)
+     - 106 tracks on 92 edges
+     - every check but the record passes, own checks pass; release 1.3's layout of the grade
 
 G1 met the clock by a wide margin, so the arithmetic that missed on release 1.1 was only mapped
 for 13.333 ns there. The global routes overflowed by 286 tracks, five times L21's 52. The
@@ -275,3 +290,186 @@ their view check (1,027 of 1,027 port paths within 5 ps) and the abstract check 
 
 Not checked: the gate-level runs use sign-off's three random starts only, and the DRC deck treats
 the SRAMs as black boxes, as for release 1.0.
+
+Release 1.3: run G3
+-------------------
+
+Release 1.3 takes the grade to release 1.3's sources, which add the late core reset flag
+(``rst_core_late_n``), drop the reset of the capture write select and register the pulse-table
+writes. The grade was synthesized again from ``build/eco2/src/rtl`` with G2's script, proved
+against that RTL (``make grade90-equiv``, equivalent) and register by register
+(``make grade90-speed-proof``, equivalent, strict mode), and the planted wrong sign extension was
+still refused at ``u_cpg_pool.sum_i`` (``make grade90-speed-proof-self-test``). The netlist has
+30,536 cells and 4,727 registers, against G2's 29,570 and 4,684, and synthesis estimated the
+clock missed by 2.05 ns with ideal clocks, where G2's estimate was -0.29 ns.
+
+G3a, laid out with G2's settings, failed sign-off's electrical group in all three modes at ss::
+
+    fail slew/func/ss_100C_1v60: 3 pins over; worst _30110_/S 1.097 ns (at most 0.75),
+         _29751_/S 1.097 ns (at most 0.75)
+
+The net is the output of the inverter on ``test_mode`` (``inv_1``), which drives the select of
+the test-mode muxes in front of the ``clk_core`` and ``clk_reg`` reset trees. The placer put the
+``clk_reg`` mux 340 um north of the inverter. The SDC holds ``test_mode`` at 0, and the flow's
+timer then gives the nets behind it no slew (0.002 ns on G3a's extraction, 1.10 ns with the case
+lifted), so design repair never saw the net, while sign-off judges it in every mode. G3 lifts
+the case analysis on ``test_mode`` around the release's post-global-route design repair
+(``flow/grade90/post_global_route.tcl``), which then upsized the inverter and added a ``buf_8``. The placed and clock-tree DEFs of G3 are those of
+G3a, byte for byte, and the electrical group passes with 28 of 28 items.
+
+The first global route of G3 overflowed by 106 tracks on 92 edges, all with free tracks, against
+G2's 36. 91 of them lie south of the third pulse table's east end and west of the delay line
+(2,100 to 2,320 um by 640 to 812 um), where 407 cells are placed, 26 of them error-unit registers
+and most of the rest unnamed logic. Detailed routing ended with 0 violations and sign-off's DRC
+found none, so we left the placement as it is.
+
+.. list-table:: Figures of G3, from its whole sign-off unless named
+   :header-rows: 1
+
+   * - figure
+     - G3
+     - G2
+   * - synthesized cells (sign-off), placed cells, cell area
+     - 30,528; 38,325; 384,285 um2
+     - 29,562; 37,665; 385,925 um2
+   * - utilization of the placeable core, synthesized / placed (floorplan check)
+     - 48.1% / 49.9%
+     - 48.0% / 49.8%
+   * - setup slack at ss, func
+     - +0.572 ns
+     - +1.119 ns
+   * - hold slack at ff, every mode
+     - +0.089 ns
+     - +0.088 ns
+   * - hold buffers, all modes (hold report)
+     - 271, 0.50% of cell area (179 cross-domain, 81 port, 10 scan chain, 1 same domain)
+     - 258, 0.53%
+   * - clk_core skew / insertion at ss (clock report)
+     - 0.246 / 3.249 ns
+     - 0.259 / 2.977 ns
+   * - clock-pin slew at tt
+     - 99.0 ps
+     - 116.7 ps
+   * - SRAM input slew, worst at ss (own check)
+     - 0.164 ns
+     - 0.172 ns
+   * - power at the bench workload
+     - 102.4 mW (SRAMs 70.7 mW, clock 9.8 mW)
+     - 102.2 mW
+   * - static IR drop
+     - 0.048% (0.86 mV)
+     - 0.048% (0.86 mV)
+   * - global route overflow; router and DRC violations
+     - 106 tracks on 92 edges; 0; 0
+     - 36 tracks on 33 edges; 0; 0
+   * - coverage, lines / branches; mutants
+     - 100% / 98.9%; 29 of 30, 20 of 20
+     - 100% / 99.2%; 29 of 30, 20 of 20
+
+.. list-table:: Slack of G3 by mode and corner, setup / hold (ns)
+   :header-rows: 1
+
+   * - mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - func
+     - +0.572 / +0.313
+     - +3.447 / +0.164
+     - +3.924 / +0.089
+   * - scan_shift
+     - +16.436 / +0.313
+     - +17.201 / +0.164
+     - +17.513 / +0.089
+   * - scan_capture
+     - +16.436 / +0.313
+     - +17.201 / +0.164
+     - +17.513 / +0.089
+
+The worst paths below were read with ``scripts/worst_paths.py`` from the timing reports of G3's
+sign-off.
+
+.. list-table:: Worst paths of G3, setup per group at ss_100C_1v60 and hold per mode at ff_n40C_1v95
+   :header-rows: 1
+
+   * - check
+     - group, mode
+     - start
+     - end
+     - slack ns
+     - limited by
+   * - setup
+     - clk_core, func
+     - ``u_error.x_stage[3][6]``
+     - ``u_error.x_stage[4][20]``
+     - 0.572
+     - logic depth, 30 stages taking 8.817 of 9.659 ns
+   * - setup
+     - clk_dac, func
+     - ``u_out_fifo.pd_data[21]``
+     - ``pd_data[21]``
+     - 2.450
+     - port budget, output delay -5.300 ns
+   * - setup
+     - clk_reg, func
+     - ``reg_addr[8]``
+     - ``u_regs.reg_rdata[5]``
+     - 15.658
+     - port budget, input delay 25.000 ns
+   * - setup
+     - path delay, func
+     - ``scan_in[1]``
+     - ``u_reset_dac.second_stage``
+     - 2.910
+     - crossing max_delay 11.111 ns
+   * - setup
+     - asynchronous, func
+     - ``u_reset_core.second_stage``
+     - ``u_delay.read_address[2]``
+     - 5.354
+     - recovery, 14 stages
+   * - hold
+     - clk_reg, func, scan_shift and scan_capture
+     - ``reg_wdata[20]``
+     - ``u_regs.scratch[20]``
+     - 0.089
+     - port budget, input delay 0.000 ns
+
+The worst setup path moved from a CPG multiplier to a CORDIC stage of the error unit, whose RTL
+release 1.3 does not change. The margin fell from 1.119 to 0.572 ns, still more than five times
+the repair target. The path lies in logic that release 1.3 leaves alone, so the loss comes from
+synthesis mapping the changed design differently (estimate -2.05 ns against -0.29 ns), not from
+the new flops. The worst hold of every mode is still the ``reg_wdata`` port into
+``SCRATCH``.
+
+Sign-off of G3 (``signoff run signoff/cfr_90.toml -j 4``, 28 minutes) ended::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       14 of 17 items passed
+            fail excepted_endpoints: 280, recorded as 278 (within 0.02)
+            fail setup_slack_ns: 0.57208, recorded as 1.1186 (within 0.222)
+            fail synth_cells: 30528, recorded as 29562 (within 591)
+    SIGNOFF FAIL cfr_90 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+The record group compares with G2's figures in ``runs/signoff.csv``, so it passes only after a
+run with ``--record`` on G3. The gate-level ``reset_core`` runs that failed on G2 (review D5) pass
+on both netlists from all three random starts and from all ones, so D5's row was taken out of
+``signoff/pending``. G3a's sign-off had already reported that nothing failed under that row. G3's
+sign-off ran release 1.3's testbench with the directed reset sweep after the locked part of
+``reset_core`` (13 core resets, ``NOTE reset sweep`` lines in the log), and it passed on the RTL and
+on both netlists from every start. G3a's ran before the sweep was in the copy.
+
+Own checks on G3 (``make own-checks-grade90``) all pass: XCHECK, SCAN (eight chains of 589 to 590
+flops), CLOCK (``clk_core`` 0.246 / 3.249 ns, ``clk_dac`` 0.061 / 1.133 ns, ``clk_reg`` 0.251 /
+1.375 ns at ss), HOLD, SRAM SLEW, the floorplan check (0 faults) and the footprint check against
+L21 (0 differences). The views (``make views-grade90``) passed the view check (1,028 of 1,028 port
+paths within 5 ps) and the abstract check (0 differences).
+
+Not checked: the flag's ordering check was not run on G3. The four-state check ran with the
+release 1.0 four-state bench, not release 1.3's copy, so the macro port-0 selects and write
+enables were not checked for unknowns (review E5). The uncovered branches include the test-mode
+branch of the flag's select (``cfr.sv``, line 165), which no bench run takes.

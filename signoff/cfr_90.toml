@@ -12,7 +12,7 @@ gds = "build/grade90/layout/results/sky130hd/cfr/base/6_final.gds"
 [frozen]
 start = "build/layout/results/sky130hd/cfr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 1.2 is a faster speed grade of release 1.1 for the same slot: chip integration keeps the release 1.0 abstract, so ports, pin shapes and places, pin order and outline stay as routed in L21. Cells, macros, the grid inside the core and the clock trees are the grade's own."
+reason = "The 90 MHz grade is a faster speed grade of release 1.3 for the same slot: chip integration keeps the release 1.0 abstract, so ports, pin shapes and places, pin order and outline stay as routed in L21. Cells, macros, the grid inside the core and the clock trees are the grade's own."
 
 # HAND-OFF
 # The east-edge pin order of the grade must equal the committed one of release 1.0.

@@ -23,3 +23,10 @@ export CTS_ARGS = -buf_list {$(CLOCK_INVERTERS)} -max_skew 0.3 -apply_ndr half
 # at 0.1 ns, which left 0.08 ns at the fast corner in release 1.0's sign-off.
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+# The SDC holds test_mode at 0, and the flow's timer then gives no slew to the nets behind that
+# constant, so design repair leaves them as placed, while sign-off judges their slew in every mode.
+# On G3a the test_mode inverter drove the reset muxes of clk_core and clk_reg over 340 um at 1.10 ns
+# (limit 0.75 ns at ss), so the grade lifts the case around the release's last design repair.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grade90/post_global_route.tcl
