@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-    if { [string match eco1_fill_* $name] } {
+    if { [string match $::env(ECO_PREFIX)fill_* $name] } {
       dict incr counts fillers
     }
     continue

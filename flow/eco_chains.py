@@ -12,10 +12,23 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--candidates")
     parser.add_argument("--insertions")
+    parser.add_argument("--renamed")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     report = json.loads(Path(args.chains).read_text())
+
+    # A register replaced by one of another type keeps its place in its chain under the new name.
+    if args.renamed:
+        names = dict(line.split("\t") for line in Path(args.renamed).read_text().splitlines() if line.strip())
+        found = set()
+        for chain in report["chains"]:
+            for element in chain["elements"]:
+                if element["instance"] in names:
+                    found.add(element["instance"])
+                    element["instance"] = names[element["instance"]]
+        for name in sorted(set(names) - found):
+            sys.exit(f"eco_chains: replaced register {name} is on no chain")
 
     # The flops that a new clk_core flop may enter in front of, for the scan stage.
     if args.candidates:

@@ -7,7 +7,6 @@ from collections import defaultdict
 from pathlib import Path
 
 KIT_PREFIX = "sky130_fd_sc_hd__"
-CELL_PREFIX = "eco1_"
 CLOCK_PINS = {"CLK", "CLK_N", "clk0", "clk1"}
 RESET_PINS = {"RESET_B", "SET_B"}
 BUFFER = re.compile(r"buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+")
@@ -302,6 +301,100 @@ def endpoints(netlist, directions):
     return result
 
 
+# BUFFER TREES
+# Layout buffered the long nets to the macro pins with chains and trees of buffers and inverters.
+# Where such a tree serves only pins that take one new reference, in one polarity, the new net
+# drives the input of the highest repeater of the tree, and the repeaters below it stay. The
+# gates above it are left dead and swept. Where that input has the other polarity, the net
+# drives it through a new inverter, unless the net one repeater lower has the pins' own.
+def load_map(netlist, directions):
+    # The input pins on each net, antenna diodes left out, and the output ports.
+    loads = defaultdict(list)
+    for name, (master, pins) in netlist.cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(pin) != "OUTPUT" and "__diode_" not in master:
+                loads[net].append((name, pin))
+    for name, direction in netlist.ports.items():
+        if direction == "output":
+            loads[name].append(("port", name))
+    return loads
+
+
+def reused_trees(routed, directions, replacements):
+    loads = load_map(routed, directions)
+    wanted = {(instance, pin): ref for instance, pin, ref in replacements}
+
+    def repeater(name):
+        # True for an inverter, False for a buffer, None for any other cell.
+        if name == "port" or kind_of(routed.master(name)) != "logic":
+            return None
+        cell = family(routed.master(name))[len(KIT_PREFIX):]
+        if BUFFER.fullmatch(cell):
+            return False
+        if INVERTER.fullmatch(cell):
+            return True
+        return None
+
+    leaves_of = {}
+
+    def leaves(net):
+        # The replaced pins that the net reaches through repeaters, each with the parity of its
+        # path, or None where the net reaches anything else.
+        if net in leaves_of:
+            return leaves_of[net]
+        found = []
+        for name, pin in loads[net]:
+            if (name, pin) in wanted:
+                found.append((name, pin, False))
+                continue
+            inverting = repeater(name)
+            outputs = routed.outputs(name, directions) if inverting is not None else []
+            below = leaves(outputs[0][1]) if len(outputs) == 1 else None
+            if below is None:
+                found = None
+                break
+            found.extend((leaf, leaf_pin, parity != inverting) for leaf, leaf_pin, parity in below)
+        leaves_of[net] = found
+        return found
+
+    def parity_of(net, ref):
+        # The one parity of the net's paths to its pins, where they all take the reference.
+        found = leaves(net)
+        if not found or any(wanted[(leaf, pin)] != ref for leaf, pin, _ in found):
+            return None
+        parities = {parity for _, _, parity in found}
+        return parities.pop() if len(parities) == 1 else None
+
+    cuts = []
+    done = set()
+    for instance, pin, ref in replacements:
+        if (instance, pin) in done:
+            continue
+        net = routed.cells[instance][1].get(pin)
+        candidates = []
+        while net is not None and parity_of(net, ref) is not None:
+            parity = parity_of(net, ref)
+            candidates.append(([(name, load_pin) for name, load_pin in loads[net]], parity, net))
+            owner, _ = routed.driver.get(net, ("port", None))
+            inverting = repeater(owner)
+            if inverting is None:
+                break
+            candidates.append(([(owner, routed.inputs(owner, directions)[0][0])], parity != inverting, net))
+            net = routed.inputs(owner, directions)[0][1]
+        if not candidates:
+            cuts.append(([(instance, pin)], False, ref))
+            done.add((instance, pin))
+            continue
+        pins, parity, net = candidates[-1]
+        if parity and len(candidates) > 1 and not candidates[-2][1]:
+            pins, parity, net = candidates[-2]
+        done.update((leaf, leaf_pin) for leaf, leaf_pin, _ in leaves(net))
+        cuts.append((pins, parity, ref))
+    return cuts
+
+
+# A list line names a register, or a macro input pin as INSTANCE/PIN. A star is the only
+# wildcard, since names hold brackets.
 def read_list(path):
     groups = []
     reason = None
@@ -326,6 +419,13 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--registers", required=True)
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--merge-free-gates", action="store_true",
+                        help="let a new register join a leaf of any always-enabled gate of its clock")
+    parser.add_argument("--near-sources", action="store_true",
+                        help="list the nets of the same function that a pin may take instead, for placement")
+    parser.add_argument("--reuse-trees", action="store_true",
+                        help="replace a pin's input above the buffer tree that serves it alone")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--plan", required=True)
@@ -363,6 +463,7 @@ def main():
     eco_ends = endpoints(eco, directions)
     differing = defaultdict(list)
     function_differs = set()
+    pin_function_differs = defaultdict(set)
     for key, net in eco_ends.items():
         owner, pin = key
         if owner in new:
@@ -370,38 +471,63 @@ def main():
         if key not in release_ends:
             differing[owner].append(f"{pin} is new")
             function_differs.add(owner)
+            pin_function_differs[owner].add(pin)
         elif eco_signature.get(net) != release_signature.get(release_ends[key]):
             if eco_words.get(net, 0) != release_words.get(release_ends[key], 0):
                 differing[owner].append(f"{pin} differs in function")
                 function_differs.add(owner)
+                pin_function_differs[owner].add(pin)
             else:
                 differing[owner].append(f"{pin} differs in structure")
     for key in release_ends:
         if key not in eco_ends and key[0] not in removed:
             differing[key[0]].append(f"{key[1]} is gone")
             function_differs.add(key[0])
+            pin_function_differs[key[0]].add(key[1])
     retyped = sorted(name for name in set(eco_registers) & set(release_registers)
                      if family(eco.master(eco_registers[name])) != family(release.master(release_registers[name])))
 
-    # LISTED REGISTERS
+    # LISTED REGISTERS AND MACRO PINS
+    # A listed macro has only its listed pins replaced, and any other pin of another function is a
+    # fault. A listed register has every pin replaced whose cone differs.
+    def wildcard(pattern):
+        return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
     listed = {}
+    listed_pins = defaultdict(set)
     faults = []
     for reason, patterns in read_list(args.registers):
         for pattern in patterns:
-            # A star is the only wildcard, since register names hold brackets.
-            regex = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+            instance_pattern, _, pin_pattern = pattern.partition("/")
+            regex = wildcard(instance_pattern)
             matches = [name for name in sorted(set(eco_registers) | set(release_registers))
                        if regex.fullmatch(name)]
             if not matches:
                 faults.append(f"listed register {pattern} is in neither netlist")
             for name in matches:
                 listed[name] = reason
+                if not pin_pattern:
+                    continue
+                if name not in eco_registers or kind_of(eco.master(eco_registers[name])) != "macro":
+                    faults.append(f"listed pin {pattern} names {name}, which is no macro of the ECO netlist")
+                    continue
+                pins = [pin for owner, pin in eco_ends if owner == name and wildcard(pin_pattern).fullmatch(pin)]
+                if not pins:
+                    faults.append(f"listed pin {pattern} matches no input of {name}")
+                listed_pins[name].update(pins)
     for name in new:
         if name not in listed:
             faults.append(f"new register {name} is not listed")
+    # A register of another type is replaced whole: the new flop takes the old one's clock, scan
+    # and output nets, and its data pins take the new cones.
     for name in retyped:
-        faults.append(f"register {name} changes type from {release.master(release_registers[name])} "
-                      f"to {eco.master(eco_registers[name])}, which the patch cannot follow")
+        old_master = release.master(release_registers[name])
+        new_master = eco.master(eco_registers[name])
+        if name not in listed:
+            faults.append(f"register {name} changes type from {old_master} to {new_master} but is not listed")
+        elif kind_of(new_master) != "sequential" or "dlclkp" in new_master or name not in routed_registers:
+            faults.append(f"register {name} changes type from {old_master} to {new_master}, "
+                          f"which the patch cannot follow")
     for name in removed:
         faults.append(f"register {name} is gone from the ECO netlist, which the patch cannot follow")
     for name in listed:
@@ -410,6 +536,9 @@ def main():
     unlisted = sorted(name for name in function_differs if name not in listed)
     for name in unlisted:
         faults.append(f"register {name} changes function ({', '.join(differing[name])}) but is not listed")
+    for name, pins in sorted(listed_pins.items()):
+        for pin in sorted(pin_function_differs[name] - pins):
+            faults.append(f"pin {name}/{pin} changes function but is not listed")
     restructured = sorted(name for name in differing if name not in function_differs and name not in listed)
     unchanged = sorted(name for name in listed if name not in new and name not in function_differs)
 
@@ -472,19 +601,37 @@ def main():
 
     def copy(owner, net):
         if owner not in copied:
-            name = CELL_PREFIX + re.sub(r"\W", "_", owner).strip("_")
+            name = args.prefix + re.sub(r"\W", "_", owner).strip("_")
             copied[owner] = name
             plan.append(f"cell {name} {eco.master(owner)}")
             for pin, output in eco.outputs(owner, directions):
-                copy_net = CELL_PREFIX + re.sub(r"\W", "_", output).strip("_")
+                copy_net = args.prefix + re.sub(r"\W", "_", output).strip("_")
                 net_refs[output] = f"net {copy_net}"
                 plan.append(f"net {copy_net} {name} {pin}")
             for pin, source in eco.inputs(owner, directions):
                 plan.append(f"connect {name} {pin} {reference(source)}")
         return net_refs[net]
 
-    # New registers come first, so that cones may read them.
+    # CLOCK CLASSES
+    # A clock gate whose enable is tied to 1 passes its clock in every mode, so with
+    # --merge-free-gates the registers behind every such gate on one clock form one class, and a
+    # new register may join the nearest leaf of any of them. Sign-off's equivalence checks prove
+    # a gate as an enable, so the clock of such a register is the same.
+    free_gates = {}
+    if args.merge_free_gates:
+        tied = signatures.intern(("const", "HI"))
+        for name, (master, pins) in eco.cells.items():
+            if "dlclkp" in master and eco_signature.get(pins.get("GATE")) == tied:
+                free_gates[eco_signature[pins["GCLK"]]] = ("free gate", eco_signature[pins["CLK"]],
+                                                           eco_signature.get(pins.get("SCE")))
+
+    def clock_class(signature):
+        return free_gates.get(signature, signature)
+
+    # New registers come first, so that cones may read them. A retyped register keeps the output
+    # nets of the one that it replaces.
     classes = {}
+    retyped_listed = [name for name in retyped if name in listed and name in routed_registers]
     for name in new:
         instance = eco_registers[name]
         master, pins = eco.cells[instance]
@@ -492,6 +639,11 @@ def main():
         for pin, output in eco.outputs(instance, directions):
             net_refs[output] = f"net {db_name(output)}"
             plan.append(f"net {db_name(output)} {db_name(instance)} {pin}")
+    for name in retyped_listed:
+        instance = eco_registers[name]
+        plan.append(f"retype {db_name(instance)} {eco.master(instance)} {db_name(routed_registers[name])}")
+        for pin, output in eco.outputs(instance, directions):
+            net_refs[output] = f"pin {db_name(instance)} {pin}"
     for name in new:
         instance = eco_registers[name]
         master, pins = eco.cells[instance]
@@ -500,11 +652,11 @@ def main():
                 continue
             if pin in CLOCK_PINS or pin in RESET_PINS:
                 # The clock and reset join the nets of a register that shares them, chosen by place.
-                key = (pin, eco_signature[net])
+                key = (pin, clock_class(eco_signature[net]))
                 if key not in classes:
                     members = sorted(routed_registers[base_name(other)] for other, (m, p) in eco.cells.items()
                                      if kind_of(m) == "sequential" and p.get(pin) is not None
-                                     and eco_signature.get(p[pin]) == eco_signature[net]
+                                     and clock_class(eco_signature.get(p[pin])) == key[1]
                                      and base_name(other) in routed_registers and base_name(other) not in new)
                     if not members:
                         raise PlanError(f"no register of the database shares the {pin} net of {instance}")
@@ -513,8 +665,20 @@ def main():
                 continue
             cone_of(net)
             plan.append(f"connect {db_name(instance)} {pin} {reference(net)}")
+    for name in retyped_listed:
+        instance = eco_registers[name]
+        master, pins = eco.cells[instance]
+        for pin, net in sorted(pins.items()):
+            if directions[master].get(pin) == "OUTPUT" or pin in CLOCK_PINS:
+                continue
+            if pin in RESET_PINS:
+                faults.append(f"the retyped register {instance} has a reset, which the patch cannot follow")
+                continue
+            cone_of(net)
+            plan.append(f"connect {db_name(instance)} {pin} {reference(net)}")
+    replacements = []
     for name in sorted(listed):
-        if name in new or name not in differing:
+        if name in new or name in retyped_listed or name not in differing:
             continue
         instance = eco_registers.get(name)
         if instance is None:
@@ -524,13 +688,80 @@ def main():
             key = (name, pin)
             if directions[master].get(pin) == "OUTPUT" or pin in CLOCK_PINS:
                 continue
+            if name in listed_pins and pin not in listed_pins[name]:
+                continue
             if eco_signature.get(net) == release_signature.get(release_ends.get(key)):
                 continue
             if pin in RESET_PINS:
                 faults.append(f"the reset of {instance} changes, which the patch cannot follow")
                 continue
             cone_of(net)
-            plan.append(f"replace {db_name(routed_registers[name])} {pin} {reference(net)}")
+            replacements.append((routed_registers[name], pin, reference(net)))
+    if args.reuse_trees:
+        cuts = reused_trees(routed, directions, replacements)
+    else:
+        cuts = [([(instance, pin)], False, ref) for instance, pin, ref in replacements]
+    tree_inverters = 0
+    for pins, inverted, ref in cuts:
+        if inverted:
+            tree_inverters += 1
+            name = f"{args.prefix}tree_inverter_{tree_inverters}"
+            plan.append(f"inverter {name} {KIT_PREFIX}inv_2")
+            plan.append(f"net {name}_y {name} Y")
+            plan.append(f"connect {name} A {ref}")
+            ref = f"net {name}_y"
+        for instance, pin in pins:
+            plan.append(f"replace {db_name(instance)} {pin} {ref}")
+
+    # NEAR SOURCES
+    # A pin that reads a net of the routed design may read any net of the same function, such as
+    # a buffered copy of it. Placement takes the one whose driver is nearest. Reset trees are left
+    # out: a load deep in one would see the reset's fall late, and the late reset flag must see it
+    # first.
+    if args.near_sources:
+        pending = [net for _, pins in routed.cells.values() for pin, net in pins.items() if pin in RESET_PINS]
+        reset_nets = set()
+        while pending:
+            net = pending.pop()
+            if net in reset_nets:
+                continue
+            reset_nets.add(net)
+            owner, _ = routed.driver.get(net, ("port", None))
+            if owner != "port" and kind_of(routed.master(owner)) == "logic":
+                pending.extend(source for _, source in routed.inputs(owner, directions))
+        resets = {routed_signature[net] for net in reset_nets if net in routed_signature}
+        routed_loads = load_map(routed, directions)
+
+        # A repeater below a replaced pin carries the new function, so it is no copy of the old.
+        downstream = set()
+        pending = [line.split()[1].replace("\\", "") for line in plan if line.startswith("replace ")]
+        while pending:
+            name = pending.pop()
+            if name in downstream or name not in routed.cells:
+                continue
+            downstream.add(name)
+            cell = family(routed.master(name))[len(KIT_PREFIX):]
+            if kind_of(routed.master(name)) == "logic" and (BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell)):
+                for _, net in routed.outputs(name, directions):
+                    pending.extend(owner for owner, _ in routed_loads[net])
+        copies = defaultdict(list)
+        output_net = {}
+        for net, (owner, pin) in routed.driver.items():
+            if owner != "port" and kind_of(routed.master(owner)) in ("logic", "sequential"):
+                copies[routed_signature[net]].append((owner, pin))
+                output_net[(owner, pin)] = net
+        for line in list(plan):
+            words = line.split()
+            if words[0] not in ("connect", "replace") or words[3] != "pin":
+                continue
+            driver = (words[4].replace("\\", ""), words[5])
+            if driver not in output_net:
+                continue
+            number = routed_signature[output_net[driver]]
+            same = sorted(source for source in copies[number] if source[0] not in downstream)
+            if len(same) > 1 and number not in resets:
+                plan.append(f"source {words[1]} {words[2]} "
+                            + " ".join(f"{db_name(owner)} {pin}" for owner, pin in same))
     for key, (label, members) in sorted(classes.items(), key=lambda item: item[1][0]):
         plan.append(f"class {label} {key[0]} " + " ".join(db_name(member) for member in members))
 
@@ -541,11 +772,19 @@ def main():
              f"registers whose next state {PATTERN_BITS} random patterns show to differ: {len(function_differs)}",
              f"registers whose cone differs in structure, with no difference in those patterns: "
              f"{len(differing) - len(function_differs)}",
-             f"listed registers: {len(listed)}",
-             f"synthesized cone count: {len(cone_cells)} cells in the cones of the listed registers",
-             f"copied gates: {len(copied)}",
-             f"gates of the routed design reused: {len(reused)}",
-             f"clock and reset classes: {len(classes)}"]
+             f"listed registers: {len(listed)}"]
+    if retyped_listed or listed_pins:
+        lines += [f"registers replaced for a change of type: {len(retyped_listed)}",
+                  f"listed macro pins: {sum(len(pins) for pins in listed_pins.values())}"]
+    lines += [f"synthesized cone count: {len(cone_cells)} cells in the cones of the listed registers",
+              f"copied gates: {len(copied)}",
+              f"gates of the routed design reused: {len(reused)}",
+              f"clock and reset classes: {len(classes)}"]
+    if args.reuse_trees:
+        replaced = {(instance, pin) for instance, pin, _ in replacements}
+        reused_cuts = sum(1 for pins, _, _ in cuts if len(pins) > 1 or pins[0] not in replaced)
+        lines += [f"buffer trees reused: {reused_cuts}",
+                  f"inverters added at reused trees: {tree_inverters}"]
     for name in new:
         lines.append(f"new {eco_registers[name]} {eco.master(eco_registers[name])}: {listed.get(name, 'not listed')}")
     for name in sorted(function_differs):

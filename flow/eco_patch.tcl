@@ -2,8 +2,11 @@ read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set added {}
 set removed {}
+set old_nets {}
 set touched {}
+set renamed {}
 set tie_count 0
+set prefix $::env(ECO_PREFIX)
 
 # START CELLS
 # Every cell of the release but the fillers, with its master and place, for the later stages and
@@ -65,14 +68,14 @@ proc output_net { inst pin } {
   }
   set net [$iterm getNet]
   if { $net eq "NULL" } {
-    set net [new_net "eco1_[regsub -all {\W+} [$inst getName] _]_$pin"]
+    set net [new_net "$::prefix[regsub -all {\W+} [$inst getName] _]_$pin"]
     $iterm connect $net
   }
   return $net
 }
 
-# An input port reaches the logic through the buffer that the flow put on it, so a new load joins
-# the buffer's output and leaves the port's own net alone.
+# An input port reaches the logic through the buffer or hold delay cell that the flow put on it,
+# so a new load joins its output and leaves the port's own net alone.
 proc port_net { name } {
   set bterm [[ord::get_db_block] findBTerm $name]
   if { $bterm eq "NULL" } {
@@ -82,7 +85,7 @@ proc port_net { name } {
   set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
   if { [llength $loads] == 1 } {
     set inst [[lindex $loads 0] getInst]
-    if { [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] } {
+    if { [regexp {__(buf|clkbuf|dlygate[0-9a-z]+)_[0-9]+$} [[$inst getMaster] getName]] } {
       return [[$inst findITerm X] getNet]
     }
   }
@@ -91,9 +94,9 @@ proc port_net { name } {
 
 # Each constant input gets a tie cell of its own, placed by its load later, as the flow does.
 proc tie_net { value } {
-  global tie_count
+  global tie_count prefix
   incr tie_count
-  set name eco1_tie_$tie_count
+  set name ${prefix}tie_$tie_count
   set tie [new_inst sky130_fd_sc_hd__conb_1 $name "constant of a copied cone"]
   set net [new_net ${name}_[expr { $value ? "hi" : "lo" }]]
   [$tie findITerm [expr { $value ? "HI" : "LO" }]] connect $net
@@ -127,7 +130,6 @@ proc connect_pin { inst pin net } {
 # PATCH
 # The plan lists the new registers, the copied gates with their output nets, and every input
 # connection; a replaced input drops its old net, whose dead drivers are swept below.
-set old_nets {}
 set handle [open $::env(ECO_PLAN) r]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -136,8 +138,39 @@ foreach line $lines {
   set words [split $line]
   switch [lindex $words 0] {
     register { new_inst [scan_twin [lindex $words 2]] [lindex $words 1] "new register" }
+    retype { new_inst [scan_twin [lindex $words 2]] [lindex $words 1] "register of the new type" }
     cell { new_inst [lindex $words 2] [lindex $words 1] "copied gate of a changed cone" }
+    inverter { new_inst [lindex $words 2] [lindex $words 1] "inverter at a reused buffer tree" }
   }
+}
+
+# REGISTERS OF ANOTHER TYPE
+# The new flop takes the clock, scan and output nets of the one that it replaces, which goes.
+# Its data inputs are connected below, and the old data and reset nets lose a load.
+foreach line $lines {
+  set words [split $line]
+  if { [lindex $words 0] ne "retype" } {
+    continue
+  }
+  set inst [find_inst [lindex $words 1]]
+  set old [find_inst [lindex $words 3]]
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    if { $pin in {CLK SCD SCE} || [$iterm isOutputSignal] } {
+      connect_pin $inst $pin $net
+    } else {
+      lappend old_nets $net
+      lappend touched [$net getName]
+    }
+  }
+  lappend removed [list [$old getName] [[$old getMaster] getName] "register replaced by one of the new type"]
+  lappend renamed [list [string map {\\ ""} [$old getName]] [string map {\\ ""} [$inst getName]]]
+  odb::dbInst_destroy $old
 }
 
 foreach line $lines {
@@ -266,6 +299,13 @@ foreach entry $added {
 }
 foreach entry $removed {
   puts $handle "removed\t[join $entry \t]"
+}
+close $handle
+
+# Chain files name instances without the database's escapes.
+set handle [open $::env(ECO_RENAMED) w]
+foreach entry $renamed {
+  puts $handle [join $entry \t]
 }
 close $handle
 

@@ -39,8 +39,58 @@ proc centre { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# NEAR SOURCES
+# Where the plan lists nets of the same function for a pin, the pin takes the one whose driver is
+# nearest to its cell, by the estimate of a new cell, every few rounds.
+set sources {}
+set handle [open $::env(ECO_PLAN) r]
+while { [gets $handle line] >= 0 } {
+  set words [split $line]
+  if { [lindex $words 0] eq "source" } {
+    lappend sources [lrange $words 1 end]
+  }
+}
+close $handle
+
+proc pick_sources { } {
+  global sources estimate block
+  set changed 0
+  foreach entry $sources {
+    set inst [$block findInst [lindex $entry 0]]
+    set iterm [$inst findITerm [lindex $entry 1]]
+    if { [dict exists $estimate [$inst getName]] } {
+      lassign [dict get $estimate [$inst getName]] x y
+    } else {
+      lassign [centre $inst] x y
+    }
+    set best NULL
+    foreach {driver pin} [lrange $entry 2 end] {
+      set other [$block findInst $driver]
+      set net [expr { $other eq "NULL" ? "NULL" : [[$other findITerm $pin] getNet] }]
+      if { $net eq "NULL" } {
+        continue
+      }
+      lassign [centre $other] other_x other_y
+      set d [expr { abs($other_x - $x) + abs($other_y - $y) }]
+      if { $best eq "NULL" || $d < $best_distance } {
+        set best $net
+        set best_distance $d
+      }
+    }
+    if { $best ne "NULL" && $best ne [$iterm getNet] } {
+      $iterm disconnect
+      $iterm connect $best
+      incr changed
+    }
+  }
+  return $changed
+}
+
 set estimate {}
 for { set round 0 } { $round < 20 } { incr round } {
+  if { $round % 5 == 4 && [llength $sources] > 0 } {
+    utl::info FLW 75 "round $round: [pick_sources] pins moved to a nearer source"
+  }
   foreach inst $new_cells {
     set xs {}
     set ys {}

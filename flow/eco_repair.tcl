@@ -85,8 +85,8 @@ foreach inst $kept_insts {
 # Repair names its cells as the release flow did; they take the ECO's prefix.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $start $name] && ![string match eco1_* $name] && [$inst findITerm SCD] eq "NULL" } {
-    $inst rename eco1_$name
+  if { ![dict exists $start $name] && ![string match $::env(ECO_PREFIX)* $name] && [$inst findITerm SCD] eq "NULL" } {
+    $inst rename $::env(ECO_PREFIX)$name
   }
 }
 foreach net $kept_nets {

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--title", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -50,7 +51,7 @@ def main():
     before = read_slack(args.before)
     after = read_slack(args.after)
 
-    lines = [f"ECO 1 on the release 1.0 layout ({args.run})", "", "CONE PATCH"]
+    lines = [f"{args.title} ({args.run})", "", "CONE PATCH"]
     lines += [f"  {line}" for line in cones]
     lines += ["", "CELLS AGAINST THE START",
               f"  added: {counts.get('added', 0)}"]

@@ -70,8 +70,8 @@ check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 # The router's antenna diodes take the ECO's prefix too.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $start $name] && ![string match eco1_* $name] && [$inst findITerm SCD] eq "NULL" } {
-    $inst rename eco1_$name
+  if { ![dict exists $start $name] && ![string match $::env(ECO_PREFIX)* $name] && [$inst findITerm SCD] eq "NULL" } {
+    $inst rename $::env(ECO_PREFIX)$name
   }
 }
 
@@ -113,7 +113,7 @@ while { [gets $handle line] >= 0 } {
 }
 close $handle
 utl::info FLW 92 "$restored fillers of the start put back, $dropped under new cells left out"
-filler_placement -prefix eco1_fill_ $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_PREFIX)fill_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 eco_check_start $start

@@ -36,7 +36,7 @@ if { [info exists ::env(ECO_PLAN)] } {
   set plan [open $::env(ECO_PLAN) r]
   while { [gets $plan line] >= 0 } {
     lassign [split $line] kind name
-    if { $kind in {register replace} } {
+    if { $kind in {register retype replace} } {
       set inst [[ord::get_db_block] findInst $name]
       if { $inst ne "NULL" } {
         foreach pin {D DE} {
