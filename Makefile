@@ -4,10 +4,11 @@ content_key = $(shell { cat $(1); printf '%s\n' '$(2)'; } | sha256sum | cut -c1-
 
 SIGNOFF_CONFIG := signoff/cfr.toml
 ECO_SIGNOFF_CONFIG := signoff/cfr_eco1.toml
+ECO2_SIGNOFF_CONFIG := signoff/cfr_eco2.toml
 SIGNOFF_THREADS ?= 4
 EARLY_DESIGN ?= build/synth/cfr.v
 
-.PHONY: all synth equiv early bench bench-eco1 signoff
+.PHONY: all synth equiv early bench bench-eco1 bench-eco2 signoff
 .DEFAULT_GOAL := all
 
 # SYNTHESIS, LAYOUT AND SIMULATION
@@ -18,8 +19,9 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade90.mk
 include tools/baseline90.mk
+include $(sort $(wildcard mk/*.mk))
 
-all: views views-eco1 views-grade90
+all: views views-eco1 views-eco2 views-grade90
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
@@ -52,26 +54,35 @@ bench:
 bench-eco1: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco1
 
+bench-eco2: eco2-source
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco2
+
 early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out build/signoff/early -j $(SIGNOFF_THREADS)
 
 
 # SIGN-OFF
-# The command and the own checks both run, and a miss of either fails the target. Releases 1.0,
-# 1.1 (ECO 1) and 1.2 (the 90 MHz grade) are all rebuilt and signed off, each with its own checks.
-# Two sign-off runs go side by side, which is what the memory holds: release 1.1's starts when
-# release 1.0's ends. Each logs to a file beside its folder.
-signoff: views views-eco1 views-grade90
+# The command and the own checks both run, and a miss of either fails the target. Release 1.0,
+# release 1.1 (ECO 1), release 1.3's ECO 2 on release 1.1 and the 90 MHz grade rebuilt from
+# release 1.3's sources are all rebuilt and signed off, each with its own checks. Two sign-off
+# runs go side by side, which is what the memory holds: release 1.1's starts when release 1.0's
+# ends, and ECO 2's when the grade's ends. Each logs to a file beside its folder.
+signoff: views views-eco1 views-eco2 views-grade90
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 & release=$$!; \
-	signoff run $(GRADE90_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_90.log 2>&1 & grade=$$!; \
-	wait $$release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 || status=1; \
-	wait $$grade || status=1; \
-	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/cfr.log build/signoff/cfr_eco1.log build/signoff/cfr_90.log; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco1.log 2>&1 || status=1; \
+	  exit $$status; } & first=$$!; \
+	{ signoff run $(GRADE90_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_90.log 2>&1 || status=1; \
+	  signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr_eco2.log 2>&1 || status=1; \
+	  exit $$status; } & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/cfr.log build/signoff/cfr_eco1.log \
+		build/signoff/cfr_eco2.log build/signoff/cfr_90.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade90 || status=1; \
 	exit $$status
 
@@ -158,7 +169,7 @@ PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 SCAN_CHAINS ?= $(LAYOUT_RESULTS)/3_chains.json
 CHECK_SDC ?= constraints/cfr_{mode}.sdc
 
-.PHONY: own-checks own-checks-self-test scan-shift scan-shift-self-test clock-report \
+.PHONY: own-checks own-checks-layout own-checks-self-test scan-shift scan-shift-self-test clock-report \
 	clock-report-self-test hold-report hold-report-self-test sram-slew sram-slew-self-test
 
 scan-shift:
@@ -202,7 +213,9 @@ sram-slew-self-test: parasitics
 		--self-test tests/cases/sram_slew_heavy_address.tcl
 
 own-checks: SCAN_NETLIST = $(ROUTED_NETLIST)
-own-checks: xcheck scan-shift clock-report hold-report sram-slew
+own-checks: xcheck own-checks-layout
+own-checks-layout: SCAN_NETLIST = $(ROUTED_NETLIST)
+own-checks-layout: scan-shift clock-report hold-report sram-slew
 own-checks-self-test: SCAN_NETLIST = $(ROUTED_NETLIST)
 own-checks-self-test: xcheck-self-test scan-shift-self-test clock-report-self-test hold-report-self-test \
 	sram-slew-self-test views-self-test
@@ -236,8 +249,10 @@ check-floorplan-eco1:
 		--chains $(ECO_FINAL)/chains.json --settings flow/config.mk $(LAYOUT_ABS)/gen/floorplan.mk \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(LAYOUT_MACRO_LEFS)
 
-# RELEASE 1.2 VIEWS AND OWN CHECKS
+# 90 MHZ GRADE VIEWS AND OWN CHECKS
 # The same views and checks on the 90 MHz grade's layout, its own extraction and its constraints.
+# The grade carries release 1.3's RTL, so it takes release 1.3's four-state check and the late
+# reset flag's ordering check.
 GRADE90_RESULTS := $(GRADE90_LAYOUT_DIR)/results/sky130hd/cfr/base
 GRADE90_PARASITICS := $(GRADE90_DIR)/parasitics
 GRADE90_CHECK_DIR := build/checks_grade90
@@ -258,7 +273,8 @@ views-grade90: grade90-layout
 	$(MAKE) --no-print-directory check-abstract-grade90
 
 own-checks-grade90: grade90-layout
-	$(MAKE) --no-print-directory own-checks $(GRADE90_CHECK_VARS)
+	$(MAKE) --no-print-directory xcheck-eco2
+	$(MAKE) --no-print-directory own-checks-layout reset-order reset-order-self-test $(GRADE90_CHECK_VARS)
 	$(MAKE) --no-print-directory check-floorplan-grade90 check-footprint-grade90
 
 check-floorplan-grade90:
@@ -290,8 +306,12 @@ check-abstract-grade90:
 # The flow runs through global and detailed placement with its stop conditions, then the
 # equivalence proof and the early sign-off check run on what it placed.
 .PHONY: ci ci-layout ci-grade90 bench-grade90
+# Release 1.3's bench group, unit benches and four-state check take the place of release 1.1's
+# (make bench-eco1 unit-eco1 xcheck-eco1), so that CI keeps to its time. Release 1.1's sources
+# are locked and its copy never sees release 1.3's patches; its bench group runs in the whole
+# sign-off.
 ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-	bench-eco1 unit-eco1 model-test-eco1 xcheck-eco1 ci-grade90
+	bench-eco2 unit-eco2 model-test-eco2 xcheck-eco2 xcheck-eco2-self-test check-reset-sweep-release11 ci-grade90
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad
@@ -299,7 +319,7 @@ ci-layout: place-ci check-floorplan-bad
 	$(MAKE) --no-print-directory early EARLY_DESIGN=$(LAYOUT_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 
-# The 90 MHz grade is synthesized and proved register by register against release 1.1's RTL,
+# The 90 MHz grade is synthesized and proved register by register against release 1.3's RTL,
 # the proof's planted fault is run, and the grade is placed in release 1.0's floorplan, which
 # ci-layout has built. The placed floorplan is compared with the release's, and the early
 # sign-off check reads its constraints and taps. Its bench runs in the whole sign-off run only,
@@ -310,5 +330,5 @@ ci-grade90: grade90-speed-proof grade90-speed-proof-self-test check-footprint-se
 	signoff run $(GRADE90_SIGNOFF_CONFIG) --early $(GRADE90_RESULTS)/3_place.def --out build/signoff/early_grade90 \
 		-j $(SIGNOFF_THREADS)
 
-bench-grade90: eco-source
+bench-grade90: eco2-source
 	signoff run $(GRADE90_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_grade90

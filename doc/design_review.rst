@@ -628,15 +628,136 @@ Results are from layout run G2 of the grade (runs/grade90.rst).
        window. Release 1.1's RTL at 75 MHz fails the same check from random
        starts 6 and 15 of the 16 starts 3 to 18, so release 1.1 has the fault
        too.
-     - low
-     - None in release 1.2, which must keep release 1.1's function and is
-       judged by its locked bench. A later change of the RTL can take the
-       write-port select out of the asynchronous reset, so that a write
-       taken at the stop is always completed.
+     - high
+     - It breaks the specification in a signed-off release, sign-off found
+       it and not the bench's own random runs, and it kept the 90 MHz grade
+       from sign-off. Release 1.2 could not fix it, since it keeps release
+       1.1's function. Release 1.3 fixes the class of fault in both grades
+       (`Review of release 1.3`_), and D5 stays an erratum of release 1.1.
      - The ``cfr_90`` gate-level run ``+test=reset_core`` from random start
        3, on the synthesized and on the routed netlist. A bench-only run of
        release 1.1's sources at 13.333 ns from random starts 3 to 18.
-     - Fails, and stands in ``signoff/pending`` with its reason.
+     - Fails on release 1.1 and on G2, and stood in ``signoff/pending`` with
+       its reason in release 1.2. Release 1.3 results are under E1.
+
+Review of release 1.3
+=====================
+
+Release 1.3 removes D5 from both grades (*cfr plan*, Release 1.3: port-0
+writes kept through a core reset). The first plan took the asynchronous
+reset off the capture select and made the 75 MHz fix metal-only, by tying
+the four flops' reset pins to a tie cell. That plan was reviewed against the
+specification's reset and capture sections, the capture, register and
+delay-line RTL, the ECO 1 flow and patches, the sign-off files and the
+sign-off command's notes on its frozen and equivalence checks. Its cases are
+E1 to E5. Results name their run (runs/eco2.rst for E2, runs/grade90.rst for
+G3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - E1
+     - Capture runs with the pointer at 1,400 and the core reset falls just
+       before an edge. The reset tree (12 stages, 5.1 ns at ss on E1) clears
+       ``pointer`` before ``CAPTURE_RUN``. A select without a reset loads 1
+       for buffer 0 while ``write_row`` loads 0, so the next edge writes the
+       sample into entry 0 and entry 1,400 is never written. With no skew,
+       ``write_now`` can fall inside the edge's window and leave the nine
+       row flops a mix of two rows. Zero-delay simulation and the crossing
+       check see neither.
+     - high
+     - A late reset flag (``rst_core_late_n``, one flop that samples the
+       synchronized core reset on ``clk_core``) gates every port-0 enable of
+       the capture and pulse-table macros. The capture select loses its
+       reset, so the pending write lands at the first edge after the fall,
+       and a take disturbed at that edge is gated off before the next. The
+       flag must see the fall before any clear can disturb a gated stage, at
+       every corner of each routed layout. The fix adds cells, so ECO 2 is
+       functional.
+     - The ordering check (``make reset-order-*``) on E2 and G3 at every
+       corner, with its self-test; the directed reset sweep of
+       ``+test=reset_core`` on RTL and both netlists of each grade.
+     - RESULT_E1
+   * - E2
+     - Metal-only goals (no cell added, about 8 nets rerouted) meet the ECO's
+       route stage, which rewired 785 nets on E1 where 424 were cut, and
+       added an antenna diode.
+     - medium
+     - Moot for a functional ECO. Cells added and removed carry the goals,
+       diodes counted. Rerouted nets are reported without a bound.
+     - The frozen and goals items of ``cfr_eco2``.
+     - RESULT_E2
+   * - E3
+     - The bench's design file holds twelve runs, the most that sign-off's
+       design check takes, so a thirteenth fails. A sweep of 20 stops with a
+       full 2,048-entry readback after each needs about 11 ms of simulated
+       time against the bench's 8 ms watchdog, and gate-level runs repeat it.
+     - medium
+     - The sweep extends ``+test=reset_core`` after its locked part, with two
+       placements per cycle from ``S - 1`` to ``S + 2``, and reads only the
+       entries that a placement can change, with one full readback per
+       sweep.
+     - Sign-off's bench and gate-level groups of ``cfr_eco2`` (13.333 ns)
+       and ``cfr_90`` (11.111 ns).
+     - RESULT_E3
+   * - E4
+     - The delay line's write address is cleared asynchronously and the line
+       is written in every cycle, so a reset rewrites its rows, while the
+       specification listed them among what a reset keeps. The pulse-table
+       port-0 enable, write enable and address were decoded in the same
+       cycle from ``access_state``, so a fall just before a table write's
+       edge moves them inside the macro's setup window, and a row that
+       firmware never addressed can be written.
+     - low
+     - The delay line needs no fix, since its samples are unused until it is
+       refilled, and the specification no longer lists its rows. The table
+       write goes through a registered stage of select, address and data
+       without a reset, whose address and data load from flops without one,
+       and whose enable the late flag gates.
+     - The sweep's resets in a table write's decode cycle and the cycle
+       after it, with the output compared with the model after the stream
+       is repeated; the ordering check.
+     - RESULT_E4
+   * - E5
+     - The four-state check looked only at outputs. An unknown select reaches
+       a capture macro as ``csb0`` = X, which the macro model treats as no
+       write, so an unknown select after reset would pass unseen.
+     - low
+     - The four-state check also checks every macro's port-0 select and
+       write enable for unknowns from the first edge after each reset falls.
+     - ``make xcheck-eco2`` on release 1.3's copy and its planted unknown
+       (``make xcheck-eco2-self-test``).
+     - RESULT_E5
+
+Cases worked through that held: ``write_row`` and ``write_data`` have no
+reset, so a pending write keeps its row and data. The capture clock gate's
+enable is tied to 1 and the wrapper passes the select in ``func``. A capture
+read returns data only after ``CAPTURE_RUN`` has crossed to ``clk_reg``, at
+least 50 ns after the fall, so no read meets the pending write. The restated
+rule agrees with the specification for a fall before the edge that ends
+``S``, with the cleared pointer, the locked bench's snapshot check and the
+unit bench's reset case. Placements in ``S`` and ``S + 1`` tell release 1.1
+from the fix at both periods. The 90 MHz grade needs no ECO, since it is
+rebuilt from release 1.3's sources.
+
+Two properties of the table write stage follow from the RTL. A write is
+decoded only in ``ACCESS_DECODE``, which the sequencer reaches one edge after
+it leaves ``ACCESS_IDLE``, and the reset leaves it in ``ACCESS_IDLE``. The
+flag rises at the first edge after the synchronized reset rises, which is
+also the first edge at which the sequencer can leave ``ACCESS_IDLE``, so no
+write is decoded in the first cycle after the release and none reaches the
+macros before the flag is 1. A write is decoded only while ``CANCEL_EN`` is 0
+and every generator is idle. A generator starts only while ``CANCEL_EN`` is
+1, and ``CANCEL_EN`` cannot change in the decode cycle of a table write,
+since one access is decoded at a time, so no generator reads while the stage
+writes.
 
 Changes to the plan
 ===================

@@ -11,6 +11,49 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.3
+===========
+
+Release 1.3 keeps the pulse-table and capture writes through a core reset
+(*cfr plan*, Release 1.3: port-0 writes kept through a core reset) in both
+grades: ECO 2 on release 1.1's layout for 75 MHz (run E2) and the 90 MHz
+grade built again from release 1.3's sources (run G3). For chip integration:
+
+- Ports, pins, pin order, outline, keep-out, power pins and the abstract are
+  those of release 1.0 in both grades. The frozen checks of
+  ``signoff/cfr_eco2.toml`` (against E1) and ``signoff/cfr_90.toml``
+  (against L21) hold them, ``make check-abstract-eco2`` and
+  ``make check-abstract-grade90`` compare both LEFs with release 1.0's, and
+  both east-edge pin orders equal ``doc/east_pins.txt``. No cell of E1 moved.
+- Registers, register map, function and latency are unchanged, so firmware
+  does not change, apart from the workaround below, which release 1.3 no
+  longer needs.
+- The timing views are new for both grades and replace release 1.1's and
+  release 1.2's as sets: ``make views-eco2`` builds them into
+  ``build/views_eco2/`` from E2 at 75 MHz, and ``make views-grade90`` into
+  ``build/views_grade90/`` from G3 at 90 MHz. VIEWS_FIGURES
+- The chains change in both grades, so the tester's patterns must be
+  generated again from each grade's netlist and chain order
+  (``scan_chains.txt`` in each view folder).
+
+Erratum D5 of release 1.1 and its workaround
+--------------------------------------------
+
+Release 1.1 (and the 90 MHz grade of release 1.2, never signed off) performs
+a capture write one ``clk_core`` edge after the write is taken, through a
+select that the core reset clears. A core reset that falls in that cycle
+loses the write. Firmware on release 1.1 parts must therefore assume that:
+
+- after a core reset within one core cycle of a capture stop, entry
+  ``CAPTURE_POINTER - 1`` of the snapshot (the stop sample) can hold the
+  previous run's sample, and after a core reset during a capture run the
+  last entry written can do the same
+- after a core reset during a pulse-table write, a row of the table can be
+  wrong, so firmware loads the whole table again after any core reset that
+  may have met a table write.
+
+Release 1.3 performs every write taken before the fall, so neither applies.
+
 Release 1.2
 ===========
 

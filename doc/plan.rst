@@ -1027,4 +1027,108 @@ The figures are from layout run G2 and its whole sign-off run (runs/grade90.rst)
 
 The grade met 11.111 ns on its second layout run, so the D4 fallback was not used, and no speed
 patch or ECO stage was needed. Sign-off stays open on one gate-level run of the locked bench,
-review item D5, which release 1.1 shares.
+review item D5, which release 1.1 shares. Release 1.3 fixes D5, so release
+1.2 is superseded and was never signed off.
+
+Release 1.3: port-0 writes kept through a core reset
+=====================================================
+
+Release 1.3 removes erratum D5 of release 1.1 from both grades. ``cfr_capture``
+takes a capture write at one ``clk_core`` edge and performs it at the next
+through the registered select ``write_select``, which the core reset cleared
+asynchronously. A core reset that fell between the edge that ends the stop
+cycle ``S`` and the next edge therefore lost entry ``P - 1``, and any capture
+write taken just before a core reset was lost the same way. Function,
+registers, latency, pins and outline are unchanged. *cfr interface*,
+rst_core_n alone, states the rule that the design keeps: the fall never
+changes a pulse-table or capture write port before the next ``clk_core`` edge,
+a write taken before the fall is performed to its own entry, and one taken at
+the edge that meets the fall is performed to its own entry or dropped.
+
+Design
+------
+
+Taking the reset off the select alone is not enough (review E1). ``pointer``,
+``CAPTURE_RUN`` and ``ENABLE`` are cleared through other branches of the reset
+tree, so a take that the fall disturbs can load a select of 1 with a row from
+the cleared pointer, or a mix of two rows, and write the sample into another
+entry. A take that the fall disturbs is therefore cancelled before the next
+edge:
+
+- The late reset flag ``rst_core_late_n`` is one flop on the always-enabled
+  control leaf that samples the synchronized core reset, so it falls at the
+  first edge after the reset's fall. In test mode the flag is replaced by the
+  reset pin, as every other clear is, so scan shift and capture are unchanged.
+- Each capture macro's port-0 enable is its select gated by the flag. The
+  select has no reset, so the pending write reaches the macro at the first
+  edge after the fall, and a take disturbed at that edge is gated off before
+  the next one, on an ordinary timed path.
+- Pulse-table writes go through a registered stage of select, address and
+  data (``table_write_pending``, ``table_write_address``,
+  ``table_write_data`` in ``cfr_cpg_pool``) without a reset, loaded from the
+  bridge's local copy, which has none either. The stage's enable is gated by
+  the flag. A table write reaches the macros one edge after its decode, which
+  the acknowledge bound absorbs, and no generator reads while the stage
+  writes (*cfr design review*, Review of release 1.3).
+- The delay line is not changed. Its write address is cleared and it is
+  written in every cycle, so a core reset rewrites rows, but its samples are
+  unused until it is refilled, and the specification no longer lists its
+  rows among what a reset keeps (review E4).
+
+The scheme holds only if the flag sees the fall no later than any cleared
+flop can disturb a gated stage. At every corner, the latest arrival of the
+fall at the flag's D pin plus its setup and the stage flop's hold must come
+before the earliest change that the fall causes at the D pin of a stage flop,
+through a clear and the logic behind it, with the clock arrivals at both
+flops taken into account. The flag's gate must also reach every port-0 enable
+before the next edge with the macro's setup to spare.
+``scripts/reset_order.py`` measures both on each routed layout that has the
+flag (``make reset-order-eco2``, ``make reset-order-grade90``), and fails on
+its planted late flag (``make reset-order-self-test``).
+
+Sources
+-------
+
+The RTL, model and testbench changes are patches in ``eco2/``, which
+``make eco2-source`` applies after ``eco/`` to a copy of release 1.1's copy in
+``build/eco2/src``. Release 1.1's copy never sees them. The bench's design
+file already holds twelve runs, the most that sign-off takes, so release
+1.3's bench extends ``+test=reset_core`` after its locked part (review E3).
+The extension places the fall of ``rst_core_n`` a quarter and three quarters
+into each ``clk_core`` cycle from ``S - 1`` to ``S + 2``, one stop for each
+placement, once in a capture run with no stop, and in a pulse-table write's
+decode cycle and the cycle after it. After each reset it reads the entries
+that the placement can change, with one full readback for the sweep, and
+compares them, and the output stream after the table write is repeated,
+with the model. Zero-delay simulation cannot show the race at the edge, so
+the ordering check covers that on the layouts.
+
+ECO 2 on the 75 MHz grade
+-------------------------
+
+Release 1.1 is the signed-off database E1, so the 75 MHz fix is a functional
+ECO on E1 in the manner of ECO 1 (run E2, ``make eco2-layout``). The cones of
+the changed registers and of the changed macro input pins are synthesized
+from the patched RTL, copied into E1, placed beside their loads, stitched
+into the chains so that the eight stay within 5%, hold-repaired in all three
+modes and routed incrementally, with no start cell moved.
+``signoff/cfr_eco2.toml`` (run name ``cfr_eco2``) includes the locked limits
+and the 75 MHz modes. Its frozen table starts from E1's routed DEF and keeps
+ports, pins, pin order, outline, placement and the clock tree, with each new
+clock sink and each removed cell named. Its goals bound the cells added, at
+most twice the patch's synthesized cone count with antenna diodes counted,
+and the cells removed, which lie only in the replaced cones. Rerouted nets
+are reported and not bounded, since the router moves neighbouring wires
+(review E2).
+
+The 90 MHz grade
+----------------
+
+Release 1.2 was not signed off, so the grade is not patched. Its flow takes
+release 1.3's sources (``build/eco2/src/rtl``) and runs again from synthesis
+in L21's footprint with the grade's own settings (run G3). The footprint
+check, the register-by-register proof against release 1.3's RTL with its
+planted fault, the own checks, the ordering check and the views are those of
+release 1.2. ``signoff/cfr_90.toml`` judges the grade with release 1.3's
+testbench, and D5's pending row is gone. Release 1.2's commit stays as
+recorded, not signed off.
