@@ -66,7 +66,8 @@ early: $(EARLY_DESIGN)
 # release 1.1 (ECO 1), release 1.3's ECO 2 on release 1.1 and the 90 MHz grade rebuilt from
 # release 1.3's sources are all rebuilt and signed off, each with its own checks. Two sign-off
 # runs go side by side, which is what the memory holds: release 1.1's starts when release 1.0's
-# ends, and ECO 2's when the grade's ends. Each logs to a file beside its folder.
+# ends, and ECO 2's when the grade's ends. Each logs to a file beside its folder. Release 1.3's
+# bench must also fail on release 1.1's RTL, in its reset sweep alone.
 signoff: views views-eco1 views-eco2 views-grade90
 	mkdir -p build/signoff
 	status=0; \
@@ -84,6 +85,7 @@ signoff: views views-eco1 views-eco2 views-grade90
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade90 || status=1; \
+	$(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
 	exit $$status
 
 # ECO 1 SOURCES
@@ -307,11 +309,12 @@ check-abstract-grade90:
 # equivalence proof and the early sign-off check run on what it placed.
 .PHONY: ci ci-layout ci-grade90 bench-grade90
 # Release 1.3's bench group, unit benches and four-state check take the place of release 1.1's
-# (make bench-eco1 unit-eco1 xcheck-eco1), so that CI keeps to its time. Release 1.1's sources
+# (make bench-eco1 unit-eco1 xcheck-eco1), so that CI keeps to its time, and release 1.3's sweep
+# on release 1.1's RTL runs in the whole sign-off only. Release 1.1's sources
 # are locked and its copy never sees release 1.3's patches; its bench group runs in the whole
 # sign-off.
 ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-	bench-eco2 unit-eco2 model-test-eco2 xcheck-eco2 xcheck-eco2-self-test check-reset-sweep-release11 ci-grade90
+	bench-eco2 unit-eco2 model-test-eco2 xcheck-eco2 xcheck-eco2-self-test ci-grade90
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad

@@ -10,7 +10,7 @@ first lever was synthesis at the new period, with the release's floorplan, flow 
 Each run below is ``make grade90-layout`` at 8 threads: synthesis at 11.111 ns of
 ``build/eco/src/rtl`` (G1, G2) or ``build/eco2/src/rtl`` (G3), the release 1.0 floorplan script
 taken whole, placement, scan, clock trees, routing, antennas, fill and GDS, in about 75 seconds
-(G1, G2) and 2 minutes (G3). Timing is from sign-off's slack group on the run's own extraction,
+(G1, G2) and 2 to 6 minutes (G3a, G3b, G3). Timing is from sign-off's slack group on the run's own extraction,
 or from the whole sign-off run where marked, and the table names the run of each figure.
 
 Runs
@@ -50,13 +50,23 @@ Runs
      - +0.089 (whole sign-off of G3a)
      - 106 tracks on 92 edges
      - sign-off FAIL: slew of the test_mode inverter's net 1.097 ns at ss, limit 0.75 ns
-   * - G3
+   * - G3b
      - as G3a, with test_mode's case analysis lifted for the last design repair
      - 30,536 (the same netlist)
-     - +0.572 (whole sign-off of G3)
-     - +0.089 (whole sign-off of G3)
+     - +0.572 (whole sign-off of G3b)
+     - +0.089 (whole sign-off of G3b)
      - 106 tracks on 92 edges
-     - every check but the record passes, own checks pass; release 1.3's layout of the grade
+     - every sign-off check but the record passes, own checks pass; the flag's ordering check
+       fails at tt and ff (-0.085 and -0.072 ns)
+   * - G3
+     - the late reset flag samples the synchronizer's flop ahead of the reset tree (release
+       1.3's RTL of commit ``eb085ff``)
+     - 30,586 (estimate with ideal clocks: not met, as for G3a)
+     - G3_SETUP (whole sign-off of G3)
+     - G3_HOLD (whole sign-off of G3, every mode at ff)
+     - 137 tracks on 129 edges
+     - every sign-off check and own check passes, ordering margin +0.620 ns at ff; release
+       1.3's layout of the grade
 
 G1 met the clock by a wide margin, so the arithmetic that missed on release 1.1 was only mapped
 for 13.333 ns there. The global routes overflowed by 286 tracks, five times L21's 52. The

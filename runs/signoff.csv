@@ -16,19 +16,19 @@ cfr,timed_endpoints,41136
 cfr,wire_length_um,1.92599e+06
 cfr_90,bench_latency_cycles,69
 cfr_90,bench_throughput_pct,100
-cfr_90,cell_area_um2,385925
+cfr_90,cell_area_um2,393130
 cfr_90,core_area_um2,5.77649e+06
 cfr_90,die_area_um2,5.82652e+06
-cfr_90,excepted_endpoints,278
+cfr_90,excepted_endpoints,280
 cfr_90,exceptions,15
-cfr_90,hold_slack_ns,0.087537
+cfr_90,hold_slack_ns,0.080067
 cfr_90,max_delays_ns,11.111
 cfr_90,period_ns,11.111
-cfr_90,power_mw,102.227
-cfr_90,setup_slack_ns,1.11859
-cfr_90,synth_cells,29562
-cfr_90,timed_endpoints,41236
-cfr_90,wire_length_um,1.96991e+06
+cfr_90,power_mw,102.022
+cfr_90,setup_slack_ns,0.977549
+cfr_90,synth_cells,30578
+cfr_90,timed_endpoints,41649
+cfr_90,wire_length_um,1.95613e+06
 cfr_eco1,bench_latency_cycles,69
 cfr_eco1,bench_throughput_pct,100
 cfr_eco1,cell_area_um2,381900
@@ -44,3 +44,18 @@ cfr_eco1,setup_slack_ns,1.7018
 cfr_eco1,synth_cells,28887
 cfr_eco1,timed_endpoints,41236
 cfr_eco1,wire_length_um,1.95573e+06
+cfr_eco2,bench_latency_cycles,69
+cfr_eco2,bench_throughput_pct,100
+cfr_eco2,cell_area_um2,384387
+cfr_eco2,core_area_um2,5.77649e+06
+cfr_eco2,die_area_um2,5.82652e+06
+cfr_eco2,excepted_endpoints,280
+cfr_eco2,exceptions,15
+cfr_eco2,hold_slack_ns,0.079489
+cfr_eco2,max_delays_ns,13.333
+cfr_eco2,period_ns,13.333
+cfr_eco2,power_mw,92.9651
+cfr_eco2,setup_slack_ns,1.67963
+cfr_eco2,synth_cells,28808
+cfr_eco2,timed_endpoints,41649
+cfr_eco2,wire_length_um,1.99448e+06
