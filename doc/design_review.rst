@@ -684,7 +684,10 @@ G3).
      - The ordering check (``make reset-order-*``) on E2 and G3 at every
        corner, with its self-test; the directed reset sweep of
        ``+test=reset_core`` on RTL and both netlists of each grade.
-     - RESULT_E1
+     - E2 margin +1.261 / +0.660 / +0.444 ns at ss / tt / ff, G3 +1.869 / +0.997 / +0.620 ns,
+       flag to macro slack at least +4.446 ns; the self-test fails as it must. G3b, where the
+       flag sampled the tree, missed by 0.085 ns at tt, which moved the flag to the
+       synchronizer. The sweep passes on both grades and fails on release 1.1.
    * - E2
      - Metal-only goals (no cell added, about 8 nets rerouted) meet the ECO's
        route stage, which rewired 785 nets on E1 where 424 were cut, and
@@ -693,7 +696,8 @@ G3).
      - Moot for a functional ECO. Cells added and removed carry the goals,
        diodes counted. Rerouted nets are reported without a bound.
      - The frozen and goals items of ``cfr_eco2``.
-     - RESULT_E2
+     - ``cells_added`` 269 of at most 288, ``cells_removed`` 101, each named, ``cells_moved`` 0;
+       1,121 nets rerouted, reported.
    * - E3
      - The bench's design file holds twelve runs, the most that sign-off's
        design check takes, so a thirteenth fails. A sweep of 20 stops with a
@@ -706,7 +710,8 @@ G3).
        sweep.
      - Sign-off's bench and gate-level groups of ``cfr_eco2`` (13.333 ns)
        and ``cfr_90`` (11.111 ns).
-     - RESULT_E3
+     - Passes in both runs' bench and gate-level groups. ``reset_core`` ends at 2.34 ms
+       (13.333 ns) and 2.21 ms (11.111 ns) of the 8 ms watchdog.
    * - E4
      - The delay line's write address is cleared asynchronously and the line
        is written in every cycle, so a reset rewrites its rows, while the
@@ -724,7 +729,8 @@ G3).
      - The sweep's resets in a table write's decode cycle and the cycle
        after it, with the output compared with the model after the stream
        is repeated; the ordering check.
-     - RESULT_E4
+     - The table placements pass on release 1.3. A planted reset of the stage's address is
+       caught by the stream comparison. The ordering check covers the table stage's 42 flops.
    * - E5
      - The four-state check looked only at outputs. An unknown select reaches
        a capture macro as ``csb0`` = X, which the macro model treats as no
@@ -734,7 +740,8 @@ G3).
        write enable for unknowns from the first edge after each reset falls.
      - ``make xcheck-eco2`` on release 1.3's copy and its planted unknown
        (``make xcheck-eco2-self-test``).
-     - RESULT_E5
+     - Passes on release 1.3 (port 0 checked in 3,401 cycles). The planted unknown select
+       is found at all four capture macros, where the release 1.0 check passes it.
 
 Cases worked through that held: ``write_row`` and ``write_data`` have no
 reset, so a pending write keeps its row and data. The capture clock gate's

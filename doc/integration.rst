@@ -31,7 +31,14 @@ grade built again from release 1.3's sources (run G3). For chip integration:
 - The timing views are new for both grades and replace release 1.1's and
   release 1.2's as sets: ``make views-eco2`` builds them into
   ``build/views_eco2/`` from E2 at 75 MHz, and ``make views-grade90`` into
-  ``build/views_grade90/`` from G3 at 90 MHz. VIEWS_FIGURES
+  ``build/views_grade90/`` from G3 at 90 MHz. Each view check reproduces sign-off's
+  ``func`` port slacks within 5 ps (1,026 of 1,026 paths on E2, 1,030 of 1,030 on G3). The
+  netlists have 37,085 (E2) and 38,792 (G3) instances with their diodes. Insertion delays at ss
+  are ``clk_core`` 2.665 to 2.974 ns, ``clk_dac`` 1.335 to 1.355 ns and ``clk_reg`` 1.454 to
+  1.586 ns on E2, and ``clk_core`` 2.426 to 2.738 ns, ``clk_dac`` 0.946 to 1.002 ns and
+  ``clk_reg`` 1.272 to 1.507 ns on G3 (clock reports).
+- Power at the workload is 92.97 mW on E2 at 75 MHz and 102.0 mW on G3 at 90 MHz, and the
+  static drop stays under 0.05%.
 - The chains change in both grades, so the tester's patterns must be
   generated again from each grade's netlist and chain order
   (``scan_chains.txt`` in each view folder).

@@ -1056,8 +1056,9 @@ entry. A take that the fall disturbs is therefore cancelled before the next
 edge:
 
 - The late reset flag ``rst_core_late_n`` is one flop on the always-enabled
-  control leaf that samples the synchronized core reset, so it falls at the
-  first edge after the reset's fall. In test mode the flag is replaced by the
+  control leaf that samples the core reset synchronizer's second flop, ahead
+  of the test bypass and the reset tree, so it falls at the first edge after
+  the reset's fall and before any clear of the tree can act. In test mode the flag is replaced by the
   reset pin, as every other clear is, so scan shift and capture are unchanged.
 - Each capture macro's port-0 enable is its select gated by the flag. The
   select has no reset, so the pending write reaches the macro at the first
@@ -1132,3 +1133,55 @@ planted fault, the own checks, the ordering check and the views are those of
 release 1.2. ``signoff/cfr_90.toml`` judges the grade with release 1.3's
 testbench, and D5's pending row is gone. Release 1.2's commit stays as
 recorded, not signed off.
+
+Release 1.3 as built
+--------------------
+
+The figures are from ECO run E2 (runs/eco2.rst) and layout run G3 (runs/grade90.rst), each with
+its whole sign-off run and own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - E2, 75 MHz
+     - G3, 90 MHz
+     - source
+   * - synthesized cone count; cells added, removed, moved
+     - 144; 269, 101, 0 (bounds 288, 101, 0)
+     - not an ECO
+     - sign-off goals
+   * - synthesized cells, utilization of the placeable core
+     - 28,808; E1's floorplan
+     - 30,578; 48.1% / 49.9% placed
+     - sign-off, floorplan check
+   * - worst setup at ss, worst hold at ff, every mode
+     - +1.680 ns, +0.079 ns
+     - +0.978 ns, +0.080 ns
+     - sign-off
+   * - late reset flag ordering margin at ss / tt / ff
+     - +1.261 / +0.660 / +0.444 ns
+     - +1.869 / +0.997 / +0.620 ns
+     - ordering check
+   * - flag to the macros' port-0 pins, worst setup slack
+     - +5.086 ns at ss
+     - +4.446 ns at ss
+     - ordering check
+   * - scan chains
+     - 8 of 582 to 612 flops, 4.9% apart
+     - 8 of 589 to 590 flops
+     - scan shift
+   * - hold buffers, all modes
+     - 222, 0.43% of cell area
+     - 315, 0.52%
+     - hold report
+   * - power at the bench workload
+     - 92.97 mW
+     - 102.0 mW
+     - sign-off
+
+A first layout of the grade with the flag on the reset tree (G3b) missed the ordering margin by
+0.085 ns at tt, since repair had hung the flag's D pin two buffers below a branch that clears the
+capture pointer. The flag therefore samples the synchronizer's second flop, ahead of the test
+bypass and the tree, in both grades.

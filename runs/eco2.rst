@@ -138,7 +138,37 @@ The self-test, which adds 15 ns to the flag's D net, fails the margin as it must
 Sign-off
 --------
 
-SIGNOFF_EXCERPT
+The whole run of ``signoff/cfr_eco2.toml`` with ``--record`` (4 threads, beside the run of
+``signoff/cfr_90.toml``) ended::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 101 changes
+            note: clock_tree: frozen.except allows 51 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  goals        7 of 7 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: levels, faults, record
+
+Goals: ``cells_moved`` 0 (at most 0), ``cells_added`` 269 (at most 288), ``cells_removed`` 101 (at
+most 101, each named under ``except``). Sign-off counts one cell fewer added than the ECO report,
+which counts the antenna diode too, and 1,121 nets rerouted, where the flow destroyed the wires of
+490, since the router also moves the wires of neighbouring nets. Other figures: setup +1.680 ns at
+ss and hold +0.079 ns at ff over all modes, power 92.97 mW at the workload (66.0 mW in the SRAMs),
+static drop 0.044%, 28,808 synthesized cells, 37,077 placed, cell area 384,387 um2 (E1:
+381,900), clock-pin slew 139.0 ps at tt (limit 150), coverage 100% of lines and 98.9% of branches,
+mutants 29 of 30 and 20 of 20. The uncovered branches are the flag's test-mode branch and two of
+release 1.1, and the surviving mutant is release 1.0's ``cfr_out_fifo.sv:220``, which needs a
+``clk_dac`` reset shorter than the minimum. The gate-level group ran release 1.3's sweep on both
+netlists from all three random starts and all ones.
 
 Own checks on E2
 ----------------

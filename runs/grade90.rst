@@ -1,5 +1,5 @@
-Release 1.2 layout runs: the 90 MHz grade
-=========================================
+Layout runs of the 90 MHz grade
+===============================
 
 Release 1.2 is release 1.1 implemented again from synthesis at 11.111 ns in release 1.0's
 footprint (*cfr plan*, Release 1.2: the 90 MHz grade). The baseline on release 1.1's layout
@@ -62,8 +62,8 @@ Runs
      - the late reset flag samples the synchronizer's flop ahead of the reset tree (release
        1.3's RTL of commit ``eb085ff``)
      - 30,586 (estimate with ideal clocks: not met, as for G3a)
-     - G3_SETUP (whole sign-off of G3)
-     - G3_HOLD (whole sign-off of G3, every mode at ff)
+     - +0.978 (whole sign-off of G3)
+     - +0.080 (whole sign-off of G3, every mode at ff)
      - 137 tracks on 129 edges
      - every sign-off check and own check passes, ordering margin +0.620 ns at ff; release
        1.3's layout of the grade
@@ -301,17 +301,15 @@ their view check (1,027 of 1,027 port paths within 5 ps) and the abstract check 
 Not checked: the gate-level runs use sign-off's three random starts only, and the DRC deck treats
 the SRAMs as black boxes, as for release 1.0.
 
-Release 1.3: run G3
--------------------
+Release 1.3: runs G3a, G3b and G3
+---------------------------------
 
 Release 1.3 takes the grade to release 1.3's sources, which add the late core reset flag
 (``rst_core_late_n``), drop the reset of the capture write select and register the pulse-table
-writes. The grade was synthesized again from ``build/eco2/src/rtl`` with G2's script, proved
-against that RTL (``make grade90-equiv``, equivalent) and register by register
-(``make grade90-speed-proof``, equivalent, strict mode), and the planted wrong sign extension was
-still refused at ``u_cpg_pool.sum_i`` (``make grade90-speed-proof-self-test``). The netlist has
-30,536 cells and 4,727 registers, against G2's 29,570 and 4,684, and synthesis estimated the
-clock missed by 2.05 ns with ideal clocks, where G2's estimate was -0.29 ns.
+writes. Each run synthesized ``build/eco2/src/rtl`` with G2's script, and the netlist was proved
+against that RTL (``make grade90-equiv``) and register by register (``make grade90-speed-proof``),
+both equivalent, while the planted wrong sign extension was still refused at
+``u_cpg_pool.sum_i`` (``make grade90-speed-proof-self-test``).
 
 G3a, laid out with G2's settings, failed sign-off's electrical group in all three modes at ss::
 
@@ -322,61 +320,79 @@ The net is the output of the inverter on ``test_mode`` (``inv_1``), which drives
 the test-mode muxes in front of the ``clk_core`` and ``clk_reg`` reset trees. The placer put the
 ``clk_reg`` mux 340 um north of the inverter. The SDC holds ``test_mode`` at 0, and the flow's
 timer then gives the nets behind it no slew (0.002 ns on G3a's extraction, 1.10 ns with the case
-lifted), so design repair never saw the net, while sign-off judges it in every mode. G3 lifts
-the case analysis on ``test_mode`` around the release's post-global-route design repair
-(``flow/grade90/post_global_route.tcl``), which then upsized the inverter and added a ``buf_8``. The placed and clock-tree DEFs of G3 are those of
-G3a, byte for byte, and the electrical group passes with 28 of 28 items.
+lifted), so design repair never saw the net, while sign-off judges it in every mode. From G3b on,
+the case analysis on ``test_mode`` is lifted around the release's post-global-route design repair
+(``flow/grade90/post_global_route.tcl``), which then upsized the inverter and added a ``buf_8``.
 
-The first global route of G3 overflowed by 106 tracks on 92 edges, all with free tracks, against
-G2's 36. 91 of them lie south of the third pulse table's east end and west of the delay line
-(2,100 to 2,320 um by 640 to 812 um), where 407 cells are placed, 26 of them error-unit registers
-and most of the rest unnamed logic. Detailed routing ended with 0 violations and sign-off's DRC
-found none, so we left the placement as it is.
+G3b passed every sign-off group but the record (setup +0.572 ns at ss, hold +0.089 ns at ff) and
+every own check, but the flag's ordering check failed at two corners::
 
-.. list-table:: Figures of G3, from its whole sign-off unless named
+    corner    flag D  gated D  margin
+    ss         4.023    4.532   0.045
+    tt         2.163    2.096  -0.085   u_capture.write_row[7] through u_capture.pointer[7]
+    ff         1.397    1.344  -0.072
+
+The flag sampled ``rst_core_sync_n``, and the layout's repair had hung its D pin two buffers
+below the branch of the reset tree that clears ``u_capture.pointer[7]``, so a clear could reach a
+gated stage flop before the flag saw the fall. Release 1.3's RTL was changed (commit ``eb085ff``):
+the flag now samples the synchronizer's second flop itself, ahead of the test bypass and the
+reset tree, which in ``func`` is the same signal. G3 is that RTL, laid out as G3b. It has 30,586
+synthesized cells and 4,727 registers, against G2's 29,570 and 4,684 (the flag and the stage's
+42 flops).
+
+The first global route of G3 overflowed by 137 tracks on 129 edges, all with free tracks, against
+G2's 36. The congestion map (``runs/congestion_grade90.png``) puts them where G1 and G2 had
+theirs: the top of the pulse channel between the second and third pulse tables, the keep-out's
+north-west corner and the north pins. Detailed routing ended with 0 violations and sign-off's DRC
+found none, so the placement was left as it is.
+
+.. list-table:: Figures of G3, from its whole sign-off with ``--record`` unless named
    :header-rows: 1
 
    * - figure
      - G3
      - G2
-   * - synthesized cells (sign-off), placed cells, cell area
-     - 30,528; 38,325; 384,285 um2
-     - 29,562; 37,665; 385,925 um2
+   * - synthesized cells (sign-off), cell area
+     - 30,578; 393,130 um2
+     - 29,562; 385,925 um2
    * - utilization of the placeable core, synthesized / placed (floorplan check)
      - 48.1% / 49.9%
      - 48.0% / 49.8%
    * - setup slack at ss, func
-     - +0.572 ns
+     - +0.978 ns
      - +1.119 ns
    * - hold slack at ff, every mode
-     - +0.089 ns
+     - +0.080 ns
      - +0.088 ns
    * - hold buffers, all modes (hold report)
-     - 271, 0.50% of cell area (179 cross-domain, 81 port, 10 scan chain, 1 same domain)
+     - 315, 0.52% of cell area
      - 258, 0.53%
-   * - clk_core skew / insertion at ss (clock report)
-     - 0.246 / 3.249 ns
-     - 0.259 / 2.977 ns
+   * - clk_core, clk_dac, clk_reg skew / insertion at ss (clock report)
+     - 0.312 / 2.738, 0.056 / 1.002, 0.235 / 1.507 ns
+     - 0.259 / 2.977, 0.034 / 1.161, 0.219 / 1.258 ns
    * - clock-pin slew at tt
-     - 99.0 ps
+     - 116.9 ps
      - 116.7 ps
    * - SRAM input slew, worst at ss (own check)
-     - 0.164 ns
+     - 0.181 ns
      - 0.172 ns
+   * - late reset flag ordering margin at ss / tt / ff (ordering check)
+     - +1.869 / +0.997 / +0.620 ns
+     - no flag
+   * - flag to macro port-0 pins, worst setup slack at ss (ordering check)
+     - +4.446 ns
+     - no flag
    * - power at the bench workload
-     - 102.4 mW (SRAMs 70.7 mW, clock 9.8 mW)
+     - 102.0 mW
      - 102.2 mW
-   * - static IR drop
-     - 0.048% (0.86 mV)
-     - 0.048% (0.86 mV)
    * - global route overflow; router and DRC violations
-     - 106 tracks on 92 edges; 0; 0
+     - 137 tracks on 129 edges; 0; 0
      - 36 tracks on 33 edges; 0; 0
    * - coverage, lines / branches; mutants
      - 100% / 98.9%; 29 of 30, 20 of 20
      - 100% / 99.2%; 29 of 30, 20 of 20
 
-.. list-table:: Slack of G3 by mode and corner, setup / hold (ns)
+.. list-table:: Slack of G3 in func by corner, setup / hold (ns)
    :header-rows: 1
 
    * - mode
@@ -384,17 +400,9 @@ found none, so we left the placement as it is.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func
-     - +0.572 / +0.313
-     - +3.447 / +0.164
-     - +3.924 / +0.089
-   * - scan_shift
-     - +16.436 / +0.313
-     - +17.201 / +0.164
-     - +17.513 / +0.089
-   * - scan_capture
-     - +16.436 / +0.313
-     - +17.201 / +0.164
-     - +17.513 / +0.089
+     - +0.978 / +0.408
+     - +3.440 / +0.174
+     - +3.938 / +0.080
 
 The worst paths below were read with ``scripts/worst_paths.py`` from the timing reports of G3's
 sign-off.
@@ -410,76 +418,72 @@ sign-off.
      - limited by
    * - setup
      - clk_core, func
-     - ``u_error.x_stage[3][6]``
-     - ``u_error.x_stage[4][20]``
-     - 0.572
-     - logic depth, 30 stages taking 8.817 of 9.659 ns
+     - ``u_cpg_pool.g_cpg[3].u_cpg.product_valid``
+     - ``u_cpg_pool.sum_q[18]``
+     - 0.978
+     - logic depth, 20 stages taking 8.100 of 9.048 ns, largest stage fa_2 1.112 ns
    * - setup
      - clk_dac, func
-     - ``u_out_fifo.pd_data[21]``
-     - ``pd_data[21]``
-     - 2.450
+     - ``u_out_fifo.pd_data[30]``
+     - ``pd_data[30]``
+     - 2.822
      - port budget, output delay -5.300 ns
    * - setup
      - clk_reg, func
-     - ``reg_addr[8]``
-     - ``u_regs.reg_rdata[5]``
-     - 15.658
-     - port budget, input delay 25.000 ns
+     - ``reg_addr[9]``
+     - ``u_regs.reg_rdata[8]``
+     - 15.451
+     - port budget, input delay 25.000 ns, 16 stages
    * - setup
      - path delay, func
      - ``scan_in[1]``
-     - ``u_reset_dac.second_stage``
-     - 2.910
-     - crossing max_delay 11.111 ns
+     - ``u_out_fifo.underflow_flag``
+     - 2.958
+     - crossing max_delay 11.111 ns, 4 stages
    * - setup
      - asynchronous, func
      - ``u_reset_core.second_stage``
-     - ``u_delay.read_address[2]``
-     - 5.354
-     - recovery, 14 stages
+     - ``u_core_regs.tap[5][3]``
+     - 5.448
+     - recovery at a reset pin, 11 stages
    * - hold
-     - clk_reg, func, scan_shift and scan_capture
-     - ``reg_wdata[20]``
-     - ``u_regs.scratch[20]``
-     - 0.089
-     - port budget, input delay 0.000 ns
+     - clk_core, func, scan_shift and scan_capture
+     - ``u_error.i_stage[4][11]``
+     - ``u_cancel.sample_q[12]`` (scan input)
+     - 0.080
+     - scan chain, same clock, 0 stages
 
-The worst setup path moved from a CPG multiplier to a CORDIC stage of the error unit, whose RTL
-release 1.3 does not change. The margin fell from 1.119 to 0.572 ns, still more than five times
-the repair target. The path lies in logic that release 1.3 leaves alone, so the loss comes from
-synthesis mapping the changed design differently (estimate -2.05 ns against -0.29 ns), not from
-the new flops. The worst hold of every mode is still the ``reg_wdata`` port into
-``SCRATCH``.
+The worst setup path is the CPG pool sum again, as on G2, with 0.14 ns less. Synthesis of the
+changed design mapped it differently, and the new flops do not lie on it.
 
-Sign-off of G3 (``signoff run signoff/cfr_90.toml -j 4``, 28 minutes) ended::
+Sign-off of G3 (``signoff run signoff/cfr_90.toml -j 4 --record``, beside the run of
+``signoff/cfr_eco2.toml``) ended::
 
-    PASS  electrical   28 of 28 items passed
-    PASS  slack        72 of 72 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
     PASS  bench        17 of 17 items passed
     PASS  gatesim      24 of 24 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  clocks       33 of 33 items passed
     PASS  drc          3 of 3 items passed
-    FAIL  record       14 of 17 items passed
-            fail excepted_endpoints: 280, recorded as 278 (within 0.02)
-            fail setup_slack_ns: 0.57208, recorded as 1.1186 (within 0.222)
-            fail synth_cells: 30528, recorded as 29562 (within 591)
-    SIGNOFF FAIL cfr_90 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    PASS  goals        6 of 6 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: levels, faults, record
 
-The record group compares with G2's figures in ``runs/signoff.csv``, so it passes only after a
-run with ``--record`` on G3. The gate-level ``reset_core`` runs that failed on G2 (review D5) pass
-on both netlists from all three random starts and from all ones, so D5's row was taken out of
-``signoff/pending``. G3a's sign-off had already reported that nothing failed under that row. G3's
-sign-off ran release 1.3's testbench with the directed reset sweep after the locked part of
-``reset_core`` (13 core resets, ``NOTE reset sweep`` lines in the log), and it passed on the RTL and
-on both netlists from every start. G3a's ran before the sweep was in the copy.
+The gate-level ``reset_core`` runs that failed on G2 (review D5) pass on both netlists from all
+three random starts and from all ones, with release 1.3's sweep after the locked part, so D5's
+row is gone from ``signoff/pending``. A run of the same sign-off without ``--record`` on the same
+layout gave the same figures and failed only its record group, against G2's recorded figures.
 
-Own checks on G3 (``make own-checks-grade90``) all pass: XCHECK, SCAN (eight chains of 589 to 590
-flops), CLOCK (``clk_core`` 0.246 / 3.249 ns, ``clk_dac`` 0.061 / 1.133 ns, ``clk_reg`` 0.251 /
-1.375 ns at ss), HOLD, SRAM SLEW, the floorplan check (0 faults) and the footprint check against
-L21 (0 differences). The views (``make views-grade90``) passed the view check (1,028 of 1,028 port
-paths within 5 ps) and the abstract check (0 differences).
+Own checks on G3 (``make own-checks-grade90``) all pass: release 1.3's XCHECK with the port-0
+check of every macro, SCAN (eight chains of 589 to 590 flops, 2 lockup latches), CLOCK, HOLD,
+SRAM SLEW, RESET ORDER with its self-test (15 ns added to the flag's D net gives a margin of
+-13.880 ns at ss), the floorplan check (0 faults) and the footprint check against L21 (0
+differences over 1,501 rows and 162 pins). The views (``make views-grade90``) passed the view
+check and the abstract check (0 differences from release 1.0's LEF).
 
-Not checked: the flag's ordering check was not run on G3. The four-state check ran with the
-release 1.0 four-state bench, not release 1.3's copy, so the macro port-0 selects and write
-enables were not checked for unknowns (review E5). The uncovered branches include the test-mode
-branch of the flag's select (``cfr.sv``, line 165), which no bench run takes.
+Not checked: no bench runs test mode, so the flag's test-mode branch (``cfr.sv``) is not
+covered. The gate-level runs use sign-off's three random starts, and the random starts 3 to 18
+were run on the RTL only.

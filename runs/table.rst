@@ -8,7 +8,8 @@ is the global router's tracks over the adjusted capacity, all on edges that stil
 tracks. Area is standard cells plus macros from the final report. L2 to L9 used the RTL at
 N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros), and L21 the
 capture fix of commit ``070840c`` (28,856 cells by sign-off's count). G1 and G2 are the 90 MHz
-grade of release 1.2, timed at 11.111 ns.
+grade of release 1.2 and G3a, G3b and G3 that of release 1.3, timed at 11.111 ns. E1 and E2 are
+the ECOs of releases 1.1 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -220,4 +221,43 @@ grade of release 1.2, timed at 11.111 ns.
      - 36
      - 0
      - 2,568,407 (385,925 cells)
+     - grade90.rst
+   * - G3a
+     - release 1.3's RTL at 11.111 ns with G2's script and settings; GDS, whole sign-off FAIL
+       (slew behind test_mode)
+     - sign-off +0.564
+     - 0
+     - +0.089 (sign-off) / n/a
+     - 106
+     - 0
+     - 2,566,766 (384,285 cells)
+     - grade90.rst
+   * - G3b
+     - as G3a, test_mode's case lifted for the last design repair; every sign-off group passes,
+       flag ordering margin -0.085 ns at tt
+     - sign-off +0.572
+     - 0
+     - +0.089 (sign-off, all modes and corners) / 271
+     - 106
+     - 0
+     - 2,566,766 (384,285 cells)
+     - grade90.rst
+   * - E2
+     - release 1.3 ECO on E1: 270 cells added, 101 removed, none moved; GDS, whole sign-off PASS
+     - sign-off +1.680
+     - 0
+     - +0.079 (sign-off, all modes and corners) / 222
+     - n/a (167 congested edges after the incremental routes)
+     - 0
+     - 2,566,868 (384,387 cells)
+     - eco2.rst
+   * - G3
+     - as G3b with the flag at the reset synchronizer (commit ``eb085ff``); GDS, whole sign-off
+       PASS, ordering margin +0.620 ns at ff
+     - sign-off +0.978
+     - 0
+     - +0.080 (sign-off, all modes and corners) / 315
+     - 137
+     - 0
+     - 2,575,611 (393,130 cells)
      - grade90.rst
