@@ -681,7 +681,8 @@ G3).
        flag must see the fall before any clear can disturb a gated stage, at
        every corner of each routed layout. The fix adds cells, so ECO 2 is
        functional.
-     - The ordering check (``make reset-order-*``) on E2 and G3 at every
+     - The ordering check (``make reset-order``, run by ``make own-checks-eco2``
+       and ``make own-checks-grade90``) on E2 and G3 at every
        corner, with its self-test; the directed reset sweep of
        ``+test=reset_core`` on RTL and both netlists of each grade.
      - E2 margin +1.261 / +0.660 / +0.444 ns at ss / tt / ff, G3 +1.869 / +0.997 / +0.620 ns,

@@ -1084,8 +1084,9 @@ through a clear and the logic behind it, with the clock arrivals at both
 flops taken into account. The flag's gate must also reach every port-0 enable
 before the next edge with the macro's setup to spare.
 ``scripts/reset_order.py`` measures both on each routed layout that has the
-flag (``make reset-order-eco2``, ``make reset-order-grade90``), and fails on
-its planted late flag (``make reset-order-self-test``).
+flag (``make reset-order``, which ``make own-checks-eco2`` and
+``make own-checks-grade90`` run), and fails on its planted late flag
+(``make reset-order-self-test``).
 
 Sources
 -------
