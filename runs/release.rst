@@ -1,3 +1,52 @@
+Release 1.3
+===========
+
+Release 1.3 was rebuilt from commit ``3d7fcf6`` on a fresh clone with an empty build folder, at
+the default thread counts (8 for the layouts, 4 for each sign-off run and the views).
+
+``make signoff`` rebuilt release 1.0's synthesis and layout L21, the release 1.1 sources and ECO
+layout E1, the release 1.3 sources, their synthesis and ECO layout E2 on E1, and the 90 MHz
+grade's synthesis and layout G3 in L21's floorplan. It extracted all four layouts and built the
+four view sets with their checks, ran ``signoff/cfr.toml`` and ``signoff/cfr_90.toml`` side by
+side, then ``signoff/cfr_eco1.toml`` and ``signoff/cfr_eco2.toml``, the own checks on each
+layout and release 1.3's sweep on release 1.1's RTL. It took 98 minutes, exited 0 and ended::
+
+    VIEW CHECK PASS                          (L21, E1, E2 and G3)
+    check_abstract: 0 differences (162 pins of build/views_eco2/cfr.lef against build/views/cfr.lef)
+    check_abstract: 0 differences (162 pins of build/views_grade90/cfr.lef against build/views/cfr.lef)
+    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+    XCHECK PASS, SCAN PASS, CLOCK PASS, HOLD PASS, SRAM SLEW PASS   (on each of the four layouts)
+    RESET ORDER PASS, RESET ORDER SELF-TEST PASS                    (on E2 and G3)
+    HOLD: 214 buffers on L21, 215 on E1, 222 on E2, 315 on G3
+    check_floorplan: 0 faults (E1, E2, G3)
+    check_footprint: 0 differences (die, core, rows, pins compared: 1501 rows and 162 pins ...)
+    reset sweep: release 1.1 fails in 8 checks of the sweep, as expected
+
+The record group of each run passed (17 of 17 items), so every figure lies within its tolerance
+of ``runs/signoff.csv``, and the figures printed are those of the working checkout: ``cfr``
+setup +1.703 ns and hold +0.080 ns, ``cfr_eco1`` +1.702 / +0.080 ns, ``cfr_eco2`` +1.680 /
++0.079 ns, 92.97 mW, 269 cells added and 101 removed, ``cfr_90`` +0.978 / +0.080 ns, 102.0 mW,
+30,578 synthesized cells. The ordering margins are those of runs/eco2.rst and runs/grade90.rst
+to the picosecond (E2 +1.261 / +0.660 / +0.444 ns, G3 +1.869 / +0.997 / +0.620 ns at ss / tt /
+ff). The clone lies outside the folder that holds the specification's lock, so the lock check
+had nothing to compare there (N/A). ``signoff lock`` in the working checkout passed on the same
+commit (LOCK PASS).
+
+On the same build, each with its own output folder::
+
+    signoff run signoff/cfr_90.toml --release      (30 minutes, beside make signoff's runs)
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+
+    signoff run signoff/cfr_eco2.toml --release    (32 minutes, beside the own checks)
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+
+Commits after ``3d7fcf6`` change documents only. CI (``.ci/run``) passed on a clean clone of
+``e67ab7e``, which differs from ``3d7fcf6`` in documents only, with an empty home folder, in
+17.0 minutes, beside this run's layouts and views.
+
 Release 1.2
 ===========
 
