@@ -360,6 +360,11 @@ and 0x058 to 0x05F.
      - reg
      - read/write
      - firmware scratch word
+   * - 0x00B
+     - ``REVISION``
+     - reg
+     - read
+     - release and grade (release 1.4)
    * - 0x020 to 0x023
      - ``RING_T[0..3]``
      - core
@@ -510,6 +515,47 @@ SCRATCH (0x009)
 ---------------
 
 Bits [31:0], reset 0, read and write, no effect on the block.
+
+REVISION (0x00B)
+----------------
+
+``REVISION`` tells firmware which release and speed grade it runs on. It is
+answered on ``clk_reg`` like ``ID``, reads the same value at all times and
+from reset, and ignores writes (the write is acknowledged and changes
+nothing). Releases 1.0 to 1.3 leave 0x00B unmapped, so it reads 0 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 50
+
+   * - bits
+     - field
+     - release 1.4
+     - changed by
+   * - [31:24]
+     -
+     - 0
+     -
+   * - [23:16]
+     - ``GRADE``
+     - 75 (0x4B) or 90 (0x5A)
+     - the grade's ``clk_core`` rate in MHz, set by the grade's build
+   * - [15:8]
+     - ``BASE``
+     - 0x14
+     - a full-layer release
+   * - [7:0]
+     - ``METAL``
+     - 0x00
+     - a metal-only change of a full-layer release
+
+Release 1.4 therefore reads 0x004B_1400 on the 75 MHz grade and
+0x005A_1400 on the 90 MHz grade. Each of the 24 low bits is taken from its
+own tie cell, which has both a high and a low output, so a later metal-only
+change sets ``METAL`` by moving one connection per bit. Firmware that reads 0
+runs on release 1.3 or earlier, and if it cannot rule out release 1.1 it
+applies the workaround of the integration notes for the core reset
+(*cfr integration notes*, Release 1.3), which is harmless on release 1.3.
 
 RING_T (0x020 to 0x023)
 -----------------------
