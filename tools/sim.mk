@@ -8,6 +8,10 @@ XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_BAD_DIR := $(CHECK_DIR)/xcheck_bad
 XCHECK_PATCH ?= tests/cases/xcheck_scratch_no_reset.patch
 XCHECK_RTL ?= rtl
+# Defines for the RTL, as NAME=VALUE words. Each option brings its own leading space, so that the
+# command is unchanged when there are none.
+XCHECK_DEFINES ?=
+XCHECK_DEFINE_OPTIONS = $(foreach define,$(XCHECK_DEFINES), -D$(define))
 XCHECK_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
@@ -18,7 +22,7 @@ define xcheck_run
 	for macro in $(XCHECK_SRAMS); do \
 		sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(KIT_SRAM_VERILOG)/$$macro.v > $(2)/$$macro.v || exit 1; \
 	done
-	cd $(2) && $(SIM) sim --timescale 1ns/1ps --top cfr_xcheck_tb --seed 1 -DFUNCTIONAL -DUNIT_DELAY= \
+	cd $(2) && $(SIM) sim --timescale 1ns/1ps --top cfr_xcheck_tb --seed 1 -DFUNCTIONAL -DUNIT_DELAY=$(XCHECK_DEFINE_OPTIONS) \
 		$(XCHECK_SRAMS:%=%.v) $(KIT_CELL_VERILOG)/primitives.v $(KIT_CELL_VERILOG)/sky130_fd_sc_hd.v \
 		$(1)/*.sv $(abspath tests/xcheck/cfr_xcheck_tb.sv) > xcheck.log 2>&1; \
 		echo $$? > exit_code

@@ -43,6 +43,7 @@ $(SYNTH_STAMP):
 EQ_DIR := build/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_CONFIG ?= tools/eqcheck.yaml
+EQ_REF_OPTIONS ?=
 
 define run_eqcheck
 	rm -rf $(EQ_DIR)
@@ -52,7 +53,7 @@ define run_eqcheck
 	$(PYTHON) tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/cfr.v --top cfr --port scan_out
 	$(GATESYN) --run-record $(EQ_DIR)/ref.json ref --top cfr $(CPG_PARAMETER) \
 		$(foreach lib,$(SYNTH_LIBS),--lib $(EQ_DIR)/in/$(notdir $(lib))) \
-		--remove-port scan_out --all-boxes --findings $(EQ_DIR)/in/findings.txt \
+		--remove-port scan_out --all-boxes $(EQ_REF_OPTIONS) --findings $(EQ_DIR)/in/findings.txt \
 		-o $(EQ_DIR)/in/ref.v $(SYNTH_COPY) > $(EQ_DIR)/ref.log 2>&1
 	cp $(EQ_CONFIG) $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
