@@ -8,7 +8,7 @@ ECO2_SIGNOFF_CONFIG := signoff/cfr_eco2.toml
 SIGNOFF_THREADS ?= 4
 EARLY_DESIGN ?= build/synth/cfr.v
 
-.PHONY: all synth equiv early bench bench-eco1 bench-eco2 signoff
+.PHONY: all synth equiv early bench bench-eco1 bench-eco2 signoff signoff-earlier
 .DEFAULT_GOAL := all
 
 # SYNTHESIS, LAYOUT AND SIMULATION
@@ -19,9 +19,10 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade90.mk
 include tools/baseline90.mk
+include tools/r14.mk
 include $(sort $(wildcard mk/*.mk))
 
-all: views views-eco1 views-eco2 views-grade90
+all: views views-eco1 views-eco2 views-grade90 views-r14 views-r14-90 views-r14-metal
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
@@ -62,13 +63,24 @@ early: $(EARLY_DESIGN)
 
 
 # SIGN-OFF
-# The command and the own checks both run, and a miss of either fails the target. Release 1.0,
-# release 1.1 (ECO 1), release 1.3's ECO 2 on release 1.1 and the 90 MHz grade rebuilt from
-# release 1.3's sources are all rebuilt and signed off, each with its own checks. Two sign-off
-# runs go side by side, which is what the memory holds: release 1.1's starts when release 1.0's
-# ends, and ECO 2's when the grade's ends. Each logs to a file beside its folder. Release 1.3's
-# bench must also fail on release 1.1's RTL, in its reset sweep alone.
-signoff: views views-eco1 views-eco2 views-grade90
+# The command and the own checks both run, and a miss of either fails the target. Two halves run
+# side by side once release 1.0's layout, views and the shared source copies are built, which
+# both use: the earlier releases (release 1.0, release 1.1's ECO 1, release 1.3's ECO 2 and the
+# 90 MHz grade of release 1.3) in two lanes, and release 1.4 (both grades and the metal trial) in
+# one, so that three sign-off runs at most share the memory. Either half can also run alone.
+signoff: views eco2-source
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-earlier > build/signoff-earlier.log 2>&1 & earlier=$$!; \
+	$(MAKE) --no-print-directory signoff-r14 > build/signoff-r14.log 2>&1 & release=$$!; \
+	wait $$earlier || status=1; \
+	wait $$release || status=1; \
+	tail -n 40 build/signoff-earlier.log build/signoff-r14.log; \
+	exit $$status
+
+# Release 1.1's run starts when release 1.0's ends, and ECO 2's when the grade's ends. Release
+# 1.3's bench must also fail on release 1.1's RTL, in its reset sweep alone.
+signoff-earlier: views views-eco1 views-eco2 views-grade90
 	mkdir -p build/signoff
 	status=0; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/cfr.log 2>&1 || status=1; \

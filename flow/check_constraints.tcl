@@ -23,6 +23,38 @@ if { $faults > 0 } {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set messages [string trim [sta::redirect_string_end]]
+
+# Spare cells have every input on a tie, so their pins are unclocked and unconstrained by design;
+# the floorplan check confirms the ties. A heading stays only if a pin of the design follows it.
+# A heading with no pin under it stays as well.
+set kept {}
+set heading ""
+set listed 0
+set spare_pins 0
+foreach line [concat [split $messages "\n"] [list END]] {
+  if { [regexp {^\s+\S} $line] } {
+    incr listed
+    if { [regexp {^\s+\\?spare_} $line] } {
+      incr spare_pins
+      continue
+    }
+    if { $heading ne "" } {
+      lappend kept $heading
+      set heading ""
+    }
+    lappend kept $line
+  } elseif { [string trim $line] ne "" } {
+    if { $heading ne "" && $listed == 0 } {
+      lappend kept $heading
+    }
+    set heading [expr { $line eq "END" ? "" : $line }]
+    set listed 0
+  }
+}
+if { $spare_pins > 0 } {
+  utl::info FLW 53 "$spare_pins pins of spare cells left out"
+}
+set messages [join $kept "\n"]
 if { $messages ne "" } {
   puts $messages
   utl::error FLW 51 "check_setup found unconstrained or unclocked pins in $::env(CHECK_ODB)"

@@ -74,8 +74,12 @@ proc domain_of { inst } {
 }
 
 # SCAN FLOPS
+# Spare flops stay off the chains, with every input on their group's tie.
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" } {
     lappend scan_flops $inst
   }

@@ -42,6 +42,8 @@ CLOCK_GATE = re.compile(r"__s?dlclkp")
 SCAN_FLOP = re.compile(r"__s(e)?df")
 LOCKUP = re.compile(r"__dlxt[np]_")
 SKIPPED = re.compile(r"__(fill|decap)")
+TIE = re.compile(r"__conb_\d+$")
+SPARE_PREFIX = "spare_"
 
 
 class Findings:
@@ -55,7 +57,7 @@ class Findings:
 
 
 # LEF AND DEF
-def read_lef(paths):
+def read_lef(paths, inputs=None):
     sizes, outputs = {}, defaultdict(set)
     for path in paths:
         text = Path(path).read_text()
@@ -67,6 +69,8 @@ def read_lef(paths):
             for pin in re.finditer(r"PIN (\S+)(.*?)END\s+\1", body, re.S):
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs[name].add(pin.group(1))
+                elif inputs is not None and re.search(r"DIRECTION INPUT", pin.group(2)):
+                    inputs[name].add(pin.group(1))
     return sizes, outputs
 
 
@@ -456,7 +460,8 @@ def check_chains(findings, design, outputs, chains_file):
             findings.check("first_stage" not in previous, f"{label}: the chain ends on the synchronizer stage {previous}")
             findings.check(netlist.reaches(netlist.net_of.get((previous, "Q")), ("PIN", chain["scan_out"])),
                            f"{label}: {previous} does not reach {chain['scan_out']}")
-    scan_flops = {name for name, c in design["components"].items() if SCAN_FLOP.search(c["master"])}
+    scan_flops = {name for name, c in design["components"].items()
+                  if SCAN_FLOP.search(c["master"]) and not name.startswith(SPARE_PREFIX)}
     missing = scan_flops - stitched
     findings.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
     if lengths:
@@ -465,6 +470,31 @@ def check_chains(findings, design, outputs, chains_file):
                        f"{100 * spread:.1f}%, more than {100 * CHAIN_BALANCE:.0f}%")
         print(f"scan: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{sum(len(c['segments']) - 1 for c in chains)} lockup latches")
+
+
+# Spare cells serve no function. Each input must sit on a net that a tie cell drives, so that no
+# spare input floats and the spare flops stay in reset.
+def check_spares(findings, design, outputs, inputs):
+    spares = sorted(name for name in design["components"] if name.startswith(SPARE_PREFIX))
+    if not spares:
+        return
+    netlist = Netlist(design, outputs)
+    pins = 0
+    for name in spares:
+        master = design["components"][name]["master"]
+        for pin in sorted(inputs.get(master, ())):
+            pins += 1
+            net = netlist.net_of.get((name, pin))
+            if net is None:
+                findings.check(False, f"spare {name} input {pin} is on no net")
+                continue
+            driver = netlist.driver(net)
+            tie = driver is not None and driver[0] in design["components"] and \
+                TIE.search(design["components"][driver[0]]["master"])
+            findings.check(tie, f"spare {name} input {pin} is on {net}, driven by "
+                           f"{'/'.join(driver) if driver else 'nothing'}, not by a tie cell")
+    groups = {re.sub(r"^spare_([^_]+)_.*$", r"\1", name) for name in spares}
+    print(f"spares: {len(spares)} cells in {len(groups)} groups, {pins} inputs checked for ties")
 
 
 def main():
@@ -480,7 +510,8 @@ def main():
     args = parser.parse_args()
 
     findings = Findings()
-    sizes, outputs = read_lef([args.cell_lef] + args.macro_lef)
+    inputs = defaultdict(set)
+    sizes, outputs = read_lef([args.cell_lef] + args.macro_lef, inputs)
     design = read_def(args.def_file)
     settings = read_make_settings(args.settings)
     die = design["die"]
@@ -502,6 +533,7 @@ def main():
     check_macros(findings, design, sizes, core, keepout)
     check_routing_layers(findings, settings, design)
     check_chains(findings, design, outputs, args.chains)
+    check_spares(findings, design, outputs, inputs)
 
     for fault in findings.faults:
         print(f"FAIL {fault}")

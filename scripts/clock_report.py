@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -16,6 +17,7 @@ CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 MAX_SKEW_NS = 0.6
 MAX_INSERTION_NS = {"clk_core": 3.5, "clk_reg": 3.5, "clk_dac": 3.0}
+TIE = re.compile(r"__conb_\d+$")
 
 
 class ReportError(Exception):
@@ -93,11 +95,11 @@ def run_session(args, mode, corner, spef, lefs, macro_libs, work, inject=None):
     unplaced = [line for line in lines if line.startswith("[WARNING") and ".spef" in line.lower()]
     if unplaced:
         raise ReportError(f"{mode} {corner}: {len(unplaced)} parasitic warnings, first: {unplaced[0]}")
-    clocks, sinks, unclocked, used = parse_sinks(out, mode, corner)
+    clocks, sinks, unclocked, used, spares = parse_sinks(out, mode, corner)
     expected = str(spef) if spef else "none"
     if used != expected:
         raise ReportError(f"{mode} {corner}: the session read parasitics {used}, not {expected}")
-    return clocks, sinks, unclocked
+    return clocks, sinks, unclocked, spares
 
 
 def parse_sinks(path, mode, corner):
@@ -108,6 +110,8 @@ def parse_sinks(path, mode, corner):
     unclocked = []
     count = None
     used = None
+    spare_inputs = []
+    spare_count = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -122,6 +126,10 @@ def parse_sinks(path, mode, corner):
                 sinks.append((words[1].split(","), words[2], words[3], arrivals))
             elif words[0] == "UNCLOCKED" and len(words) == 3:
                 unclocked.append(words[1])
+            elif words[0] == "SPARE" and len(words) == 4:
+                spare_inputs.append((words[1], words[2], words[3]))
+            elif words[0] == "SPARES" and len(words) == 3:
+                spare_count = (int(words[1]), int(words[2]))
             elif words[0] == "END" and len(words) == 2:
                 count = int(words[1])
             else:
@@ -134,7 +142,20 @@ def parse_sinks(path, mode, corner):
         raise ReportError(f"{path}: {count} sinks announced, {len(sinks) + len(unclocked)} read")
     if used is None:
         raise ReportError(f"{path}: no SPEF line, the parasitics read are unknown")
-    return clocks, sinks, unclocked, used
+    if spare_count is None or spare_count[1] != len(spare_inputs):
+        raise ReportError(f"{path}: spare inputs announced {spare_count}, {len(spare_inputs)} read")
+    return clocks, sinks, unclocked, used, {"cells": spare_count[0], "inputs": spare_inputs}
+
+
+def untied_spares(spares):
+    # A spare input passes only when a tie cell drives its net.
+    findings = []
+    for pin, driver, master in spares["inputs"]:
+        if driver in ("none", "undriven"):
+            findings.append(f"spare input {pin} is on {'no net' if driver == 'none' else 'an undriven net'}")
+        elif not TIE.search(master):
+            findings.append(f"spare input {pin} is driven by {driver} ({master}), not by a tie cell")
+    return findings
 
 
 def insertion(rise, fall, rise_edge):
@@ -199,7 +220,7 @@ def self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
     try:
         spef = corner_parasitics(args.spef, [corner])[corner]
         for label, inject in (("as built", None), ("slowed", args.self_test)):
-            clocks, sinks, unclocked = run_session(args, mode, corner, spef, lefs, macro_libs, work, inject)
+            clocks, sinks, unclocked, _ = run_session(args, mode, corner, spef, lefs, macro_libs, work, inject)
             rows, findings = summarize(mode, corner, clocks, sinks, unclocked, max_skew, max_insertion)
             core = [row for row in rows if row[2] == "clk_core"]
             if not core:
@@ -214,6 +235,38 @@ def self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
         print("CLOCK SELF-TEST PASS: the slowed leaf fails")
         return 0
     print("CLOCK SELF-TEST FAIL: the slowed leaf was not caught")
+    return 1
+
+
+def spare_self_test(args, lefs, macro_libs, work, max_skew, max_insertion):
+    # The first mode and corner are run as they are and with a spare group added whose inputs are
+    # tied but for the ones that the injected script names. The check passes only when exactly those
+    # inputs are reported and no spare flop is reported as an unclocked sink.
+    mode = args.modes.split(",")[0]
+    corner = args.corners.split(",")[0]
+    try:
+        spef = corner_parasitics(args.spef, [corner])[corner]
+        results = {}
+        for label, inject in (("as built", None), ("untied", args.spare_self_test)):
+            clocks, sinks, unclocked, spares = run_session(args, mode, corner, spef, lefs, macro_libs, work, inject)
+            _, findings = summarize(mode, corner, clocks, sinks, unclocked, max_skew, max_insertion)
+            results[label] = (spares, untied_spares(spares), [f for f in findings if "spare_" in f])
+            print(f"{label:8} {spares['cells']} spare cells, {len(spares['inputs'])} inputs, "
+                  f"{len(results[label][1])} untied")
+    except ReportError as error:
+        print(f"  cannot judge: {error}")
+        print("CLOCK SPARE SELF-TEST FAIL: the untied spare was not judged")
+        return 1
+    log = work / f"{mode}.{corner}.injected.log"
+    expected = sorted(line.split()[-1] for line in log.read_text(errors="replace").splitlines()
+                      if line.startswith("untied spare input "))
+    reported = sorted(finding.split()[2] for finding in results["untied"][1])
+    for finding in results["untied"][1] + results["untied"][2]:
+        print(f"  {finding}")
+    if expected and reported == expected and not results["as built"][1] and not results["untied"][2]:
+        print(f"CLOCK SPARE SELF-TEST PASS: {', '.join(expected)} reported, the tied inputs and spare clocks not")
+        return 0
+    print(f"CLOCK SPARE SELF-TEST FAIL: expected {expected}, reported {reported}")
     return 1
 
 
@@ -235,6 +288,8 @@ def main():
                         help="tighten one clock's insertion limit")
     parser.add_argument("--self-test", nargs="?", const=str(ROOT / "tests/cases/clock_slow_leaf.tcl"),
                         metavar="TCL", help="inject a slow clock leaf and expect a failure")
+    parser.add_argument("--spare-self-test", nargs="?", const=str(ROOT / "tests/cases/clock_spare_untied.tcl"),
+                        metavar="TCL", help="add a spare group with an untied input and expect it reported")
     args = parser.parse_args()
 
     for variable in ("PDK_ROOT", "FLOW_HOME"):
@@ -256,6 +311,8 @@ def main():
     lefs, macro_libs = kit_files(os.environ["FLOW_HOME"], os.environ["PDK_ROOT"])
     if args.self_test:
         return self_test(args, lefs, macro_libs, work, max_skew, max_insertion)
+    if args.spare_self_test:
+        return spare_self_test(args, lefs, macro_libs, work, max_skew, max_insertion)
     corners = args.corners.split(",")
     try:
         spefs = corner_parasitics(args.spef, corners)
@@ -266,12 +323,13 @@ def main():
     sessions = [(mode, corner) for mode in args.modes.split(",") for corner in corners]
     rows = []
     findings = []
+    spare_results = {}
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
         futures = {session: pool.submit(run_session, args, *session, spefs[session[1]], lefs, macro_libs, work)
                    for session in sessions}
         for (mode, corner), future in futures.items():
             try:
-                clocks, sinks, unclocked = future.result()
+                clocks, sinks, unclocked, spares = future.result()
             except ReportError as error:
                 findings.append(f"cannot judge: {error}")
                 rows.append((mode, corner, "-", 0, None, None, None, None, "ERROR", None))
@@ -280,6 +338,21 @@ def main():
                                                        max_skew, max_insertion)
             rows.extend(session_rows)
             findings.extend(session_findings)
+            spare_results[(mode, corner)] = spares
+
+    # Every session reads the same layout, so the spare inputs must agree; they are judged once.
+    spare_lines = []
+    if spare_results:
+        first = next(iter(spare_results.values()))
+        if any(spares != first for spares in spare_results.values()):
+            findings.append("cannot judge: the sessions disagree on the spare cells' inputs")
+        elif first["cells"]:
+            untied = untied_spares(first)
+            spare_lines.append(f"spares: {first['cells']} cells, {len(first['inputs'])} inputs, "
+                               f"{len(first['inputs']) - len(untied)} held by a tie cell; spare flops are no sinks")
+            findings.extend(untied[:10])
+            if len(untied) > 10:
+                findings.append(f"{len(untied) - 10} more spare inputs not held by a tie cell")
 
     def spef_name(corner):
         return spefs[corner].name if spefs[corner] else "estimated"
@@ -300,6 +373,7 @@ def main():
                                                  "estimated from the placement"))
     lines.append(f"limits: skew {max_skew} ns, insertion "
                  + ", ".join(f"{name} {value} ns" for name, value in sorted(max_insertion.items())))
+    lines += spare_lines
     lines += [f"  {finding}" for finding in findings]
     (work / "clock_report.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -42,8 +42,14 @@ foreach clock [all_clocks] {
 }
 
 # SINKS
-# Register and macro clock pins; an integrated clock gate is part of the tree, not a sink.
-set sinks [get_pins -hierarchical -filter "is_register_clock==1"]
+# Register and macro clock pins; an integrated clock gate is part of the tree, not a sink. Spare
+# flops have their clock on a tie, so they are no sinks.
+set sinks {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend sinks $pin
+  }
+}
 foreach pin $sinks {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -65,5 +71,29 @@ foreach pin $sinks {
   }
   puts $out "SINK [join $clocks ,] [get_full_name $pin] $master [join $arrivals { }]"
 }
+
+# SPARE CELLS
+# Every input of a spare cell must be held by a tie cell. Each input is listed with what drives
+# it: a cell, an input port, nothing on its net, or no net at all.
+set spare_cells [get_cells -quiet spare_*]
+set spare_pins 0
+foreach cell $spare_cells {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    incr spare_pins
+    set driver "none -"
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] > 0} {
+      set driver "undriven -"
+      foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
+        set driver "[get_full_name $port] port"
+      }
+      foreach source [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set driver "[get_full_name $source] [get_property [get_cells -of_objects $source] ref_name]"
+      }
+    }
+    puts $out "SPARE [get_full_name $pin] $driver"
+  }
+}
+puts $out "SPARES [llength $spare_cells] $spare_pins"
 puts $out "END [llength $sinks]"
 close $out

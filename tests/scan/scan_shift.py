@@ -258,7 +258,9 @@ def structural_checks(netlist, chains, tolerance, findings):
         findings.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {tolerance:.0%}")
 
     # FLOPS OFF THE CHAINS
-    loose = [name for name, (cell, _) in netlist.cells.items() if is_scan_flop(cell) and name not in chained]
+    # Spare flops stay off the chains; the floorplan check confirms that their inputs are tied.
+    loose = [name for name, (cell, _) in netlist.cells.items()
+             if is_scan_flop(cell) and name not in chained and not name.lstrip("\\").startswith("spare_")]
     plain = [name for name, (cell, _) in netlist.cells.items() if is_flop(cell) and not is_scan_flop(cell)]
     if loose:
         findings.append(f"{len(loose)} scan flops are on no chain (first {loose[0]})")

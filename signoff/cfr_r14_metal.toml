@@ -1,0 +1,34 @@
+include = ["signoff/cfr.limits.toml", "signoff/cfr.grade75.toml", "signoff/cfr.common.toml"]
+design = "r14_metal/design.json"
+
+[files]
+synth = "build/r14_metal/synth/cfr.v"
+def = "build/r14_metal/layout/final/cfr.def"
+gds = "build/r14_metal/layout/final/cfr.gds"
+
+# START OF THE TRIAL
+# The trial moves METAL bit 0 of REVISION from the low to the high output of its tie cell on the
+# routed 75 MHz layout of release 1.4, in metal alone.
+[frozen]
+start = "build/r14/layout/results/sky130hd/cfr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "A metal-only change keeps every cell of the start, fill included, in its place: only the wires and vias of the moved revision bit and of the nets that the router touched change."
+
+# HAND-OFF
+# The east-edge pin order must still equal the committed one of release 1.0.
+[[rebuilt]]
+committed = "doc/east_pins.txt"
+built = "build/views_r14_metal/east_pins.txt"
+
+# TARGETS OF THE TRIAL
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -1,0 +1,4 @@
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export DIE_AREA = 0 0 400 300
+export CORE_AREA = 4.6 5.44 395.4 294.56
