@@ -320,13 +320,12 @@ check-abstract-grade90:
 # The flow runs through global and detailed placement with its stop conditions, then the
 # equivalence proof and the early sign-off check run on what it placed.
 .PHONY: ci ci-layout ci-grade90 bench-grade90
-# Release 1.3's bench group, unit benches and four-state check take the place of release 1.1's
-# (make bench-eco1 unit-eco1 xcheck-eco1), so that CI keeps to its time, and release 1.3's sweep
-# on release 1.1's RTL runs in the whole sign-off only. Release 1.1's sources
-# are locked and its copy never sees release 1.3's patches; its bench group runs in the whole
+# Release 1.4's bench group, unit benches, four-state check, synthesis, proof and placement take
+# the place of release 1.3's (make bench-eco2 unit-eco2 xcheck-eco2 ci-grade90), so that CI keeps
+# to its time. The earlier releases' sources are unchanged, and their groups run in the whole
 # sign-off.
 ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-	bench-eco2 unit-eco2 model-test-eco2 xcheck-eco2 xcheck-eco2-self-test ci-grade90
+	bench-r14 unit-r14 model-test-r14 xcheck-r14 xcheck-r14-self-test ci-r14
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad
