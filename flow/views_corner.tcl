@@ -10,8 +10,8 @@ read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
 # CONSTRAINTS
-# The mode's stand-alone constraints, without the input drivers. The constraints set output loads
-# after the first reading, so the parasitics are read again.
+# The mode's stand-alone constraints resolved at this corner, without the input drivers. The
+# constraints set output loads after the first reading, so the parasitics are read again.
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 

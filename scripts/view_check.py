@@ -28,6 +28,7 @@ def expected_views(top):
              "hold_report.txt", "east_pins.txt", "reference_pins.txt"]
     names += [f"{top}_{corner}.spef" for corner in CORNERS]
     names += [f"{top}_{mode}.sdc" for mode in MODES]
+    names += [f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     names += [f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     return names
 
@@ -54,6 +55,89 @@ def standalone_faults(sdc):
         for match in PATH_WORD.finditer(code):
             faults.append(f"{sdc.name}:{number}: names a file outside the views: {match.group(1)}")
     return faults
+
+
+# REFERENCE PINS
+CLOCK_WORDS = re.compile(r"-clock\s+(?:\[get_clocks\s+\{([^}]*)\}\]|(\S+))")
+PIN_WORDS = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+
+
+def reference_pins(sdc):
+    # {clock: {pin}} of every -reference_pin in the file, and the clock named on the same line.
+    pins = {}
+    for line in Path(sdc).read_text().splitlines():
+        code = line.split("#", 1)[0]
+        pin = PIN_WORDS.search(code)
+        if not pin:
+            continue
+        clock = CLOCK_WORDS.search(code)
+        if not clock:
+            raise CheckError(f"{Path(sdc).name}: a reference pin without its clock: {line.strip()}")
+        pins.setdefault(clock.group(1) or clock.group(2), set()).add(pin.group(1))
+    return pins
+
+
+def reference_faults(sdc, signoff, mode, corner):
+    # The file resolved at a corner must name the pins that sign-off took at that corner, clock by clock.
+    effective = Path(signoff) / "timing" / mode / corner / "effective.sdc"
+    if not effective.is_file():
+        raise CheckError(f"{effective} does not exist")
+    theirs = reference_pins(effective)
+    if not theirs:
+        raise CheckError(f"{effective}: no reference pins read")
+    ours = reference_pins(sdc)
+    faults = []
+    for clock in sorted(set(theirs) | set(ours)):
+        if ours.get(clock) != theirs.get(clock):
+            faults.append(f"{mode} {corner} {clock}: {Path(sdc).name} names {sorted(ours.get(clock, []))}, "
+                          f"sign-off {sorted(theirs.get(clock, []))}")
+    return len(theirs), faults
+
+
+def reference_table(path):
+    # {(file, clock, corner): (pin, latency, mean)} from reference_pins.txt, in ns.
+    table = {}
+    header = ["constraints", "mode", "clock", "corner", "pin", "latency", "mean"]
+    seen_header = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields == header:
+            seen_header = True
+            continue
+        if len(fields) != len(header) or not seen_header:
+            raise CheckError(f"{Path(path).name}:{number}: cannot read '{line}'")
+        name, _, clock, corner, pin, latency, mean = fields
+        table[(name, clock, corner)] = (pin, float(latency), float(mean))
+    if not table:
+        raise CheckError(f"{Path(path).name}: no rows read")
+    return table
+
+
+def mode_file_offsets(views, top):
+    # How far each mode file's pin lies from the pin of the corner's own file, in ps; the port slacks
+    # of the two files differ by exactly that.
+    table = reference_table(views / "reference_pins.txt")
+    lines = []
+    for mode in MODES:
+        name = f"{top}_{mode}.sdc"
+        worst = None
+        for corner in CORNERS:
+            own = f"{top}_{mode}_{corner}.sdc"
+            clocks = sorted({clock for (file, clock, at) in table if file == own and at == corner})
+            if not clocks:
+                raise CheckError(f"reference_pins.txt has no row of {own}")
+            for clock in clocks:
+                if (name, clock, corner) not in table:
+                    raise CheckError(f"reference_pins.txt has no row of {name} for {clock} at {corner}")
+                offset = (table[(name, clock, corner)][1] - table[(own, clock, corner)][1]) * 1000
+                if worst is None or abs(offset) > abs(worst[0]):
+                    worst = (offset, clock, corner)
+        lines.append(f"constraints {name}, resolved with every corner loaded: port budgets up to "
+                     f"{abs(worst[0]):.1f} ps from those of each corner's own file ({worst[1]} at {worst[2]}, "
+                     f"{worst[0]:+.1f} ps); not compared with sign-off")
+    return lines
 
 
 # PORTS OF EVERY VIEW
@@ -221,16 +305,17 @@ def signoff_rows(signoff, mode, corner):
     return rows
 
 
-def run_session(args, views, sdc, corner, work):
+def run_session(args, views, sdc, mode, corner, work):
     kit = Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref"
     libs = [kit / f"sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"]
     libs += [kit / f"sky130_sram_macros/lib/{macro}_TT_1p8V_25C.lib" for macro in MACROS]
     for path in libs:
         if not path.is_file():
             raise CheckError(f"{path} does not exist")
-    queries = work / f"{corner}.queries"
-    results = work / f"{corner}.results"
-    log = work / f"{corner}.log"
+    name = f"{mode}_{corner}"
+    queries = work / f"{name}.queries"
+    results = work / f"{name}.results"
+    log = work / f"{name}.log"
     results.unlink(missing_ok=True)
     env = dict(os.environ)
     env.update({
@@ -250,72 +335,83 @@ def run_session(args, views, sdc, corner, work):
             result = subprocess.run(command, cwd=work, env=env, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            raise CheckError(f"{corner}: timing session timed out, see {log}")
+            raise CheckError(f"{name}: timing session timed out, see {log}")
     text = log.read_text(errors="replace")
     if result.returncode != 0 or "view check: paths written" not in text:
-        raise CheckError(f"{corner}: timing session failed (exit {result.returncode}), see {log}")
+        raise CheckError(f"{name}: timing session failed (exit {result.returncode}), see {log}")
     faults = [line for line in text.splitlines()
               if line.startswith("[ERROR") or (line.startswith("[WARNING") and "STA-1010" not in line)]
     return results, faults
 
 
-def compare(args, views, sdc, work):
+def compare(args, views, sdcs, work):
+    # sdcs maps each mode and corner to the constraint file that times it.
     lines = []
     failures = 0
     checked = 0
-    for corner in args.corners:
-        rows = signoff_rows(args.signoff, args.mode, corner)
-        queries = work / f"{corner}.queries"
-        queries.write_text("".join(f"{row['side']}\t{row['start']}\t{row['end']}\n" for row in rows))
+    worst = None
+    rows = {}
+    for (mode, corner) in sdcs:
+        rows[(mode, corner)] = signoff_rows(args.signoff, mode, corner)
+        queries = work / f"{mode}_{corner}.queries"
+        queries.write_text("".join(f"{row['side']}\t{row['start']}\t{row['end']}\n" for row in rows[(mode, corner)]))
 
-    with ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
-        sessions = {corner: pool.submit(run_session, args, views, sdc, corner, work) for corner in args.corners}
-        outcomes = {corner: future.result() for corner, future in sessions.items()}
+    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(sdcs)))) as pool:
+        sessions = {key: pool.submit(run_session, args, views, sdc, *key, work) for key, sdc in sdcs.items()}
+        outcomes = {key: future.result() for key, future in sessions.items()}
 
-    for corner in args.corners:
-        rows = signoff_rows(args.signoff, args.mode, corner)
-        results, warnings = outcomes[corner]
+    listed = 0
+    for (mode, corner), session_rows in rows.items():
+        results, warnings = outcomes[(mode, corner)]
         for warning in warnings:
-            lines.append(f"  {corner}: session warning: {warning}")
+            lines.append(f"  {mode} {corner}: session warning: {warning}")
             failures += 1
         found = {}
         for line in results.read_text().splitlines():
             fields = line.split("\t")
+            if len(fields) < 4:
+                raise CheckError(f"{mode} {corner}: cannot read '{line}' in {results}")
             found[(fields[0], fields[1], fields[2])] = fields[3:]
-        worst = {}
-        table = open(work / f"{corner}.comparison", "w")
-        for row in rows:
-            key = (row["side"], row["start"], row["end"])
-            if key not in found:
-                raise CheckError(f"{corner}: no answer for {key}")
-            answer = found[key]
-            checked += 1
-            if answer[0] == "NOPATH":
-                lines.append(f"  {corner} {row['check']} {row['start']} -> {row['end']}: no path in the views, "
-                             f"sign-off {row['slack']:.4f}")
+        within = 0
+        session_worst = None
+        with open(work / f"{mode}_{corner}.comparison", "w") as table:
+            for row in session_rows:
+                key = (row["side"], row["start"], row["end"])
+                if key not in found:
+                    raise CheckError(f"{mode} {corner}: no answer for {key}")
+                answer = found[key]
+                checked += 1
+                if answer[0] == "NOPATH":
+                    lines.append(f"  {mode} {corner} {row['check']} {row['start']} -> {row['end']}: no path in the "
+                                 f"views, sign-off {row['slack']:.4f}")
+                    failures += 1
+                    continue
+                slack = float(answer[0])
+                delta = (slack - row["slack"]) * 1000
+                table.write(f"{row['check']}\t{row['start']}\t{row['end']}\t{row['slack']:.6f}\t{slack:.6f}\t"
+                            f"{delta:+.3f}\n")
+                described = (f"{mode} {corner} {row['check']} {row['start']} -> {row['end']}, views {slack:.4f}, "
+                             f"sign-off {row['slack']:.4f} ns")
+                if session_worst is None or abs(delta) > abs(session_worst[0]):
+                    session_worst = (delta, described)
+                if abs(delta) <= args.tolerance_ps:
+                    within += 1
+                    continue
                 failures += 1
-                continue
-            slack = float(answer[0])
-            delta = (slack - row["slack"]) * 1000
-            table.write(f"{row['check']}\t{row['start']}\t{row['end']}\t{row['slack']:.6f}\t{slack:.6f}\t{delta:+.3f}\n")
-            port = row["end"] if is_port(row["end"]) else row["start"]
-            group = (corner, row["check"], port.split("[")[0])
-            if group not in worst or abs(delta) > abs(worst[group][0]):
-                worst[group] = (delta, row, slack)
-            if abs(delta) > args.tolerance_ps:
-                failures += 1
-                if failures <= 20:
-                    lines.append(f"  {corner} {row['check']} {row['start']} -> {row['end']}: views {slack:.4f}, "
-                                 f"sign-off {row['slack']:.4f} ns ({delta:+.1f} ps)")
-        table.close()
-        for (group_corner, check, port), (delta, row, slack) in sorted(worst.items()):
-            lines.append(f"  {group_corner:13} {check:13} {port:10} worst difference {delta:+7.2f} ps "
-                         f"(views {slack:.4f}, sign-off {row['slack']:.4f} ns, {row['start']} -> {row['end']})")
-    return checked, failures, lines
+                listed += 1
+                if listed <= 20:
+                    lines.append(f"  beyond {args.tolerance_ps:g} ps: {described} ({delta:+.1f} ps)")
+        if session_worst is None:
+            raise CheckError(f"{mode} {corner}: no port path timed")
+        if worst is None or abs(session_worst[0]) > abs(worst[0]):
+            worst = session_worst
+        lines.append(f"  {mode:12} {corner:13} {within:5} of {len(session_rows):5} port paths within "
+                     f"{args.tolerance_ps:g} ps, worst difference {session_worst[0]:+7.3f} ps ({session_worst[1]})")
+    return checked, failures, worst, lines
 
 
-def signoff_faults(signoff, routed_def, mode, top, constraint_dir="constraints"):
-    # The sign-off run must be of this layout and of the project's current constraints for the mode.
+def signoff_faults(signoff, routed_def, modes, top, constraint_dir="constraints"):
+    # The sign-off run must be of this layout and of the project's current constraints for the modes.
     report = Path(signoff) / "report.json"
     if not report.is_file():
         return [f"{report} does not exist"], ""
@@ -326,10 +422,67 @@ def signoff_faults(signoff, routed_def, mode, top, constraint_dir="constraints")
     if len(signed) != 1 or inputs[signed[0]] != routed:
         faults.append(f"{report} is not of {routed_def}: its DEF is {signed} with "
                       f"{[inputs[name][:12] for name in signed]}, the routed DEF has {routed[:12]}")
-    constraints = f"{constraint_dir}/{top}_{mode}.sdc"
-    if inputs.get(constraints) != sha256(ROOT / constraints):
-        faults.append(f"{report} was made with another {constraints}")
+    for mode in modes:
+        constraints = f"{constraint_dir}/{top}_{mode}.sdc"
+        if inputs.get(constraints) != sha256(ROOT / constraints):
+            faults.append(f"{report} was made with another {constraints}")
     return faults, routed
+
+
+def self_test(args, views, work):
+    # Four bad inputs. The project's functional constraints as written stand in for those resolved
+    # at each corner and must fail the stand-alone, reference pin and port slack checks. The views'
+    # own functional constraints resolved over every corner together stand in for each corner's and
+    # must fail the reference pin check. The netlist without its antenna diodes must fail the
+    # instance check and the abstract with one pin renamed the port check.
+    lines = []
+    mode = "func"
+    sdc = Path(args.self_test).resolve()
+    lines.append(f"self-test: {sdc} in place of {args.top}_{mode}_<corner>.sdc")
+    standalone = standalone_faults(sdc)
+    lines.append(f"stand-alone constraints: {len(standalone)} faults" +
+                 (f", first {standalone[0]}" if standalone else ""))
+    unresolved = []
+    for corner in args.corners:
+        unresolved += reference_faults(sdc, args.signoff, mode, corner)[1]
+    lines += [f"  {fault}" for fault in unresolved[:3]]
+    lines.append(f"reference pins: {len(unresolved)} clocks and corners unlike sign-off")
+    checked, slack_failures, worst, slack_lines = compare(args, views, {(mode, corner): sdc for corner in args.corners},
+                                                          work)
+    lines += slack_lines
+    lines.append(f"port slacks: {slack_failures} of {checked} paths beyond {args.tolerance_ps:g} ps")
+
+    together = views / f"{args.top}_{mode}.sdc"
+    lines.append(f"self-test: {together.name} in place of {args.top}_{mode}_<corner>.sdc")
+    merged = []
+    for corner in args.corners:
+        merged += reference_faults(together, args.signoff, mode, corner)[1]
+    lines += [f"  {fault}" for fault in merged[:3]]
+    lines.append(f"reference pins: {len(merged)} clocks and corners unlike sign-off")
+
+    stripped = work / f"{args.top}_no_diodes.v"
+    text = (views / f"{args.top}.v").read_text()
+    kept = [line for line in text.splitlines(keepends=True) if "__diode_" not in line]
+    if len(kept) == len(text.splitlines()):
+        raise CheckError(f"{args.top}.v has no antenna diode to leave out")
+    stripped.write_text("".join(kept))
+    lines.append(f"self-test: {stripped.name} with {len(text.splitlines()) - len(kept)} diode lines left out")
+    netlist_lines, netlist_failures = netlist_faults(stripped, views, args.top)
+    lines += netlist_lines
+
+    renamed = work / f"{args.top}_renamed_pin.lef"
+    abstract = (views / f"{args.top}.lef").read_text()
+    pin = re.search(r"^\s*PIN\s+(\S+)", abstract, re.M).group(1)
+    renamed.write_text(re.sub(rf"\b(PIN|END)\s+{re.escape(pin)}\b", rf"\1 {pin}_renamed", abstract))
+    lines.append(f"self-test: {renamed.name} with pin {pin} renamed")
+    port_lines, port_failures = port_faults(views, args.top, lef=renamed)
+    lines += port_lines
+
+    passed = (bool(standalone) and bool(unresolved) and slack_failures > 0 and bool(merged) and
+              netlist_failures > 0 and port_failures > 0)
+    lines.append("VIEW CHECK SELF-TEST " + ("PASS: every bad input fails" if passed
+                                            else "FAIL: a bad input passed a check"))
+    return lines, passed
 
 
 def main():
@@ -339,20 +492,22 @@ def main():
     parser.add_argument("--top", default="cfr")
     parser.add_argument("--routed-def", required=True, help="the routed DEF that the views were built from")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of that layout")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--constraints", default="constraints", help="folder of the mode constraints")
-    parser.add_argument("--corners", default="ss_100C_1v60,ff_n40C_1v95")
+    parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", help="also write the report here")
     parser.add_argument("--current", action="store_true",
                         help="only say whether the sign-off run is of this layout and these constraints")
     parser.add_argument("--self-test", metavar="SDC",
-                        help="time with this constraint file in place of the views' own, and pass only when the "
-                             "port slacks then disagree with sign-off")
+                        help="time func with this constraint file in place of the views' own at each corner, and "
+                             "pass only when every bad input fails")
     args = parser.parse_args()
+    args.modes = args.modes.split(",")
     args.corners = args.corners.split(",")
     views = Path(args.views).resolve()
     work = Path(args.work).resolve()
@@ -363,7 +518,7 @@ def main():
     failures = 0
     try:
         # SIGN-OFF RUN OF THIS LAYOUT
-        faults, routed = signoff_faults(args.signoff, args.routed_def, args.mode, args.top, args.constraints)
+        faults, routed = signoff_faults(args.signoff, args.routed_def, args.modes, args.top, args.constraints)
         if args.current:
             lines += [f"  {fault}" for fault in faults]
             lines.append("sign-off run " + ("is current" if not faults else "is NOT current"))
@@ -373,38 +528,8 @@ def main():
         lines.append(f"sign-off figures from {Path(args.signoff) / 'report.json'} (DEF {routed[:12]})")
 
         if args.self_test:
-            # Three bad inputs: the project's constraints as written, the netlist without its antenna
-            # diodes, and the abstract with one pin renamed. The self-test passes only when the first
-            # fails the stand-alone and the port slack checks, the second the instance check and the
-            # third the port check.
-            sdc = Path(args.self_test).resolve()
-            lines.append(f"self-test: {sdc} in place of {args.top}_{args.mode}.sdc")
-            standalone = standalone_faults(sdc)
-            lines.append(f"stand-alone constraints: {len(standalone)} faults" +
-                         (f", first {standalone[0]}" if standalone else ""))
-            checked, slack_failures, slack_lines = compare(args, views, sdc, work)
-            lines += slack_lines
-            lines.append(f"port slacks: {slack_failures} of {checked} paths beyond {args.tolerance_ps:g} ps")
-            stripped = work / f"{args.top}_no_diodes.v"
-            text = (views / f"{args.top}.v").read_text()
-            kept = [line for line in text.splitlines(keepends=True) if "__diode_" not in line]
-            if len(kept) == len(text.splitlines()):
-                raise CheckError(f"{args.top}.v has no antenna diode to leave out")
-            stripped.write_text("".join(kept))
-            lines.append(f"self-test: {stripped.name} with {len(text.splitlines()) - len(kept)} diode lines left out")
-            netlist_lines, netlist_failures = netlist_faults(stripped, views, args.top)
-            lines += netlist_lines
-            renamed = work / f"{args.top}_renamed_pin.lef"
-            abstract = (views / f"{args.top}.lef").read_text()
-            pin = re.search(r"^\s*PIN\s+(\S+)", abstract, re.M).group(1)
-            renamed.write_text(re.sub(rf"\b(PIN|END)\s+{re.escape(pin)}\b", rf"\1 {pin}_renamed", abstract))
-            lines.append(f"self-test: {renamed.name} with pin {pin} renamed")
-            port_lines, port_failures = port_faults(views, args.top, lef=renamed)
-            lines += port_lines
-            passed = bool(standalone) and slack_failures > 0 and netlist_failures > 0 and port_failures > 0
-            lines.append("VIEW CHECK SELF-TEST " + ("PASS: every bad input fails" if passed
-                                                    else "FAIL: a bad input passed a check"))
-            return finish(args, lines, 0 if passed else 1)
+            test_lines, passed = self_test(args, views, work)
+            return finish(args, lines + test_lines, 0 if passed else 1)
 
         # VIEW LIST
         missing = [name for name in expected_views(args.top) if not (views / name).is_file()]
@@ -414,14 +539,29 @@ def main():
         lines.append(f"views: {len(expected_views(args.top)) - len(missing)} of {len(expected_views(args.top))} present")
 
         # STAND-ALONE CONSTRAINTS
-        for mode in MODES:
-            sdc = views / f"{args.top}_{mode}.sdc"
+        for name in [f"{args.top}_{mode}.sdc" for mode in MODES] + \
+                [f"{args.top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]:
+            sdc = views / name
             if not sdc.is_file():
                 continue
             faults = standalone_faults(sdc)
             lines += [f"  {fault}" for fault in faults]
             failures += len(faults)
             lines.append(f"constraints {sdc.name}: " + ("stand-alone" if not faults else f"{len(faults)} faults"))
+
+        # REFERENCE PINS
+        compared = 0
+        unlike = []
+        for mode in args.modes:
+            for corner in args.corners:
+                count, faults = reference_faults(views / f"{args.top}_{mode}_{corner}.sdc", args.signoff, mode, corner)
+                compared += count
+                unlike += faults
+        lines += [f"  {fault}" for fault in unlike]
+        failures += len(unlike)
+        lines.append(f"reference pins: {compared - len(unlike)} of {compared} clocks in {len(args.modes)} modes at "
+                     f"{len(args.corners)} corners as in sign-off's constraints")
+        lines += mode_file_offsets(views, args.top)
 
         # PORTS
         if not missing:
@@ -435,12 +575,14 @@ def main():
         failures += netlist_failures
 
         # PORT SLACKS
-        sdc = views / f"{args.top}_{args.mode}.sdc"
-        checked, slack_failures, slack_lines = compare(args, views, sdc, work)
+        # Each mode at each corner is timed with the constraints resolved at that corner.
+        sdcs = {(mode, corner): views / f"{args.top}_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners}
+        checked, slack_failures, worst, slack_lines = compare(args, views, sdcs, work)
         lines += slack_lines
         failures += slack_failures
-        lines.append(f"port slacks in {args.mode}: {checked - slack_failures} of {checked} paths within "
-                     f"{args.tolerance_ps:g} ps of sign-off")
+        lines.append(f"port slacks: {checked - slack_failures} of {checked} port paths in {len(args.modes)} modes at "
+                     f"{len(args.corners)} corners within {args.tolerance_ps:g} ps of sign-off, worst difference "
+                     f"{worst[0]:+.3f} ps ({worst[1]})")
     except (OSError, CheckError, ValueError, KeyError) as error:
         lines.append(f"VIEW CHECK FAIL: {error}")
         return finish(args, lines, 1)
