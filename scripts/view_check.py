@@ -424,7 +424,10 @@ def signoff_faults(signoff, routed_def, modes, top, constraint_dir="constraints"
                       f"{[inputs[name][:12] for name in signed]}, the routed DEF has {routed[:12]}")
     for mode in modes:
         constraints = f"{constraint_dir}/{top}_{mode}.sdc"
-        if inputs.get(constraints) != sha256(ROOT / constraints):
+        # A constraint file may be a link, which the run records under the name that it resolves to.
+        resolved = str((ROOT / constraints).resolve().relative_to(ROOT.resolve()))
+        digest = inputs.get(constraints, inputs.get(resolved))
+        if digest != sha256(ROOT / constraints):
             faults.append(f"{report} was made with another {constraints}")
     return faults, routed
 
