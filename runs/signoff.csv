@@ -59,3 +59,48 @@ cfr_eco2,setup_slack_ns,1.67963
 cfr_eco2,synth_cells,28808
 cfr_eco2,timed_endpoints,41649
 cfr_eco2,wire_length_um,1.99448e+06
+cfr_r14,bench_latency_cycles,69
+cfr_r14,bench_throughput_pct,100
+cfr_r14,cell_area_um2,382233
+cfr_r14,core_area_um2,5.77649e+06
+cfr_r14,die_area_um2,5.82652e+06
+cfr_r14,excepted_endpoints,280
+cfr_r14,exceptions,15
+cfr_r14,hold_slack_ns,0.084636
+cfr_r14,max_delays_ns,13.333
+cfr_r14,period_ns,13.333
+cfr_r14,power_mw,92.4472
+cfr_r14,setup_slack_ns,1.53055
+cfr_r14,synth_cells,29061
+cfr_r14,timed_endpoints,41649
+cfr_r14,wire_length_um,1.94061e+06
+cfr_r14_90,bench_latency_cycles,69
+cfr_r14_90,bench_throughput_pct,100
+cfr_r14_90,cell_area_um2,395352
+cfr_r14_90,core_area_um2,5.77649e+06
+cfr_r14_90,die_area_um2,5.82652e+06
+cfr_r14_90,excepted_endpoints,280
+cfr_r14_90,exceptions,15
+cfr_r14_90,hold_slack_ns,0.088058
+cfr_r14_90,max_delays_ns,11.111
+cfr_r14_90,period_ns,11.111
+cfr_r14_90,power_mw,102.524
+cfr_r14_90,setup_slack_ns,0.557733
+cfr_r14_90,synth_cells,30416
+cfr_r14_90,timed_endpoints,41649
+cfr_r14_90,wire_length_um,1.99527e+06
+cfr_r14_metal,bench_latency_cycles,69
+cfr_r14_metal,bench_throughput_pct,100
+cfr_r14_metal,cell_area_um2,382233
+cfr_r14_metal,core_area_um2,5.77649e+06
+cfr_r14_metal,die_area_um2,5.82652e+06
+cfr_r14_metal,excepted_endpoints,280
+cfr_r14_metal,exceptions,15
+cfr_r14_metal,hold_slack_ns,0.084636
+cfr_r14_metal,max_delays_ns,13.333
+cfr_r14_metal,period_ns,13.333
+cfr_r14_metal,power_mw,92.4473
+cfr_r14_metal,setup_slack_ns,1.53055
+cfr_r14_metal,synth_cells,29095
+cfr_r14_metal,timed_endpoints,41649
+cfr_r14_metal,wire_length_um,1.94061e+06
