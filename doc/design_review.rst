@@ -767,6 +767,94 @@ and every generator is idle. A generator starts only while ``CANCEL_EN`` is
 since one access is decoded at a time, so no generator reads while the stage
 writes.
 
+Review of release 1.4
+=====================
+
+Release 1.4 folds ECO 1 and ECO 2 into one implementation of each grade,
+adds the metal-programmable ``REVISION`` register and places spare cells,
+with a metal-only trial that changes one revision bit (*cfr plan*, Release
+1.4: revision register and spare cells). The plan was reviewed against the
+requirements, the register map and register RTL, the bench's register
+checks, the release 1.3 patches, the sign-off files, the flow and ECO
+scripts, the own checks, the ECO and grade run records and the sign-off
+command's notes on its frozen, equivalence and bench checks. Its cases are
+F1 to F5. Results name their run (runs/r14.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - F1
+     - Release 1.4's RTL wires ``METAL`` bit 0 to the tie's low output and
+       its bench expects 0x1400. A trial that moves the net in the layout
+       alone reads 0x1401 in gate-level runs and fails the reset value,
+       while equivalence and the RTL comparison against release 1.4's
+       sources see ``reg_rdata[0]`` differ. A bench that expects 0x01 fails
+       on release 1.4's RTL instead.
+     - high
+     - The trial, like any metal-only change, has a one-line patch set of
+       its own (``r14_metal/``) applied after release 1.4's to a copy of its
+       own, with its own design file whose bench expects ``METAL`` = 1, and
+       its synthesis is the ``synth`` netlist of ``cfr_r14_metal``.
+     - The whole sign-off of ``cfr_r14_metal``: bench, gate-level runs,
+       equivalence, RTL comparison, frozen with ``base_layers``.
+     - ``cfr_r14_metal`` SIGNOFF PASS on M1: bench and gate-level runs read 0x004B_1401, equivalence and RTL comparison pass against the trial's sources, frozen keeps base layers, placement and clock tree; cells added, removed, moved and resized 0, one net rerouted. The bench of the trial's sources with ``METAL`` = 0 fails five runs, as does release 1.4's with ``METAL`` = 1.
+   * - F2
+     - Both grades come from one source set, so both would read 0x1400, and
+       a later metal-only change on one grade would give ``METAL`` = 0x01
+       two meanings.
+     - medium
+     - ``GRADE`` [23:16] from the same tie wrapper, set by ``CFR_GRADE`` in
+       each grade's design file. The bench takes the expected value from the
+       same define and fails when it does not match the ``clk_core``
+       period.
+     - Bench and gate-level runs of ``cfr_r14`` and ``cfr_r14_90``, each
+       reading its own grade; the revision tie check on each netlist.
+     - R5 reads 0x004B_1400 and R6 0x005A_1400 in their bench and gate-level runs; the tie check passes 24 of 24 bits on both netlists of each grade. A design file whose grade does not match its period fails all twelve runs.
+   * - F3
+     - A spare scan flop with its clock tied is traced by the chain stitcher
+       to a constant and stops the stage. The floorplan check fails a scan
+       flop on no chain, and the clock report flags its pin as unclocked.
+     - medium
+     - The stitcher, the constraint check of the flow, the floorplan check,
+       the clock report and the scan shift check skip ``spare_*``. The
+       floorplan check and the clock report confirm instead that every input
+       of every spare is on a tie.
+     - Both checks on both release 1.4 layouts, and each on its bad input
+       with one spare left untied (``make check-floorplan-spares-bad``,
+       ``make clock-report-spares-self-test``).
+     - Both checks pass on R5 (1,254 spare inputs tied) and R6 (1,287), and each fails on its bad input with the untied spare named. The stitcher without the skip stopped the stage on a spare flop in the test on G3.
+   * - F4
+     - At 2% of the standard-cell area the pool has about 7,700 um2. If
+       every register must lie within 200 um of a group, a point reaches
+       about two groups, which cannot take a fix the size of ECO 1 (13 flops,
+       222 gates) or ECO 2 (47 flops), so "the next fix can be metal-only"
+       holds only for small fixes.
+     - medium
+     - The plan states the fix that the pool serves and that a fix of ECO 1's
+       or ECO 2's size still needs base layers. It derives the group content
+       and count, and the spare report gives what two groups can take.
+     - The spare report on both layouts (``make spare-report``), with its
+       bad inputs (``make spare-report-self-test``,
+       ``make spare-report-layout-self-test``).
+     - 38 groups on R5 and 39 on R6 of 16 cells (two scan flops, 11 gates, two diodes, one tie), 1.28% and 1.27% of the standard-cell area. The farthest register is 179.3 um (R5) and 183.4 um (R6), the farthest port-0 pin 196.9 um, from a spare of some type. A register within reach of two groups can take 4 flops and 22 gates; 921 (R5) and 810 (R6) registers reach one group only. The plan's estimate of about 18 groups was too low for 200 um, since logic spreads over three bands.
+   * - F5
+     - With ``N_CPG`` = 5 only copy 2's port 1 is idle, so port reassignment
+       can move generator 4 alone, and generators 0 and 2 would keep their
+       detours of A1.3 if the congestion map blamed them.
+     - low
+     - The remedy is chosen from the congestion map.
+     - Global-route overflow and the congestion picture of both release 1.4
+       layouts.
+     - The map blamed cells in the open middle of the pulse-row channels, which the detours of A1.3 put there, and not the detours' wires. Soft blockages there cleared the channels (Q1); a blockage of the strip beside the keep-out cleared its corner (Q4, Q5). 32 (R5) and 39 (R6) tracks remain, all in the register channel. Port reassignment and moving generators were not needed.
+
+
 Changes to the plan
 ===================
 

@@ -11,6 +11,48 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.4
+===========
+
+Release 1.4 implements both grades again from one source set with the
+``REVISION`` register and spare cells (*cfr plan*, Release 1.4: revision
+register and spare cells): run R5 at 75 MHz and run R6 at 90 MHz. For chip
+integration:
+
+- Ports, pins, pin order, outline, keep-out, power pins and the abstract are
+  those of release 1.0 in both grades. The frozen checks of
+  ``signoff/cfr_r14.toml`` and ``signoff/cfr_r14_90.toml`` hold them against
+  L21, both LEFs equal release 1.0's (``make views-r14``,
+  ``make views-r14-90``), and both east-edge pin orders equal
+  ``doc/east_pins.txt``.
+- Function and latency are release 1.3's. ``REVISION`` at 0x00B reads
+  0x004B_1400 on the 75 MHz grade and 0x005A_1400 on the 90 MHz grade
+  (*cfr interface*, REVISION). It reads 0 on releases 1.0 to 1.3, where
+  firmware that cannot rule out release 1.1 applies the workaround below,
+  which is harmless on release 1.3.
+- Netlists, parasitics, constraints, timing views and chains are new for both
+  grades, in ``build/views_r14/`` and ``build/views_r14_90/``. The
+  stand-alone constraints now come per mode and corner (`Port budgets`_).
+  The tester's patterns must be generated again from each grade's netlist and
+  ``scan_chains.txt``.
+- Each layout holds spare cells named ``spare_*`` (38 groups at 75 MHz, 39 at
+  90 MHz, 16 cells each, 1.28% and 1.27% of the standard-cell area). They are
+  off the scan chains, every input is tied to a tie cell of its group, and
+  their outputs are open, so they draw only leakage. A later metal-only fix
+  takes cells from the groups within 200 um of the registers that it
+  changes: every register and macro port-0 pin lies within 200 um of every
+  spare type, and within reach of two groups a fix can take four flops and
+  22 gates (spare report). A fix of ECO 1's or ECO 2's size still needs new
+  base layers.
+- A metal-only change keeps every cell in its place, fill included, so the
+  base layers of the grade are reused and only its metal and via masks
+  change; it sets ``METAL`` in ``REVISION`` in the same change. The trial M1
+  on R5 (runs/r14.rst) moved one revision bit so and signed off with no cell
+  added, removed, moved or resized. Its layout is a qualification of the
+  mechanism, not a release.
+- Power at the workload is 92.4 mW at 75 MHz and 102.5 mW at 90 MHz, and the
+  static drop stays under 0.05% (sign-off of R5 and R6).
+
 Release 1.3
 ===========
 
@@ -235,9 +277,14 @@ Port budgets
 The budgets below are the specification's, in ``func`` at ss. Each is
 counted from the mean clock arrival at the block's registers of that clock,
 not from the clock pin, so the top adds that latency when it closes its side
-of the path. The stand-alone constraints in the view set name the register
-whose arrival is nearest the mean at all three corners as the
-``-reference_pin`` of each budget.
+of the path. From release 1.4 the view set holds stand-alone constraints for
+each mode and corner, resolved as sign-off resolves them, one corner a
+session: each names the register whose arrival is nearest the mean at that
+corner as the ``-reference_pin`` of each budget, and ``reference_pins.txt``
+gives the pin and its latency for every mode, clock and corner. The per-mode
+files name one register for all three corners and serve only a session that
+loads every corner at once; ``view_check.txt`` gives how far their pins lie
+from each corner's. The pins below are release 1.0's per-mode ones.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +411,12 @@ Hand-off views
 ``make views`` builds the views below from the routed database into
 ``build/views/``, and fails when one is missing or the set disagrees with
 itself. Its view check reads only the folder's netlist, parasitics and
-stand-alone constraints, with the kit's libraries and the SRAM views, and
-reproduced sign-off's port slacks in ``func`` at ss and ff on all 1,026 port
-paths of L21 within 5 ps (``view_check.txt``). The project's own functional
+stand-alone constraints, with the kit's libraries and the SRAM views. From
+release 1.4 it compares the port slacks of every mode at every corner with
+sign-off's, each corner with its own constraints, and checks that each
+corner's reference pins are sign-off's; on L21 all 4,617 port paths agree
+within 5 ps (``view_check.txt``). Release 1.3's views were checked in ``func``
+at ss and ff only (1,026 paths within 5 ps). The project's own functional
 constraints, which take their budgets from the sign-off installation, fail
 that check.
 
@@ -397,13 +447,15 @@ that check.
        ``cfr_ff_n40C_1v95.spef``
      - extracted with the maximum, nominal and minimum RC rules
    * - constraints
-     - ``cfr_func.sdc``, ``cfr_scan_shift.sdc``, ``cfr_scan_capture.sdc``
-     - stand-alone, reference pins resolved, tester-clock skew in the scan
-       modes
+     - ``cfr_<mode>_<corner>.sdc``, nine files; ``cfr_func.sdc``,
+       ``cfr_scan_shift.sdc``, ``cfr_scan_capture.sdc``
+     - stand-alone, reference pins resolved one corner a session (the
+       per-mode files with every corner loaded), tester-clock skew in the
+       scan modes
    * - timing models
      - ``cfr_<mode>_<corner>.lib``, nine files
-     - each mode at each corner, from that mode's constraints, each written
-       in a session of its own
+     - each mode at each corner, from that mode and corner's constraints,
+       each written in a session of its own
    * - reports
      - ``scan_chains.txt``, ``hold_report.txt``, ``east_pins.txt``,
        ``reference_pins.txt``, ``view_check.txt``

@@ -1186,3 +1186,154 @@ A first layout of the grade with the flag on the reset tree (G3b) missed the ord
 0.085 ns at tt, since repair had hung the flag's D pin two buffers below a branch that clears the
 capture pointer. The flag therefore samples the synchronizer's second flop, ahead of the test
 bypass and the tree, in both grades.
+
+Release 1.4: revision register and spare cells
+==============================================
+
+Release 1.4 folds ECO 1 and ECO 2 into one implementation of each grade,
+adds a revision register that firmware can read, and places spare cells, so
+that a small later fix can be made in metal. Both grades are synthesized
+from one source set and laid out in L21's footprint. Function, latency, pins,
+outline and abstract are otherwise release 1.3's.
+
+Revision register
+-----------------
+
+``REVISION`` at 0x00B (*cfr interface*, REVISION) reads ``GRADE``, ``BASE``
+and ``METAL``. Each of the 24 bits is the net from one output of its own tie
+cell (``cfr_tie``, which wraps the kit's ``conb_1`` with both a high and a low
+output) to the read multiplexer in ``cfr_regs``, so a bit is changed by moving
+one connection in metal. ``GRADE`` comes from the define ``CFR_GRADE`` in each
+grade's design file, since both grades share the sources and a later
+metal-only change on one grade must not give ``METAL`` two meanings (review
+F2). Synthesis keeps the 24 cells and their nets, and the floorplan step marks
+them before it splits tie cells by load, so that each bit keeps its own cell
+through every stage. ``scripts/check_revision_ties.py`` confirms on each
+netlist that every bit sits on the expected output of its own tie cell and
+reaches its ``reg_rdata`` flop.
+
+Sources
+-------
+
+The patches in ``r14/`` are applied after ``eco2/`` to a copy of release 1.3's
+copy in ``build/r14/src`` (``make r14-source``): the register, the tie
+wrapper, the model, the unit benches and the testbench's checks of
+``REVISION``. The bench takes the expected ``GRADE`` and ``METAL`` from the
+defines of the design file and fails when the grade does not match the
+``clk_core`` period. ``r14/design.json`` is the 75 MHz grade and
+``r14/design_90.json`` the 90 MHz grade. A metal-only change keeps the RTL
+equal to the silicon the same way: the trial's one-line patch in
+``r14_metal/`` moves ``METAL`` bit 0 to the high output in a copy of its own,
+``r14_metal/design.json`` expects ``METAL`` = 1, and its synthesis is the
+netlist that sign-off compares with the changed layout (review F1).
+
+Spare cells
+-----------
+
+A fix that can be made in metal needs cells that are already placed. The
+pool holds the cell types that ECO 1 and ECO 2 added, scan flops with reset,
+two-input NAND and NOR, AOI and OAI, inverters, a multiplexer and buffers of
+two strengths, plus antenna diodes, since a metal-only change cannot add one.
+Each group has one tie cell whose low output holds every input of the group,
+the flops' clock, data, scan and reset pins included. Outputs stay open. The
+groups are created after global placement and before legalization, named
+``spare_*``, and kept from removal, sizing and buffering by every later
+repair. The flops are left free of that mark, because the tree builder stops
+on a marked flop, and no later step touches them, since their pins are tied.
+Spare flops are not scan cells: the chain stitcher, the floorplan check and
+the clock report skip ``spare_*`` and instead confirm that every input of
+every spare is tied (review F3).
+
+The pool is sized by reach and by area. Every functional register and every
+macro port-0 pin must lie within 200 um of a group that holds every type, and
+the spares may take at most 2% of the standard-cell area. The groups are
+sited over the placed registers and port-0 pins, not over the empty
+south-west, for a radius of 170 um, which leaves 30 um for legalization.
+Logic lies in three bands and the register channel, so a cover at that
+radius takes 38 to 39 groups on the release 1.4 layouts, not the 18 that a
+compact spread would need. A group of 16 cells (two scan flops, two each of
+NAND2, NOR2 and inverters, one each of AOI, OAI, mux, ``buf_2`` and
+``buf_4``, two diodes and the tie, 127.6 um2) then keeps the pool near 1.3% of
+the standard-cell area, under the 2% cap with room for the legalizer's
+padding. A register within reach of two groups can take four flops and 22
+gates, which serves a fix of a few flops and a few tens of gates. A fix the
+size of ECO 1 (13 flops and 222 gates) or ECO 2 (47 flops) would not fit within
+reach of any point, so such a fix still needs new base layers (review F4). The spare report (``scripts/spare_report.py``) gives, on each
+layout, the count by type, the area against the cap, the largest distance
+from a register and from a port-0 pin to each type, and what a point within
+reach of two groups can take.
+
+Layout
+------
+
+Both grades run from synthesis in L21's footprint, with the flow, hooks and
+settings of their grade (``flow/r14/config.mk``, ``flow/r14/config_90.mk``)
+and the floorplan script of L21 as it stands. Global-route overflow was found
+in three places on G3 and on the first release 1.4 layouts, and each was
+traced on the congestion report to the cells or nets behind it
+(runs/r14.rst):
+
+- The open middle of the pulse-row channels held the generators' address and
+  tap logic, which the placer puts between the generators south of the row
+  and the port-0 pins north of it (review A1.3). Blocking placement there
+  leaves the channels to wires.
+- The passage under the third pulse table, between the keep-out and the
+  table, is the only way from the delay line and its channel to the south
+  band. The placer filled the dead-end strip between the keep-out and the
+  delay line with logic whose nets all crossed that passage. Placement is
+  blocked in the strip and at the passage.
+- The register channel under the north pins holds the register port, the
+  bridge and the capture read multiplexer, whose four read buses meet there.
+  A site of padding each side of every cell in the channel leaves it more
+  free horizontal tracks.
+
+Port reassignment and moving the port-0 generators north of the pulse row
+(review F5) were not needed, since the channel blockages removed the
+overflow that the detours caused.
+
+Release 1.4 as built
+--------------------
+
+The figures are from layout runs R5 and R6 and the metal trial M1 (runs/r14.rst), each with its
+whole sign-off run and own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - R5, 75 MHz
+     - R6, 90 MHz
+     - source
+   * - synthesized cells
+     - 29,061
+     - 30,416
+     - sign-off
+   * - utilization of the placeable core, synthesized / placed
+     - 48.0% / 50.0%
+     - 48.1% / 50.1%
+     - floorplan check
+   * - spare groups, cells, share of the standard-cell area
+     - 38, 608, 1.28%
+     - 39, 624, 1.27%
+     - spare report
+   * - worst setup at ss, worst hold at ff, every mode
+     - +1.531 ns, +0.085 ns
+     - +0.558 ns, +0.088 ns
+     - sign-off
+   * - late reset flag ordering margin at ss / tt / ff
+     - +1.717 / +0.890 / +0.551 ns
+     - +2.069 / +1.126 / +0.713 ns
+     - ordering check
+   * - hold buffers, all modes
+     - 219, 0.45%
+     - 412, 0.75%
+     - hold report
+   * - global-route overflow, after the scan-mode hold repair
+     - 32 tracks
+     - 39 tracks
+     - global route
+   * - metal trial on R5: cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 1
+     - no trial
+     - sign-off of ``cfr_r14_metal``

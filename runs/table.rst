@@ -9,7 +9,8 @@ tracks. Area is standard cells plus macros from the final report. L2 to L9 used 
 N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros), and L21 the
 capture fix of commit ``070840c`` (28,856 cells by sign-off's count). G1 and G2 are the 90 MHz
 grade of release 1.2 and G3a, G3b and G3 that of release 1.3, timed at 11.111 ns. E1 and E2 are
-the ECOs of releases 1.1 and 1.3.
+the ECOs of releases 1.1 and 1.3. R1 to R6 are release 1.4's layouts of both grades, Q1 to Q5 its
+trials to global routing, and M1 its metal-only trial (runs/r14.rst).
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,93 @@ the ECOs of releases 1.1 and 1.3.
      - 0
      - 2,575,611 (393,130 cells)
      - grade90.rst
+   * - Q1
+     - global route, G3's netlist with soft blockages in the pulse channels' middles and at the keep-out corner (90 MHz, 4 threads)
+     - n/a
+     - n/a
+     - n/a
+     - 51
+     - n/a
+     - n/a
+     - r14.rst
+   * - R1
+     - GDS, release 1.4's netlist at 90 MHz with Q1's blockages, no spares
+     - +0.51 (6r)
+     - 0
+     - n/a
+     - 31 / 47
+     - 0
+     - n/a
+     - r14.rst
+   * - Q2
+     - global route, R1 with one site of padding in the register channel
+     - n/a
+     - n/a
+     - n/a
+     - 20
+     - n/a
+     - n/a
+     - r14.rst
+   * - Q3
+     - global route, R1 with two sites of padding
+     - n/a
+     - n/a
+     - n/a
+     - 43
+     - n/a
+     - n/a
+     - r14.rst
+   * - R2
+     - GDS, release 1.4's netlist at 75 MHz with Q2's settings
+     - +1.77 (6r)
+     - 0
+     - n/a
+     - 109 / 122
+     - 1 (met1 spacing at the keep-out edge)
+     - n/a
+     - r14.rst
+   * - Q4, Q5
+     - global route, soft blockage over the strip between the keep-out and the delay line, 75 and 90 MHz
+     - n/a
+     - n/a
+     - n/a
+     - 14, 24
+     - n/a
+     - n/a
+     - r14.rst
+   * - R3, R4
+     - GDS, Q4's settings, no spares, 75 and 90 MHz
+     - +1.48, +0.44 (6r)
+     - 0
+     - n/a
+     - 14 / 16, 24 / 30
+     - 0
+     - n/a
+     - r14.rst
+   * - R5
+     - GDS with 38 spare groups, 75 MHz; whole sign-off PASS; release 1.4's 75 MHz layout
+     - sign-off +1.531
+     - 0
+     - +0.085 (sign-off, all modes and corners) / 219
+     - 25 / 32
+     - 0
+     - 382,232 cells
+     - r14.rst
+   * - R6
+     - GDS with 39 spare groups, 90 MHz; whole sign-off PASS; release 1.4's 90 MHz layout
+     - sign-off +0.558
+     - 0
+     - +0.088 (sign-off, all modes and corners) / 412
+     - 34 / 39
+     - 0
+     - 395,350 cells
+     - r14.rst
+   * - M1
+     - metal-only trial on R5: METAL bit 0 moved to the tie's high output, one net rerouted; whole sign-off PASS
+     - sign-off +1.531
+     - 0
+     - +0.085 (sign-off)
+     - n/a (one net routed incrementally)
+     - 0
+     - as R5
+     - r14.rst
