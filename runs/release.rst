@@ -1,3 +1,65 @@
+Release 1.4
+===========
+
+Release 1.4 was rebuilt from commit ``4a26f53`` on a fresh clone with an empty build folder, at
+the default thread counts (8 for the layouts, 4 for each sign-off run and the views).
+
+``make signoff`` built release 1.0's synthesis, layout L21 and its views, then ran its two
+halves side by side. ``make signoff-earlier`` rebuilt E1, E2 and G3 with their views, ran
+``cfr`` and ``cfr_90`` side by side, then ``cfr_eco1`` and ``cfr_eco2``, the own checks on L21,
+E1, E2 and G3 and release 1.3's sweep on release 1.1's RTL. ``make signoff-r14`` synthesized and
+proved both grades and the trial's sources, built R5, R6 and the trial M1 with their views, and
+ran ``cfr_r14``, ``cfr_r14_90`` and ``cfr_r14_metal`` one after the other, then the own checks
+on the three layouts. L21 came out byte for byte as in the working checkout, and every figure of
+the seven runs equals the working checkout's (record group 17 of 17 in each).
+
+One run failed for want of memory. While ``cfr`` and ``cfr_90`` ran beside ``cfr_r14``, an
+extra ``signoff run signoff/cfr_r14_90.toml --release`` was started beside them, four sign-off
+runs in all, and the kernel killed one router process of ``cfr``'s routing check (``openroad
+exited with -9``, the kernel's out-of-memory record names ``openroad.bin`` with 7.9 GB). That
+extra run was stopped, so ``make signoff`` itself ran at most three sign-off runs at a time as
+designed, and ``make signoff-earlier`` ended with exit 1 on this item alone. ``signoff run
+signoff/cfr.toml`` was then run again on the same build into its own folder and passed.
+
+::
+
+    VIEW CHECK PASS                          (L21, E1, E2, G3, R5, R6 and M1)
+    check_abstract: 0 differences            (E2, G3, R5, R6 and M1 against release 1.0's LEF)
+    SIGNOFF FAIL cfr: 29 passed; failed: routing      (router process killed, see above)
+    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults   (run again)
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14_metal: 31 passed; not applicable: lock, levels, faults
+    XCHECK PASS, SCAN PASS, CLOCK PASS, HOLD PASS, SRAM SLEW PASS   (on each of the seven layouts)
+    RESET ORDER PASS                                 (E2, G3, R5, R6, M1; self-test on E2, G3, R5, R6)
+    REVISION TIES PASS, SPARES PASS                  (R5, R6, M1)
+    check_floorplan: 0 faults (E1, E2, G3, R5, R6); check_footprint: 0 differences (G3, R5, R6)
+    reset sweep: release 1.1 fails in 8 checks of the sweep, as expected
+
+The clone lies outside the folder that holds the specification's lock, so the lock check had
+nothing to compare there (N/A). ``signoff lock`` in the working checkout passed on the same
+commit (LOCK PASS).
+
+On the same build, each with its own output folder::
+
+    signoff run signoff/cfr_r14_90.toml --release   (35 minutes, beside make signoff's own checks)
+    SIGNOFF PASS cfr_r14_90: 31 passed; not applicable: lock, levels, faults
+
+    signoff run signoff/cfr_r14.toml --release      (30 minutes, beside the 90 MHz one)
+    SIGNOFF PASS cfr_r14: 31 passed; not applicable: lock, levels, faults
+
+``make signoff`` took 140 minutes, most of it the seven sign-off runs, three at a time. ``make
+signoff-earlier`` was then started again on the same build, to give the earlier releases' half
+a run of its own with no fault; its result is recorded below when it has ended.
+
+Commits after ``4a26f53`` change documents only. CI (``.ci/run``) passed on a clean clone of
+``048f037``, whose code differs from ``4a26f53`` only in the view check's handling of linked
+constraint files, which CI does not run, with an empty home folder, in 19.0 minutes beside
+three sign-off runs; a second CI run on a clean clone of ``4a26f53`` ran beside this record.
+
 Release 1.3
 ===========
 
