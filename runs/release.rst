@@ -58,7 +58,8 @@ a run of its own with no fault; its result is recorded below when it has ended.
 Commits after ``4a26f53`` change documents only. CI (``.ci/run``) passed on a clean clone of
 ``048f037``, whose code differs from ``4a26f53`` only in the view check's handling of linked
 constraint files, which CI does not run, with an empty home folder, in 19.0 minutes beside
-three sign-off runs; a second CI run on a clean clone of ``4a26f53`` ran beside this record.
+three sign-off runs. CI passed again on a clean clone of ``4a26f53`` with an empty home folder,
+in 20.1 minutes beside the second run of ``make signoff-earlier`` and a ``--release`` run.
 
 Release 1.3
 ===========
