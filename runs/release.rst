@@ -52,8 +52,17 @@ On the same build, each with its own output folder::
     SIGNOFF PASS cfr_r14: 31 passed; not applicable: lock, levels, faults
 
 ``make signoff`` took 140 minutes, most of it the seven sign-off runs, three at a time. ``make
-signoff-earlier`` was then started again on the same build, to give the earlier releases' half
-a run of its own with no fault; its result is recorded below when it has ended.
+signoff-earlier`` was then run again on the same build (90 minutes, exit 0), so that the earlier
+releases' half has a run of its own with no fault; with the release 1.4 half above, both halves
+of ``make signoff`` passed on the same commit::
+
+    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+    XCHECK PASS, SCAN PASS, CLOCK PASS, HOLD PASS, SRAM SLEW PASS   (L21, E1, E2, G3)
+    RESET ORDER PASS, RESET ORDER SELF-TEST PASS                    (E2, G3)
+    reset sweep: release 1.1 fails in 8 checks of the sweep, as expected
 
 Commits after ``4a26f53`` change documents only. CI (``.ci/run``) passed on a clean clone of
 ``048f037``, whose code differs from ``4a26f53`` only in the view check's handling of linked
