@@ -24,11 +24,18 @@ BLOCKED_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 CHAINS = 8
 CHAIN_BALANCE = 0.05
+ROW_HEIGHT = 2.72
+EAST_PIN_TOLERANCE = 0.005
 
 WIDE_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SHORT_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 MACRO_GROUPS = {"capture": (WIDE_SRAM, "u_capture"), "pulse": (WIDE_SRAM, "u_cpg_pool"),
                 "delay": (SHORT_SRAM, "u_delay")}
+MACRO_COUNTS = {"capture": 4, "pulse": 3, "delay": 1}
+MACRO_LABELS = {"capture": "capture buffers", "pulse": "pulse tables", "delay": "delay lines"}
+# A macro on the north or south core edge keeps its top edge on the 6.9 um pitch, so it can stand
+# up to one pitch off the edge and still count as abutting it.
+CORE_EDGE_ABUTMENT = TOP_EDGE_PITCH
 
 PIN_SIDES = [
     (r"sym_.*", "W"),
@@ -143,7 +150,9 @@ def read_def(path):
             for piece in re.split(r"\bNEW\b", entry.split("+ ROUTED", 1)[1]):
                 route = re.match(r"\s*(\w+)\s+(.*)", piece, re.S)
                 if route:
-                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", route.group(2))
+                    # A RECT patch holds offsets from the last point, not a point of the path.
+                    path = re.sub(r"\bRECT\s*\([^)]*\)", " ", route.group(2))
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path)
                     design["wires"].append((name, route.group(1), points))
     return design
 
@@ -168,6 +177,38 @@ def read_netlist_instances(path):
     return names
 
 
+def read_keepout(path):
+    try:
+        parameters = json.loads(Path(path).read_text())
+        corner = parameters["corner"]
+        side = float(parameters["side_um"])
+        guard = float(parameters["guard_um"])
+    except (KeyError, TypeError, ValueError) as error:
+        raise ValueError(f"{path}: no keep-out corner, side_um and guard_um ({error})")
+    if corner != "south-east" or side <= 0 or guard < 0:
+        raise ValueError(f"{path}: keep-out {corner} {side} um with a {guard} um guard, "
+                         f"only a south-east square is known")
+    return side, guard
+
+
+def read_east_pins(path):
+    listed = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words == ["position", "pin", "layer", "y"]:
+            continue
+        try:
+            position, name, layer, y = int(words[0]), words[1], words[2], float(words[3])
+        except (IndexError, ValueError):
+            raise ValueError(f"{path}:{number}: cannot read {line.strip()!r}")
+        if len(words) != 4 or position != len(listed) + 1 or name in {row[1] for row in listed}:
+            raise ValueError(f"{path}:{number}: {line.strip()!r} is not the next position of a new pin")
+        listed.append((position, name, layer, y))
+    if not listed:
+        raise ValueError(f"{path}: no pins listed")
+    return listed
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -183,6 +224,10 @@ def area(box):
 
 def intersection(a, b):
     return [max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])]
+
+
+def span(box):
+    return f"x {box[0]:.3f} to {box[2]:.3f} um, y {box[1]:.3f} to {box[3]:.3f} um"
 
 
 def component_box(component, sizes):
@@ -260,7 +305,8 @@ class Netlist:
 
 
 # CHECKS
-def check_utilization(findings, design, sizes, netlist_names, core, placeable_box_area, judged=True):
+def check_utilization(findings, design, sizes, netlist_names, core, placeable_box_area, judged=True,
+                      reason="the outline is taken from another layout"):
     synthesized = 0.0
     placed = 0.0
     for name, component in design["components"].items():
@@ -280,7 +326,7 @@ def check_utilization(findings, design, sizes, netlist_names, core, placeable_bo
     print(f"utilization: all placed cells with taps and repair {100 * placed / placeable:.1f}% placeable, "
           f"{100 * placed / core_area:.1f}% whole core")
     if not judged:
-        print(f"utilization: not judged, since the outline is taken from another layout "
+        print(f"utilization: not judged, since {reason} "
               f"(release 1.0 starts at {TARGET_UTILIZATION}%)")
         return
     findings.check(abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -311,7 +357,57 @@ def check_keepout(findings, design, sizes, core, keepout):
     findings.check(not crossing, f"{len(crossing)} signal nets routed in the keep-out, such as {sorted(crossing)[:3]}")
 
 
-def check_pins(findings, design, die, keepout):
+# The guard's blockages are snapped outward to the site and row grid, so they may reach a little
+# past the parameter's square and guard, but less than one row.
+def check_keepout_cover(findings, what, boxes, target, keepout, label):
+    box = next((box for box in boxes if contains(box, target)), None)
+    if box is None:
+        found = f"the largest there spans {span(max(boxes, key=area))}" if boxes else "there is none"
+        findings.check(False, f"keep-out: no {what} covers {label} at {span(target)}; {found}")
+        return
+    west = keepout[0] - box[0]
+    north = box[3] - keepout[3]
+    findings.check(west < ROW_HEIGHT and north < ROW_HEIGHT,
+                   f"keep-out: the {what} reaches {west:.3f} um west and {north:.3f} um north of {label}, "
+                   f"one row ({ROW_HEIGHT} um) or more past it")
+
+
+def check_keepout_parameter(findings, design, sizes, core, keepout, label):
+    hard = [box for kind, _, box in design["blockages"] if kind == "hard" and overlaps(box, keepout)]
+    check_keepout_cover(findings, "hard placement blockage", hard, intersection(keepout, core), keepout, label)
+    for layer in BLOCKED_LAYERS:
+        boxes = [box for kind, name, box in design["blockages"]
+                 if kind == "routing" and name == layer and overlaps(box, keepout)]
+        check_keepout_cover(findings, f"{layer} obstruction", boxes, keepout, keepout, label)
+
+    inside = sorted(name for name, c in design["components"].items()
+                    if c["x"] is not None and c["master"] in sizes and overlaps(component_box(c, sizes), keepout))
+    findings.check(not inside, f"keep-out: {len(inside)} cells or macros inside {label}, such as {inside[:3]}")
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        findings.check(not (keepout[0] < pin["x"] <= keepout[2] and keepout[1] <= pin["y"] < keepout[3]),
+                       f"keep-out: pin {name} at x {pin['x']:.3f}, y {pin['y']:.3f} um lies inside {label}")
+
+    # Every segment is tested, not only its ends, since a wire can cross the corner from the
+    # west to a pin on the east edge with no point inside.
+    crossing = set()
+    for net, layer, points in design["wires"]:
+        last = None
+        for x, y in points:
+            x = last[0] if x == "*" else float(x) / design["units"]
+            y = last[1] if y == "*" else float(y) / design["units"]
+            start = last or (x, y)
+            if (max(start[0], x) > keepout[0] and min(start[0], x) < keepout[2]
+                    and max(start[1], y) >= keepout[1] and min(start[1], y) < keepout[3]):
+                crossing.add(net)
+            last = (x, y)
+    findings.check(not crossing, f"keep-out: {len(crossing)} signal nets routed inside {label}, "
+                   f"such as {sorted(crossing)[:3]}")
+    print(f"keep-out: {label}, {span(keepout)}")
+
+
+def check_pins(findings, design, die, keepout, clock_pin_free=False):
     width = die[2] - die[0]
     sides = {}
     for name, pin in design["pins"].items():
@@ -335,12 +431,60 @@ def check_pins(findings, design, die, keepout):
         for name in ("clk_dac", "rst_dac_n"):
             if name in east and data:
                 findings.check(east[name] < min(data), f"{name} is not at the south end of the pd_ pins")
-    if "clk_core" in design["pins"] and design["pins"]["clk_core"]["x"] is not None:
+    if clock_pin_free:
+        clock = design["pins"].get("clk_core")
+        if findings.check(clock is not None and clock["x"] is not None, "clk_core is not placed"):
+            print(f"pins: clk_core at x {clock['x'] - die[0]:.3f} um, placed from its sinks, not held to the centre "
+                  f"({(die[2] - die[0]) / 2:.3f} um)")
+    elif "clk_core" in design["pins"] and design["pins"]["clk_core"]["x"] is not None:
         offset = abs(design["pins"]["clk_core"]["x"] - (die[0] + die[2]) / 2)
         findings.check(offset <= CLOCK_CENTRE_TOLERANCE * width,
                        f"clk_core sits {offset:.0f} um from the centre of the north edge")
     print(f"pins: {sum(1 for s in sides.values() if s == 'W')} west, {len(east)} east, "
           f"{sum(1 for s in sides.values() if s == 'N')} north, {sum(1 for s in sides.values() if s == 'S')} south")
+
+
+def pin_edges(design, die):
+    edges = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        distances = {"W": pin["x"] - die[0], "E": die[2] - pin["x"], "S": pin["y"] - die[1], "N": die[3] - pin["y"]}
+        side = min(distances, key=distances.get)
+        edges[name] = (side, pin["y"] - die[1] if side in "WE" else pin["x"] - die[0])
+    return edges
+
+
+# Positions count from south to north on the west and east edges and from west to east on the
+# north and south edges, with the coordinate along the edge from the die's south-west corner.
+def list_pins(design, die):
+    edges = pin_edges(design, die)
+    for edge in "NESW":
+        placed = sorted((along, name) for name, (side, along) in edges.items() if side == edge)
+        for position, (along, name) in enumerate(placed, 1):
+            print(f"PIN {edge} {position} {name} {along:.3f}")
+
+
+def check_east_pins(findings, design, die, listed, source):
+    edges = pin_edges(design, die)
+    east = sorted((along, name) for name, (side, along) in edges.items() if side == "E")
+    position_of = {name: position for position, (_, name) in enumerate(east, 1)}
+    for position, name, layer, y in listed:
+        if not findings.check(name in edges, f"east pin {name}, position {position} in {source}, is missing or not placed"):
+            continue
+        side, along = edges[name]
+        if not findings.check(side == "E", f"east pin {name} is on the {side} edge, listed at position {position} "
+                              f"of the east edge"):
+            continue
+        findings.check(position_of[name] == position and abs(along - y) <= EAST_PIN_TOLERANCE,
+                       f"east pin {name} is at position {position_of[name]}, y {along:.3f} um, "
+                       f"listed at position {position}, y {y:.3f} um")
+        findings.check(design["pins"][name]["layer"] == layer,
+                       f"east pin {name} is on {design['pins'][name]['layer']}, listed on {layer}")
+    names = {row[1] for row in listed}
+    for _, name in east:
+        findings.check(name in names, f"pin {name} is on the east edge but not in {source}")
+    print(f"east pins: {len(east)} on the east edge, {len(listed)} listed in {source}")
 
 
 def on_top_edge_grid(top):
@@ -390,6 +534,45 @@ def check_macros(findings, design, sizes, core, keepout):
         findings.check(delay[0][1] >= keepout[3] and delay[0][0] >= keepout[0] - MACRO_CHANNEL,
                        "the delay line is not east, north of the keep-out")
     print(f"macros: {len(boxes)} placed, " + ", ".join(f"{len(v)} {k}" for k, v in groups.items()))
+
+
+def check_macros_generic(findings, design, sizes, core, keepout):
+    grid = round(MANUFACTURING_GRID * design["units"])
+    counts = defaultdict(int)
+    boxes = []
+    for name, component in sorted(design["components"].items()):
+        if not component["master"].startswith("sky130_sram"):
+            continue
+        orientation = MACRO_ORIENTATIONS.get(component["orient"])
+        findings.check(orientation is not None, f"macro {name} has orientation {component['orient']}, not R0 or MX")
+        findings.check(component["status"] in ("FIXED", "FIRM", "COVER"), f"macro {name} is not fixed")
+        findings.check(component["raw_x"] % grid == 0 and component["raw_y"] % grid == 0,
+                       f"macro {name} is off the {MANUFACTURING_GRID} um grid")
+        box = component_box(component, sizes)
+        boxes.append((name, box))
+        findings.check(contains(core, box), f"macro {name} leaves the core")
+        findings.check(not overlaps(box, keepout), f"macro {name} lies in the keep-out or its guard")
+        findings.check(on_top_edge_grid(box[3]),
+                       f"macro {name} has its top edge at {box[3]:.2f} um, not {TOP_EDGE_OFFSET} um above "
+                       f"a multiple of {TOP_EDGE_PITCH} um")
+        gaps = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}
+        for edge, gap in gaps.items():
+            findings.check(not CORE_EDGE_ABUTMENT < gap < MACRO_CHANNEL - 0.5,
+                           f"macro {name} is {gap:.1f} um from the core's {edge} edge, neither abutting it "
+                           f"(within {CORE_EDGE_ABUTMENT} um) nor a {MACRO_CHANNEL} um channel away")
+        group = next((group for group, (master, pattern) in MACRO_GROUPS.items()
+                      if component["master"] == master and pattern in name), None)
+        if findings.check(group is not None, f"macro {name} ({component['master']}) belongs to no macro group"):
+            counts[group] += 1
+        print(f"MACRO {group or 'none'} {name} {orientation or component['orient']} {span(box)}")
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            gap = max(other_box[0] - box[2], box[0] - other_box[2], other_box[1] - box[3], box[1] - other_box[3])
+            findings.check(gap >= MACRO_CHANNEL - 0.5, f"macros {name} and {other} are {gap:.1f} um apart, "
+                           f"less than the {MACRO_CHANNEL} um channel")
+    for group, expected in MACRO_COUNTS.items():
+        findings.check(counts[group] == expected, f"{counts[group]} {MACRO_LABELS[group]} found, not {expected}")
+    print(f"macros: {len(boxes)} placed, " + ", ".join(f"{counts[group]} {group}" for group in MACRO_COUNTS))
 
 
 def check_routing_layers(findings, settings, design):
@@ -507,7 +690,25 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--outline-from-release", action="store_true",
                         help="report the utilization without judging it against the release's start")
+    parser.add_argument("--outline-from-slot", action="store_true",
+                        help="report the utilization without judging it, for an outline set by its slot")
+    parser.add_argument("--keepout", help="keep-out parameters (JSON: corner, side_um, guard_um) "
+                        "in place of the quarter-width rule")
+    parser.add_argument("--list-pins", action="store_true", help="print every signal pin by edge and position")
+    parser.add_argument("--east-pins", help="committed east pin list, south to north, that the east edge must match")
+    parser.add_argument("--clock-pin-free", action="store_true",
+                        help="skip the rule that clk_core sits at the north centre and print its x")
+    parser.add_argument("--generic-macros", action="store_true",
+                        help="check orientation, grid, core, keep-out, channels, top edges and group counts "
+                        "in place of release 1.0's macro arrangement")
     args = parser.parse_args()
+
+    try:
+        keepout_parameters = read_keepout(args.keepout) if args.keepout else None
+        east_list = read_east_pins(args.east_pins) if args.east_pins else None
+    except (OSError, ValueError) as error:
+        print(f"check_floorplan: cannot run: {error}")
+        sys.exit(2)
 
     findings = Findings()
     inputs = defaultdict(set)
@@ -521,16 +722,34 @@ def main():
     unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in sizes})
     findings.check(not unknown, f"masters with no LEF size: {unknown[:3]}")
 
-    side = (die[2] - die[0]) * KEEPOUT_FRACTION
-    keepout = [die[2] - side - KEEPOUT_GUARD, die[1], die[2], die[1] + side + KEEPOUT_GUARD]
+    if keepout_parameters:
+        side, guard = keepout_parameters
+    else:
+        side, guard = (die[2] - die[0]) * KEEPOUT_FRACTION, KEEPOUT_GUARD
+    keepout = [die[2] - side - guard, die[1], die[2], die[1] + side + guard]
     blocked = max((area(intersection(box, core)) for kind, _, box in design["blockages"]
                    if kind == "hard" and overlaps(box, keepout)), default=area(intersection(keepout, core)))
 
-    check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked,
-                      judged=not args.outline_from_release)
-    check_keepout(findings, design, sizes, core, keepout)
-    check_pins(findings, design, die, keepout)
-    check_macros(findings, design, sizes, core, keepout)
+    if args.outline_from_slot:
+        check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked,
+                          judged=False, reason="the outline is set by the derivative's slot")
+    else:
+        check_utilization(findings, design, sizes, read_netlist_instances(args.netlist), core, blocked,
+                          judged=not args.outline_from_release)
+    if keepout_parameters:
+        label = f"the keep-out ({side:.3f} um square, {args.keepout}) and its {guard:g} um guard"
+        check_keepout_parameter(findings, design, sizes, core, keepout, label)
+    else:
+        check_keepout(findings, design, sizes, core, keepout)
+    check_pins(findings, design, die, keepout, clock_pin_free=args.clock_pin_free)
+    if args.list_pins:
+        list_pins(design, die)
+    if east_list:
+        check_east_pins(findings, design, die, east_list, args.east_pins)
+    if args.generic_macros:
+        check_macros_generic(findings, design, sizes, core, keepout)
+    else:
+        check_macros(findings, design, sizes, core, keepout)
     check_routing_layers(findings, settings, design)
     check_chains(findings, design, outputs, args.chains)
     check_spares(findings, design, outputs, inputs)

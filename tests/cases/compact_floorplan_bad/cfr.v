@@ -1,0 +1,21 @@
+module cfr (clk_core, scan_in, scan_out);
+  input clk_core;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_capture.g_buffer[0].u_sram.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_capture.g_buffer[1].u_sram.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_capture.g_buffer[2].u_sram.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_capture.g_buffer[3].u_sram.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_cpg_pool.g_table[0].u_table.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_cpg_pool.g_table[1].u_table.u_macro  ();
+  sky130_sram_2kbyte_1rw1r_32x512_8 \u_cpg_pool.g_table[2].u_table.u_macro  ();
+  sky130_sram_1kbyte_1rw1r_32x256_8 \u_delay.u_line.u_macro  ();
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[0]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[0]), .Q(scan_out[0]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[1]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[1]), .Q(scan_out[1]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[2]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[2]), .Q(scan_out[2]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[3]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[3]), .Q(scan_out[3]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[4]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[4]), .Q(scan_out[4]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[5]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[5]), .Q(scan_out[5]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[6]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[6]), .Q(scan_out[6]));
+  sky130_fd_sc_hd__sdfxtp_1 \u_core_regs.control[7]$_DFF_P_  (.CLK(clk_core), .SCD(scan_in[7]), .Q(scan_out[7]));
+endmodule

@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 2300 2000
+export CORE_AREA = 4.6 5.44 2295.4 1994.56
