@@ -854,6 +854,199 @@ F1 to F5. Results name their run (runs/r14.rst).
        layouts.
      - The map blamed cells in the open middle of the pulse-row channels, which the detours of A1.3 put there, and not the detours' wires. Soft blockages there cleared the channels (Q1); a blockage of the strip beside the keep-out cleared its corner (Q4, Q5). 32 (R5) and 39 (R6) tracks remain, all in the register channel. Port reassignment and moving generators were not needed.
 
+Review of macro clock gating (set aside)
+========================================
+
+Macro clock gating was planned as release 1.5. Every macro port's clock but
+the delay line's was to pass through a gate enabled by the port's select or
+a pending read, with a target of 10% off sign-off's power figure at the bench
+workload. The plan was reviewed against the requirements, with reads, writes,
+captures, table writes and register reads traced through the gate rule, and
+ordinary traffic gave no wrong value. Its cases are G1 to G5. G1 took away
+the plan's basis, so the change was set aside (*cfr plan*, Macro clock gating
+(set aside)). G2 to G4 are kept for a later return to it, and G5 was taken
+into release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - G1
+     - The macro Liberty charges about 27.6 pJ for every clock edge, whether
+       the port is selected or not. Gating capture port 0 at its one-in-four
+       duty, capture port 1 with its rare reads and the pulse-table port that
+       serves no generator would take about 10.5 mW off the 75 MHz figure
+       before any idle generator is counted, more than the 9.4 mW target.
+       In the macro, an edge with the port deselected starts no array
+       access, so the figure would show a saving that silicon may not give.
+       The standard cells' own share is about 1 mW.
+     - high
+     - Set aside until a deselected-edge energy is known for these macros.
+       The plan gives the reason.
+     - None, since the design does not change.
+     - No run.
+   * - G2
+     - The macro gates stay closed through reset. After power-up each
+       macro's input registers keep a random state until the port's first
+       access, and the pulse-table port with no generator is never clocked
+       again. A write has no edge after it, and a ``read_pending`` flop
+       that powers up unknown keeps its gate's clock unknown in a
+       four-state run.
+     - medium
+     - The domain's synchronized reset is ORed into every macro gate
+       enable, and each enable is held one cycle after every access, so
+       that every access and every reset ends on an edge with the port
+       deselected.
+     - The four-state check with the gate enables and the gated clocks, for
+       a later return.
+     - Not run, since the change was set aside.
+   * - G3
+     - The read register's flops sit below the port's gate, so the tree
+       builder inserts buffers below it and the macro clock pin is driven
+       by a net created in clock-tree synthesis. Activity from an RTL or
+       synthesized-netlist run does not annotate that net, which is then
+       charged at the clock's full rate, so a correct design would show no
+       saving.
+     - medium
+     - Power activity is taken from the run of the routed netlist, and the
+       toggle rate used at each macro clock pin is printed beside the
+       port's measured duty.
+     - The power breakdown, for a later return.
+     - Not run, since the change was set aside.
+   * - G4
+     - The gates change no value at any port or register. A mutant that
+       ties a gate enable high passes the top-level testbench and every
+       unit bench, and a decode fault that opens all four capture gates
+       would reach silicon unseen.
+     - medium
+     - The wrapper benches and the top-level testbench count edges at every
+       macro clock pin: one for each select, one for each pending read and
+       none otherwise.
+     - The unit benches and the top-level testbench, for a later return.
+     - Not run, since the change was set aside.
+   * - G5
+     - The release run was split into two make targets by release, but the
+       release 1.4 layouts and the metal trial start from the routed L21
+       layout, and the plan did not say which target builds it. The
+       targets' parallelism was to follow the peak memory of each run, and
+       no such figure had been recorded.
+     - medium
+     - The routed L21 layout is the shared first stage of ``make signoff``.
+       Each run's peak memory and time go into the run table, and the make
+       targets' parallelism follows from them.
+     - Carried into release 1.5's release run, with peak memory and time in
+       the run table.
+     - RESULT_G5
+
+Review of release 1.5, the compact derivative
+=============================================
+
+Release 1.5 is the derivative ``cfr_compact``, release 1.4's 75 MHz block in
+a die of at most 2,300 by 2,000 um with release 1.0's keep-out (*cfr plan*,
+Release 1.5). The plan was reviewed against the requirements, with the
+geometry of the sketched arrangement worked from the macro sizes, pin sides,
+channels and grid, and with the clock reach, the own checks and the release
+run followed through. Its cases are H1 to H5, with three minor points after
+the table. Results name their run (runs/compact.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - H1
+     - On the sketched 2,250 um die the core west of the keep-out's guard is
+       1,494 um wide, and two pulse tables side by side take 1,366 um, which
+       leaves 128 um for both of their channels. With the tables in R0,
+       about 190 nets (the inputs and products of two generators and the
+       table-write bus) must cross there, where the released pulse row
+       needed 80 um for each channel. Stacking the tables instead makes the
+       die about 2,021 um tall.
+     - medium
+     - Both tables are mirrored (MX), with their generators and write
+       stages north of them, so that only the two port-1 read registers sit
+       south. Each channel is sized from the nets that cross it, which needs
+       about 2,290 um of width.
+     - The channel derivation in *cfr plan*, Release 1.5, before the first
+       placement, and global-route overflow 0 on the derivative's layout
+       (runs/compact.rst).
+     - RESULT_H1
+   * - H2
+     - With ``clk_core``'s pin at the north centre, a table port's clock pin
+       and a generator's registers in the south-west of the die lie about
+       3.05 mm of wire away, past the plan's 2.7 mm reach. At 1.5 ns per
+       2.7 mm this adds about 0.36 ns to the 2.876 ns insertion at ss and
+       leaves about 0.26 ns to the 3.5 ns limit. The extra insertion also
+       adds to hold in scan mode.
+     - medium
+     - The ``clk_core`` pin is placed from the farthest sinks, and the plan
+       states the reach and the insertion budget against the 3.5 ns limit
+       at ss.
+     - The clock report on the derivative at every corner
+       (``make own-checks-compact``).
+     - RESULT_H2
+   * - H3
+     - The requirements set the keep-out to a quarter of the outline's
+       width and the starting utilization to 48%. At 2,250 um a quarter is
+       562.5 um, so a script that still applies the rule leaves about
+       0.2 mm2 of the synthesizer open to cells, wires and straps, and a
+       floorplan check held to 48% fails a derivative that starts near 64%.
+     - medium
+     - The keep-out stays release 1.0's 730.60 um square with its 20 um
+       guard on the north and west. The floorplan, the blockages, the power
+       grid, the abstract and the floorplan check read it from one
+       parameter. The starting utilization is derived and reported.
+     - The floorplan check with the keep-out from its parameter, and its bad
+       case with a quarter-width keep-out
+       (``make check-floorplan-compact-bad``).
+     - RESULT_H3
+   * - H4
+     - Release 1.4's own checks compare the footprint with L21's, which
+       fails on any new outline and on the moved north and east pins, so the
+       release rule could never be met. With no ``[frozen]`` table, a pin
+       script could also lay ``pd_data`` out in reversed order unseen.
+     - high
+     - The derivative drops the comparison with L21. Its east pins are
+       rebuilt equal to the committed list, in release 1.0's order and at
+       the same heights above the south edge, which the unchanged keep-out
+       allows. The floorplan check reports every pin by edge and order.
+     - Sign-off's rebuilt east-pin check in ``signoff/cfr_compact.toml``,
+       and the floorplan check's bad case with a reversed ``pd_data`` bus
+       (``make check-floorplan-compact-bad``).
+     - RESULT_H4
+   * - H5
+     - A limit on area alone is met by a die 2,330 um wide, or by one
+       taller than release 1.0's, and neither fits a smaller slot. The row
+       sums put the arrangement at about 4.2 to 4.4 mm2, so a 20% area
+       limit would have driven nothing.
+     - medium
+     - The derivative's limits hold the slot: a die at most 2,300 um wide
+       and 2,000 um tall, and at most 4,600,000 um2.
+     - Sign-off goals on die width, height and area
+       (``signoff/cfr_compact.limits.toml``).
+     - RESULT_H5
+
+Minor points, each taken into the plan:
+
+- The derivative's 24 revision tie cells are placed anew, so the metal
+  trial's stage runs on its routed database as a check within
+  ``make signoff``.
+- The channel blockages leave free the top of a channel beside an MX macro,
+  where that macro's side address pins are.
+- The release run's time and the make targets' parallelism follow from each
+  run's recorded peak memory and time, and are stated before the release
+  commit.
 
 Changes to the plan
 ===================

@@ -10,11 +10,14 @@ up and reads its status and the capture buffers through a register port on
 including the bit-exact arithmetic. The design behind it is described in
 *cfr plan*.
 
-This is release 1.3. Release 1.1 added to release 1.0 a stop of the capture
-run by a dropped peak (`Stop by a dropped peak`_), with one control and one
-status bit. Release 1.3 keeps the pulse-table and capture writes through a
-core reset (`rst_core_n alone`_), which release 1.1 does not. The ports and
-registers are the same in all releases.
+This document covers releases 1.0 to 1.5. Release 1.1 added to release 1.0
+a stop of the capture run by a dropped peak (`Stop by a dropped peak`_), with
+one control and one status bit. Release 1.3 keeps the pulse-table and
+capture writes through a core reset (`rst_core_n alone`_), which release 1.1
+does not. Release 1.4 added the read-only ``REVISION`` register
+(`REVISION (0x00B)`_). Release 1.5 is the compact derivative ``cfr_compact``,
+with release 1.4's 75 MHz function in a smaller outline. The ports are the
+same in all releases, and so are the registers apart from ``REVISION``.
 
 A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
 is the cycle, one in four, in which the block can take a symbol. ``DEPTH`` is
@@ -364,7 +367,7 @@ and 0x058 to 0x05F.
      - ``REVISION``
      - reg
      - read
-     - release and grade (release 1.4)
+     - release and grade (release 1.4 and later)
    * - 0x020 to 0x023
      - ``RING_T[0..3]``
      - core
@@ -526,35 +529,62 @@ nothing). Releases 1.0 to 1.3 leave 0x00B unmapped, so it reads 0 there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 24 50
+   :widths: 12 10 18 18 42
 
    * - bits
      - field
      - release 1.4
+     - release 1.5
      - changed by
    * - [31:24]
      -
+     - 0
      - 0
      -
    * - [23:16]
      - ``GRADE``
      - 75 (0x4B) or 90 (0x5A)
+     - 75 (0x4B)
      - the grade's ``clk_core`` rate in MHz, set by the grade's build
    * - [15:8]
      - ``BASE``
      - 0x14
-     - a full-layer release
+     - 0x15
+     - a release with base layers of its own
    * - [7:0]
      - ``METAL``
      - 0x00
-     - a metal-only change of a full-layer release
+     - 0x00
+     - a metal-only change of those base layers
 
-Release 1.4 therefore reads 0x004B_1400 on the 75 MHz grade and
-0x005A_1400 on the 90 MHz grade. Each of the 24 low bits is taken from its
-own tie cell, which has both a high and a low output, so a later metal-only
-change sets ``METAL`` by moving one connection per bit. Firmware that reads 0
-runs on release 1.3 or earlier, and if it cannot rule out release 1.1 it
-applies the workaround of the integration notes for the core reset
+``BASE`` is 0x14 for both grades of release 1.4, which share one set of
+sources. Release 1.5, the compact derivative ``cfr_compact``, has base layers
+of its own and reads 0x15. ``METAL`` is 0 in both releases as built. The
+values read are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - release
+     - ``clk_core``
+     - ``REVISION``
+   * - 1.4
+     - 75 MHz
+     - 0x004B_1400
+   * - 1.4
+     - 90 MHz
+     - 0x005A_1400
+   * - 1.5, ``cfr_compact``
+     - 75 MHz
+     - 0x004B_1500
+
+Each of the 24 low bits is taken from its own tie cell, which has both a high
+and a low output, so a later metal-only change sets ``METAL`` by moving one
+connection per bit. Release 1.5 behaves as release 1.4's 75 MHz grade, so
+firmware that reads ``BASE`` 0x14 or 0x15 needs no workaround. Firmware that
+reads 0 runs on release 1.3 or earlier, and if it cannot rule out release 1.1
+it applies the workaround of the integration notes for the core reset
 (*cfr integration notes*, Release 1.3), which is harmless on release 1.3.
 
 RING_T (0x020 to 0x023)

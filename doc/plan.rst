@@ -1337,3 +1337,14 @@ whole sign-off run and own checks.
      - 0, 0, 0, 0; 1
      - no trial
      - sign-off of ``cfr_r14_metal``
+
+Macro clock gating (set aside)
+==============================
+
+Gating the clock of every macro port but the delay line's, open only in the
+cycles that use the port, was planned as release 1.5 and set aside after its
+review (*cfr design review*, Review of macro clock gating (set aside)). The
+macro Liberty charges every clock edge alike, selected or not, so sign-off's
+figure would show a saving of about 10 mW (review G1) that silicon may not
+give, while the standard cells' own share is about 1 mW. The change comes
+back only with a deselected-edge energy for these macros.
