@@ -31,6 +31,17 @@ lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
 puts "views: keep-out with guard [expr {$keep_x0 / double($units)}] [expr {$keep_y0 / double($units)}]\
   [expr {$keep_x1 / double($units)}] [expr {$keep_y1 / double($units)}] um"
 
+# Where the keep-out is given as a parameter, the obstructions must cover its square and guard.
+if {[info exists ::env(VIEWS_KEEPOUT_SIDE)]} {
+  set reach [expr {round(($::env(VIEWS_KEEPOUT_SIDE) + $::env(VIEWS_KEEPOUT_GUARD)) * $units)}]
+  if {$keep_x0 > [$die xMax] - $reach || $keep_y1 < [$die yMin] + $reach} {
+    error "views: the keep-out obstructions do not cover the parameter's\
+      $::env(VIEWS_KEEPOUT_SIDE) um square and $::env(VIEWS_KEEPOUT_GUARD) um guard"
+  }
+  puts "views: keep-out covers the parameter's $::env(VIEWS_KEEPOUT_SIDE) um square and\
+    $::env(VIEWS_KEEPOUT_GUARD) um guard"
+}
+
 proc in_keepout {x0 y0 x1 y1} {
   global keep_x0 keep_y0 keep_x1 keep_y1
   expr {$x0 < $keep_x1 && $x1 > $keep_x0 && $y0 < $keep_y1 && $y1 > $keep_y0}
