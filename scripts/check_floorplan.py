@@ -36,6 +36,8 @@ MACRO_LABELS = {"capture": "capture buffers", "pulse": "pulse tables", "delay": 
 # A macro on the north or south core edge keeps its top edge on the 6.9 um pitch, so it can stand
 # up to one pitch off the edge and still count as abutting it.
 CORE_EDGE_ABUTMENT = TOP_EDGE_PITCH
+# A band between a macro and the core edge holds rows, which need 14 um to get a tap cell.
+CORE_EDGE_BAND = 14.0
 
 PIN_SIDES = [
     (r"sym_.*", "W"),
@@ -557,9 +559,9 @@ def check_macros_generic(findings, design, sizes, core, keepout):
                        f"a multiple of {TOP_EDGE_PITCH} um")
         gaps = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}
         for edge, gap in gaps.items():
-            findings.check(not CORE_EDGE_ABUTMENT < gap < MACRO_CHANNEL - 0.5,
+            findings.check(not CORE_EDGE_ABUTMENT < gap < CORE_EDGE_BAND,
                            f"macro {name} is {gap:.1f} um from the core's {edge} edge, neither abutting it "
-                           f"(within {CORE_EDGE_ABUTMENT} um) nor a {MACRO_CHANNEL} um channel away")
+                           f"(within {CORE_EDGE_ABUTMENT} um) nor leaving a band of {CORE_EDGE_BAND} um for tapped rows")
         group = next((group for group, (master, pattern) in MACRO_GROUPS.items()
                       if component["master"] == master and pattern in name), None)
         if findings.check(group is not None, f"macro {name} ({component['master']}) belongs to no macro group"):

@@ -12,7 +12,7 @@ COMPONENTS 16 ;
     - u_cpg_pool.g_table\[0\].u_table.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 727700 1012560 ) FS ;
     - u_spare_table.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1490800 1012560 ) FS ;
     - u_cpg_pool.g_table\[2\].u_table.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 4600 531560 ) FS ;
-    - u_delay.u_line.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 34600 65600 ) N ;
+    - u_delay.u_line.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 14600 65600 ) N ;
     - u_core_regs.control\[0\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1700000 900320 ) N ;
     - u_core_regs.control\[1\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1720000 900320 ) N ;
     - u_core_regs.control\[2\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1740000 900320 ) N ;
