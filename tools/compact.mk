@@ -17,7 +17,7 @@ compact-equiv: compact-synth
 # LAYOUT
 # The derivative needs nothing from release 1.0's layout: its floorplan comes from its own
 # generator and keep-out parameter, so it starts at once.
-COMPACT_GEN := $(COMPACT_DIR)/gen
+COMPACT_GEN = $(COMPACT_DIR)/gen
 COMPACT_LAYOUT_KEY_INPUTS = $(filter-out flow/r14/metal_eco.tcl,$(sort $(wildcard flow/r14/*))) \
 	$(sort $(wildcard flow/compact/*)) $(COMPACT_GEN)/floorplan.tcl
 COMPACT_LAYOUT_VARS = LAYOUT_DIR=$(COMPACT_DIR)/layout SYNTH_NETLIST=$(COMPACT_DIR)/synth/cfr.v \
@@ -45,7 +45,7 @@ compact-place: compact-floorplan
 # on its routed database: METAL bit 0 moves to the high output of its tie cell, laypnr routes the
 # net again and refuses any added, removed, moved or changed cell, and the revision tie check reads
 # 0x004B1501 from the changed netlist. The routed result is checked and not handed over.
-COMPACT_METAL_DIR := $(COMPACT_DIR)/metal
+COMPACT_METAL_DIR = $(COMPACT_DIR)/metal
 .PHONY: compact-metal-check
 compact-metal-check: compact-layout
 	rm -rf $(COMPACT_METAL_DIR) && mkdir -p $(COMPACT_METAL_DIR)/reports
