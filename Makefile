@@ -20,9 +20,10 @@ include tools/eco.mk
 include tools/grade90.mk
 include tools/baseline90.mk
 include tools/r14.mk
+include tools/compact.mk
 include $(sort $(wildcard mk/*.mk))
 
-all: views views-eco1 views-eco2 views-grade90 views-r14 views-r14-90 views-r14-metal
+all: views views-eco1 views-eco2 views-grade90 views-r14 views-r14-90 views-r14-metal views-compact
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
@@ -63,19 +64,61 @@ early: $(EARLY_DESIGN)
 
 
 # SIGN-OFF
-# The command and the own checks both run, and a miss of either fails the target. Two halves run
-# side by side once release 1.0's layout, views and the shared source copies are built, which
-# both use: the earlier releases (release 1.0, release 1.1's ECO 1, release 1.3's ECO 2 and the
-# 90 MHz grade of release 1.3) in two lanes, and release 1.4 (both grades and the metal trial) in
-# one, so that three sign-off runs at most share the memory. Either half can also run alone.
-signoff: views eco2-source
+# The command and the own checks both run, and a miss of either fails the target. The routed L21
+# layout is the shared first stage of the releases from 1.0 to 1.4; the compact derivative needs
+# nothing from it and starts at once. One sign-off run peaks at about 14 GiB (runs/table.rst), so
+# three run side by side on the 48 GiB machine, in three lanes, while the other layouts are built:
+# the compact derivative, then both release 1.4 grades; release 1.0, release 1.1 and the metal
+# trial; the 90 MHz grade of release 1.3 and release 1.3. Each run's peak memory and time go to
+# build/signoff/peak_memory.txt. The earlier releases' own checks run once their two lanes end.
+SIGNOFF_PEAK := build/signoff/peak_memory.txt
+SIGNOFF_READY := build/signoff/layouts.ready
+
+# $(call signoff_one,configuration): one sign-off run with its peak memory and time recorded
+signoff_one = name=$$(basename $(1) .toml); \
+	signoff run $(1) -j $(SIGNOFF_THREADS) > build/signoff/$$name.log 2>&1 & run=$$!; \
+	$(CHECK_PYTHON) scripts/peak_memory.py --pid $$run --name $$name --out $(SIGNOFF_PEAK); \
+	wait $$run; result=$$?; grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/$$name.log; \
+	test $$result -eq 0
+
+# A lane waits for the layouts that the foreground builds before its later runs.
+signoff_wait = while [ ! -e $(SIGNOFF_READY) ]; do sleep 20; done; grep -q '^built' $(SIGNOFF_READY)
+
+signoff:
 	mkdir -p build/signoff
+	rm -f $(SIGNOFF_PEAK) $(SIGNOFF_READY)
+	$(MAKE) --no-print-directory compact-source
 	status=0; \
-	$(MAKE) --no-print-directory signoff-earlier > build/signoff-earlier.log 2>&1 & earlier=$$!; \
-	$(MAKE) --no-print-directory signoff-r14 > build/signoff-r14.log 2>&1 & release=$$!; \
-	wait $$earlier || status=1; \
-	wait $$release || status=1; \
-	tail -n 40 build/signoff-earlier.log build/signoff-r14.log; \
+	{ $(MAKE) --no-print-directory views-compact && { $(call signoff_one,$(COMPACT_SIGNOFF_CONFIG)); } || status=1; \
+	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
+	  $(signoff_wait) || exit 1; \
+	  for config in $(R14_SIGNOFF_CONFIG_75) $(R14_SIGNOFF_CONFIG_90); do { $(call signoff_one,$$config); } || status=1; done; \
+	  $(MAKE) --no-print-directory own-checks-r14 || status=1; \
+	  $(MAKE) --no-print-directory own-checks-r14-90 || status=1; \
+	  exit $$status; } > build/signoff-lane-compact.log 2>&1 & lane_compact=$$!; \
+	$(MAKE) --no-print-directory views eco2-source || { echo failed > $(SIGNOFF_READY); wait; exit 1; }; \
+	{ { $(call signoff_one,$(SIGNOFF_CONFIG)); } || status=1; \
+	  $(signoff_wait) || exit 1; \
+	  for config in $(ECO_SIGNOFF_CONFIG) $(R14_METAL_SIGNOFF_CONFIG); do { $(call signoff_one,$$config); } || status=1; done; \
+	  $(MAKE) --no-print-directory own-checks-r14-metal || status=1; \
+	  exit $$status; } > build/signoff-lane-release10.log 2>&1 & lane_release10=$$!; \
+	$(MAKE) --no-print-directory views-grade90 || { echo failed > $(SIGNOFF_READY); wait; exit 1; }; \
+	{ { $(call signoff_one,$(GRADE90_SIGNOFF_CONFIG)); } || status=1; \
+	  $(signoff_wait) || exit 1; \
+	  { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); } || status=1; \
+	  exit $$status; } > build/signoff-lane-release13.log 2>&1 & lane_release13=$$!; \
+	if $(MAKE) --no-print-directory views-eco1 views-eco2 views-r14 views-r14-90 views-r14-metal; then \
+		echo built > $(SIGNOFF_READY); else echo failed > $(SIGNOFF_READY); status=1; fi; \
+	wait $$lane_release10 || status=1; \
+	wait $$lane_release13 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
+	$(MAKE) --no-print-directory own-checks-grade90 || status=1; \
+	$(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
+	wait $$lane_compact || status=1; \
+	tail -n 30 build/signoff-lane-compact.log build/signoff-lane-release10.log build/signoff-lane-release13.log; \
+	cat $(SIGNOFF_PEAK); \
 	exit $$status
 
 # Release 1.1's run starts when release 1.0's ends, and ECO 2's when the grade's ends. Release
@@ -324,8 +367,16 @@ check-abstract-grade90:
 # the place of release 1.3's (make bench-eco2 unit-eco2 xcheck-eco2 ci-grade90), so that CI keeps
 # to its time. The earlier releases' sources are unchanged, and their groups run in the whole
 # sign-off.
-ci: bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-	bench-r14 unit-r14 model-test-r14 xcheck-r14 xcheck-r14-self-test ci-r14
+ci:
+	$(MAKE) --no-print-directory compact-source
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory bench-compact > build/ci-bench-compact.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
+		unit-compact model-test-compact xcheck-compact xcheck-compact-self-test ci-compact || status=1; \
+	wait $$bench || status=1; \
+	cat build/ci-bench-compact.log; \
+	exit $$status
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
 ci-layout: place-ci check-floorplan-bad
