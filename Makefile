@@ -65,14 +65,16 @@ early: $(EARLY_DESIGN)
 
 # SIGN-OFF
 # The command and the own checks both run, and a miss of either fails the target. The routed L21
-# layout is the shared first stage of the releases from 1.0 to 1.4; the compact derivative needs
-# nothing from it and starts at once. One sign-off run peaks at about 14 GiB (runs/table.rst), so
-# three run side by side on the 48 GiB machine, in three lanes, while the other layouts are built:
-# the compact derivative, then both release 1.4 grades; release 1.0, release 1.1 and the metal
-# trial; the 90 MHz grade of release 1.3 and release 1.3. Each run's peak memory and time go to
-# build/signoff/peak_memory.txt. The earlier releases' own checks run once their two lanes end.
+# layout is the shared first stage of releases 1.0 to 1.4; the compact derivative needs nothing
+# from it and starts at once. One whole sign-off run peaks at 13.7 GiB (runs/table.rst), so three
+# lanes run side by side on the 48 GiB machine while the foreground builds the other layouts and
+# their views one after the other, each lane starting a run once its views are built: the compact
+# derivative with its own checks and then release 1.4's 75 MHz grade; release 1.0, 1.1 and 1.3
+# with the earlier releases' own checks; the 90 MHz grade of release 1.3, release 1.4's 90 MHz
+# grade and the metal trial with release 1.4's own checks. Own checks that share a folder stay in
+# one lane. Each run's peak memory and time go to build/signoff/peak_memory.txt.
 SIGNOFF_PEAK := build/signoff/peak_memory.txt
-SIGNOFF_READY := build/signoff/layouts.ready
+SIGNOFF_READY := build/signoff/ready
 
 # $(call signoff_one,configuration): one sign-off run with its peak memory and time recorded
 signoff_one = name=$$(basename $(1) .toml); \
@@ -81,43 +83,51 @@ signoff_one = name=$$(basename $(1) .toml); \
 	wait $$run; result=$$?; grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/$$name.log; \
 	test $$result -eq 0
 
-# A lane waits for the layouts that the foreground builds before its later runs.
-signoff_wait = while [ ! -e $(SIGNOFF_READY) ]; do sleep 20; done; grep -q '^built' $(SIGNOFF_READY)
+# $(call signoff_wait,views): a lane waits until the foreground has built those views
+signoff_wait = while [ ! -e $(SIGNOFF_READY)-$(1) ]; do sleep 20; done; grep -q '^built' $(SIGNOFF_READY)-$(1)
+
+# $(call signoff_build,views): the foreground builds views and tells the lanes
+signoff_build = if $(MAKE) --no-print-directory $(1); then echo built > $(SIGNOFF_READY)-$(1); \
+	else echo failed > $(SIGNOFF_READY)-$(1); status=1; fi
 
 signoff:
 	mkdir -p build/signoff
-	rm -f $(SIGNOFF_PEAK) $(SIGNOFF_READY)
+	rm -f $(SIGNOFF_PEAK) $(SIGNOFF_READY)-*
 	$(MAKE) --no-print-directory compact-source
 	status=0; \
 	{ $(MAKE) --no-print-directory views-compact && { $(call signoff_one,$(COMPACT_SIGNOFF_CONFIG)); } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
-	  $(signoff_wait) || exit 1; \
-	  for config in $(R14_SIGNOFF_CONFIG_75) $(R14_SIGNOFF_CONFIG_90); do { $(call signoff_one,$$config); } || status=1; done; \
+	  { $(call signoff_wait,views-r14) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_75)); }; } || status=1; \
+	  exit $$status; } > build/signoff-lane-compact.log 2>&1 & lane_compact=$$!; \
+	{ { $(call signoff_wait,views) && { $(call signoff_one,$(SIGNOFF_CONFIG)); }; } || status=1; \
+	  { $(call signoff_wait,views-eco1) && { $(call signoff_one,$(ECO_SIGNOFF_CONFIG)); }; } || status=1; \
+	  { $(call signoff_wait,views-eco2) && { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); }; } || status=1; \
+	  { $(call signoff_wait,views-grade90); } || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	  $(MAKE) --no-print-directory own-checks-eco2 || status=1; \
+	  $(MAKE) --no-print-directory own-checks-grade90 || status=1; \
+	  $(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
+	  exit $$status; } > build/signoff-lane-earlier.log 2>&1 & lane_earlier=$$!; \
+	{ { $(call signoff_wait,views-grade90) && { $(call signoff_one,$(GRADE90_SIGNOFF_CONFIG)); }; } || status=1; \
+	  { $(call signoff_wait,views-r14-90) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_90)); }; } || status=1; \
+	  { $(call signoff_wait,views-r14-metal) && { $(call signoff_one,$(R14_METAL_SIGNOFF_CONFIG)); }; } || status=1; \
+	  { $(call signoff_wait,views-r14); } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-r14 || status=1; \
 	  $(MAKE) --no-print-directory own-checks-r14-90 || status=1; \
-	  exit $$status; } > build/signoff-lane-compact.log 2>&1 & lane_compact=$$!; \
-	$(MAKE) --no-print-directory views eco2-source || { echo failed > $(SIGNOFF_READY); wait; exit 1; }; \
-	{ { $(call signoff_one,$(SIGNOFF_CONFIG)); } || status=1; \
-	  $(signoff_wait) || exit 1; \
-	  for config in $(ECO_SIGNOFF_CONFIG) $(R14_METAL_SIGNOFF_CONFIG); do { $(call signoff_one,$$config); } || status=1; done; \
 	  $(MAKE) --no-print-directory own-checks-r14-metal || status=1; \
-	  exit $$status; } > build/signoff-lane-release10.log 2>&1 & lane_release10=$$!; \
-	$(MAKE) --no-print-directory views-grade90 || { echo failed > $(SIGNOFF_READY); wait; exit 1; }; \
-	{ { $(call signoff_one,$(GRADE90_SIGNOFF_CONFIG)); } || status=1; \
-	  $(signoff_wait) || exit 1; \
-	  { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); } || status=1; \
-	  exit $$status; } > build/signoff-lane-release13.log 2>&1 & lane_release13=$$!; \
-	if $(MAKE) --no-print-directory views-eco1 views-eco2 views-r14 views-r14-90 views-r14-metal; then \
-		echo built > $(SIGNOFF_READY); else echo failed > $(SIGNOFF_READY); status=1; fi; \
-	wait $$lane_release10 || status=1; \
-	wait $$lane_release13 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco2 || status=1; \
-	$(MAKE) --no-print-directory own-checks-grade90 || status=1; \
-	$(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
+	  exit $$status; } > build/signoff-lane-grades.log 2>&1 & lane_grades=$$!; \
+	$(call signoff_build,views); \
+	$(call signoff_build,views-eco1); \
+	$(call signoff_build,views-grade90); \
+	$(call signoff_build,views-r14); \
+	$(call signoff_build,views-r14-90); \
+	$(call signoff_build,views-eco2); \
+	$(call signoff_build,views-r14-metal); \
 	wait $$lane_compact || status=1; \
-	tail -n 30 build/signoff-lane-compact.log build/signoff-lane-release10.log build/signoff-lane-release13.log; \
+	wait $$lane_earlier || status=1; \
+	wait $$lane_grades || status=1; \
+	tail -n 30 build/signoff-lane-compact.log build/signoff-lane-earlier.log build/signoff-lane-grades.log; \
 	cat $(SIGNOFF_PEAK); \
 	exit $$status
 
