@@ -54,7 +54,7 @@ compact-metal-check: compact-layout
 		METAL_ODB=$(abspath $(COMPACT_METAL_DIR))/metal.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 		$(LAYPNR) -exit -no_init -threads $(COMPACT_THREADS) flow/r14/metal_eco.tcl \
 		> $(COMPACT_METAL_DIR)/metal.log 2>&1 || { tail -n 20 $(COMPACT_METAL_DIR)/metal.log; exit 1; }
-	grep -h 'FLW-06[0-9]' $(COMPACT_METAL_DIR)/metal.log
+	grep -h 'FLW-006[0-9]' $(COMPACT_METAL_DIR)/metal.log
 	grep 'DRT-0199' $(COMPACT_METAL_DIR)/metal.log | tail -n 1 | grep -q 'Number of violations = 0\.' \
 		|| { echo "metal trial: the rerouted layout has routing violations"; exit 1; }
 	grep -q 'FLW-0068\] .* cells, none added, removed, moved or changed' $(COMPACT_METAL_DIR)/metal.log
