@@ -62,3 +62,13 @@ compact-metal-check: compact-layout
 		$(LAYPNR) -exit -no_init -threads $(COMPACT_THREADS) flow/write_netlist.tcl > $(COMPACT_METAL_DIR)/netlist.log 2>&1
 	$(CHECK_PYTHON) scripts/check_revision_ties.py $(COMPACT_METAL_DIR)/metal.v --grade 75 --base 0x15 --metal 1
 	@echo "METAL TRIAL PASS: bit 0 moved on the derivative's routed layout, no cell changed, 0 routing violations"
+
+# The abstract step must refuse a keep-out parameter that its obstructions do not cover.
+.PHONY: compact-views-keepout-self-test
+compact-views-keepout-self-test:
+	mkdir -p build/checks_compact/views_keepout
+	! VIEWS_KEEPOUT_SIDE=900 VIEWS_KEEPOUT_GUARD=20 VIEWS_DB=$(abspath $(COMPACT_RESULTS))/6_final.odb \
+		VIEWS_WORK=build/checks_compact/views_keepout VIEWS_LEF=build/checks_compact/views_keepout/cfr.lef \
+		$(LAYPNR) -exit -no_init -threads 1 flow/views.tcl > build/checks_compact/views_keepout/views.log 2>&1
+	grep -q "keep-out obstructions do not cover the parameter's 900 um square" build/checks_compact/views_keepout/views.log
+	@echo "ABSTRACT KEEP-OUT SELF-TEST PASS: a 900 um keep-out parameter is refused"
