@@ -53,7 +53,7 @@ own-checks-compact: compact-layout
 	$(CHECK_PYTHON) scripts/check_revision_ties.py $(COMPACT_RESULTS)/6_final.v --grade 75 --base 0x15 --self-test
 	$(MAKE) --no-print-directory spare-report spare-report-layout-self-test clock-report-spares-self-test \
 		$(COMPACT_CHECK_VARS)
-	$(MAKE) --no-print-directory compact-metal-check
+	$(MAKE) --no-print-directory compact-metal-check compact-views-keepout-self-test
 
 bench-compact: compact-source
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_compact
