@@ -942,7 +942,7 @@ into release 1.5.
        targets' parallelism follows from them.
      - Carried into release 1.5's release run, with peak memory and time in
        the run table.
-     - RESULT_G5
+     - Done: each sign-off run's peak memory and time are recorded (13.7 GiB and 31.8 minutes for one whole run, runs/table.rst), and ``make signoff`` runs three lanes from them, with L21 as the shared first stage.
 
 Review of release 1.5, the compact derivative
 =============================================
@@ -981,7 +981,7 @@ the table. Results name their run (runs/compact.rst).
      - The channel derivation in *cfr plan*, Release 1.5, before the first
        placement, and global-route overflow 0 on the derivative's layout
        (runs/compact.rst).
-     - RESULT_H1
+     - Done: tables 0 and 1 MX with 89.2 um channels, the other channels sized from their crossings (*cfr plan*, Release 1.5); global-route overflow 0 before detailed routing on C11, after one round of padding at two edges (runs/compact.rst).
    * - H2
      - With ``clk_core``'s pin at the north centre, a table port's clock pin
        and a generator's registers in the south-west of the die lie about
@@ -995,7 +995,7 @@ the table. Results name their run (runs/compact.rst).
        at ss.
      - The clock report on the derivative at every corner
        (``make own-checks-compact``).
-     - RESULT_H2
+     - Done: ``clk_core`` at x = 777.17 um, 2.77 mm from the far corners; insertion 3.262 ns and skew 0.302 ns at ss on C11, within the limits at every corner; the budget was 3.14 ns.
    * - H3
      - The requirements set the keep-out to a quarter of the outline's
        width and the starting utilization to 48%. At 2,250 um a quarter is
@@ -1010,7 +1010,7 @@ the table. Results name their run (runs/compact.rst).
      - The floorplan check with the keep-out from its parameter, and its bad
        case with a quarter-width keep-out
        (``make check-floorplan-compact-bad``).
-     - RESULT_H3
+     - Done: the floorplan check passes on C11 and reports eight faults on the quarter-width case; the abstract step refuses a 900 um parameter (``make compact-views-keepout-self-test``).
    * - H4
      - Release 1.4's own checks compare the footprint with L21's, which
        fails on any new outline and on the moved north and east pins, so the
@@ -1024,7 +1024,7 @@ the table. Results name their run (runs/compact.rst).
      - Sign-off's rebuilt east-pin check in ``signoff/cfr_compact.toml``,
        and the floorplan check's bad case with a reversed ``pd_data`` bus
        (``make check-floorplan-compact-bad``).
-     - RESULT_H4
+     - Done: the rebuilt east pins equal the committed list on C11; the reversed ``pd_data`` case gives 32 faults, one a bit.
    * - H5
      - A limit on area alone is met by a die 2,330 um wide, or by one
        taller than release 1.0's, and neither fits a smaller slot. The row
@@ -1035,7 +1035,7 @@ the table. Results name their run (runs/compact.rst).
        and 2,000 um tall, and at most 4,600,000 um2.
      - Sign-off goals on die width, height and area
        (``signoff/cfr_compact.limits.toml``).
-     - RESULT_H5
+     - Done: 2,300.00 by 1,999.20 um, 4,598,160 um2; the three goals pass in sign-off.
 
 Minor points, each taken into the plan:
 

@@ -2,10 +2,25 @@
 cfr release history
 ===================
 
-Every release of ``cfr`` up to release 1.3 is kept here, newest first, with its targets against
+Every release of ``cfr`` up to release 1.3 is kept here in full, and release 1.4's status,, newest first, with its targets against
 the results it reached, the commit and run behind each figure, and its status and open items as
 recorded at its release. The README describes the current release and how to build and test all
 of them.
+
+Release 1.4 status
+==================
+
+Release 1.4 is commit ``4a26f53``; its targets and results stay in the README as the full-size
+block. On a fresh clone of it with an empty build folder, ``make signoff`` rebuilt L21, E1, E2,
+G3, R5, R6 and the trial M1 to GDS with their seven view sets (seven view checks passed, five
+abstracts equal to release 1.0's) and gave SIGNOFF PASS for ``cfr_90``, ``cfr_eco1``,
+``cfr_eco2``, ``cfr_r14``, ``cfr_r14_90`` and ``cfr_r14_metal``, with every own check passing on
+all seven layouts and release 1.3's sweep failing on release 1.1's RTL as it must. ``cfr``
+failed there only because an extra sign-off run started beside the three of the make target took
+the memory, and the kernel killed one router process of its routing check; run again on the same
+build, ``cfr`` gave SIGNOFF PASS, and ``make signoff-earlier`` run once more on that build passed
+whole (runs/release.rst). ``signoff run --release`` passed for ``cfr_r14`` and ``cfr_r14_90`` on
+the same build.
 
 Release 1.3: port-0 writes kept through a core reset
 ====================================================

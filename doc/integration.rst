@@ -11,6 +11,43 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.5, the compact derivative
+===================================
+
+``cfr_compact`` is release 1.4's 75 MHz block in a smaller slot (*cfr plan*,
+Release 1.5: the compact derivative), run C11 (runs/compact.rst). Function,
+latency, throughput, constraints, clocks, chains and the register map are
+release 1.4's at 75 MHz. For chip integration it differs from release 1.4 in
+its outline, abstract and pin places:
+
+- The die is 2,300.00 by 1,999.20 um (4,598,160 um2) against release 1.0's
+  2,922.38 by 1,993.76 um. The keep-out for the transmit synthesizer is
+  unchanged in size and corner: the 730.595 um square at the die's south-east
+  corner with the 20 um guard on its north and west sides, free of cells,
+  signal routing and straps, and left free in the abstract.
+- The east pins (``pd_``, ``clk_dac``, ``rst_dac_n``) keep release 1.0's order,
+  layer and heights above the south edge (doc/east_pins.txt), so the
+  predistorter meets them at the same places from the south-east corner; the
+  sign-off configuration rebuilds the list and compares it.
+- The west pins (``sym_``) lie at 572.2 to 697.3 um above the south edge. On the
+  north edge ``clk_core`` is at x = 777.17 um, with ``rst_core_n``,
+  ``test_mode``, ``scan_en`` and the scan ports west of it (655.7 to 771.7 um),
+  and ``clk_reg``, ``rst_reg_n`` and the register port at 1,300.7 to
+  1,742.3 um. The pitch and layers are release 1.0's.
+- The views are in ``build/views_compact/`` (``make views-compact``): GDS, the
+  abstract ``cfr.lef``, netlists, SPEF per corner, stand-alone constraints and
+  Liberty per mode and corner, ``scan_chains.txt``, the hold report and the
+  east pin order. The abstract is the derivative's own and is not compared
+  with release 1.0's. The tester's patterns come from its own netlist and
+  chain order (8 chains of 589 to 590 flops with two lockup latches each, as
+  in release 1.4).
+- ``REVISION`` reads 0x004B_1500: ``BASE`` 0x15 marks the derivative's own
+  base layers (*cfr interface*, REVISION). A metal-only fix on the derivative
+  takes its own spare cells (37 groups, 1.25% of the standard-cell area) and
+  sets ``METAL``.
+- The power grid follows release 1.0's rules and stops at the keep-out, with
+  met5 straps as block pins.
+
 Release 1.4
 ===========
 

@@ -1338,6 +1338,161 @@ whole sign-off run and own checks.
      - no trial
      - sign-off of ``cfr_r14_metal``
 
+Release 1.5: the compact derivative
+===================================
+
+Release 1.5 is ``cfr_compact``, release 1.4's 75 MHz block in a slot of at
+most 2,300 by 2,000 um beside a smaller transmit synthesizer. Function,
+latency, throughput, constraints, port names and edges, the eight macros,
+the spare pool and the power grid's rules are release 1.4's. Releases 1.0 to
+1.4 are built and signed off as before, and release 1.4 stays the full-size
+block. The floorplan below was derived from the data flow and the macros' pin
+sides before the first placement and then adjusted on the congestion map
+(runs/compact.rst).
+
+Sources
+-------
+
+The patches in ``compact/`` are applied after ``r14/`` to a copy of release
+1.4's copy in ``build/compact/src`` (``make compact-source``). They set
+``BASE`` to 0x15 in ``cfr_revision``, in the testbench's expected
+``REVISION`` (0x004B_1500 at 75 MHz with ``METAL`` 0), in the model and in the
+model's and bridge bench's expected values. ``compact/design.json`` is the
+derivative's design file. Earlier copies are not touched.
+
+Slot, keep-out and utilization
+------------------------------
+
+The die takes the whole slot on the row and site grid, 2,300.00 by
+1,999.20 um (4,598,160 um2). The keep-out holds the transmit synthesizer, whose
+size does not follow the CFR's outline, so it stays release 1.0's square of
+730.595 um (a quarter of 2,922.38 um) in the south-east corner with the 20 um
+guard on its north and west sides (review H3). One parameter file,
+``flow/compact/keepout.json``, gives it to the floorplan generator, which
+places the hard placement blockage, the met1 to met5 obstructions and the trimmed
+rows from it; the power grid stops at the obstructions; the abstract step checks
+the obstructions against the parameter; and the floorplan check reads the
+same file. A quarter of the derivative's width would be 575 um and would leave
+about 0.2 mm2 of the synthesizer open, which the check's bad case shows.
+
+Counted as release 1.0 counts it, the standard cells with scan flops
+(0.323 mm2) and the macros (2.182 mm2) fill 62.6% of the placeable core
+(3.99 mm2, the core less the keep-out and guard), and 55.0% of the whole core.
+This follows from the slot and is reported, not held to 48%.
+
+Arrangement
+-----------
+
+A 2 KB macro in R0 has port 0's data on its south edge with its clock, select
+and write enable low on its west edge, and port 1's data and clock on its
+north edge with five address bits low on its east edge and two on its south
+edge near the east corner. Four capture buffers in one row would need 2,912 um,
+and three tables with the delay line need a full row above the keep-out, so
+the release 1.0 arrangement does not shrink. The derivative stacks three
+rows (figure in runs/compact.rst):
+
+- South, west of the guard: tables 0 and 1, both MX (review H1). Port 0 with
+  the table writes, addresses and selects faces north, where the generators 0
+  to 3 and the table write stage sit, so only the two port-1 read registers sit
+  in the 41 um band south of them. West of the guard the core leaves 1,544.7 um,
+  so the two table channels are 89.2 um each.
+- Row M, 812 um up: table 2 (R0, port 0 facing generator 4 in the datapath band
+  below it) 60 um in from the west edge, the fourth capture buffer (R0), and the
+  delay line (MX) flush east over the guard, its read port facing the
+  cancellation and FIFO in the 198 um strip between it and the guard, next to
+  the ``pd_`` pins.
+- Row N, under a 130 um register channel: capture buffers 0 to 2 (R0), port 1
+  facing the register channel and port 0 facing the band between rows M and N.
+
+The datapath band between the south tables and row M is 349 um tall and holds
+the generators, error unit and detector; the band between rows M and N holds
+the configuration registers and the shaper next to them, and the capture write
+path to the three buffers above it.
+
+Channels and crossings
+----------------------
+
+Each channel is sized from the nets that cross it, at about 2.5 vertical
+tracks per micron after the router's 20% derate (met2 at 0.46 um, met4 at
+0.92 um less the straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets that cross it
+     - width
+   * - table 0 to table 1, table 1 to the guard
+     - 32 read data, 9 address, select and clock of a port 1, and the read
+       band's scan and reset: about 45
+     - 89.2 um each
+   * - row N, capture 0 to capture 1
+     - capture 0's read address and select (10), capture 1's write address,
+       select, write enable and clock (12), clk_core's trunk, the scan and
+       test nets: about 45
+     - 60.3 um
+   * - row N, capture 1 to capture 2
+     - the bridge to the configuration registers (79), capture 3's read data
+       and address (42), capture 1 and 2's address and select pins (22),
+       resets and clk_reg: about 150
+     - 181.2 um
+   * - row M, table 2 to capture 3
+     - the shaper and detector to the error unit and generators (about 240),
+       configuration of generator 4
+     - 269.1 um, cells allowed
+   * - row M, capture 3 to the delay line
+     - capture 3's port-0 address and select, the delay line's write port (45)
+     - 115.5 um
+   * - register channel
+     - 80 register pins, three capture read ports (96 data, 30 address and
+       select), the read multiplexer
+     - 130.0 um band
+
+The register pins stand over the wide channel of row N, so the bridge's nets
+to the configuration registers take that channel and the narrow one keeps to
+the macros' own pins. Channels up to 200 um carry wires only, outside the
+200 um address zone at the end of each macro where the side address pins are
+(the top of a channel beside an MX macro, the bottom beside an R0 one) and
+the 40 um mouth. The first layouts overflowed by one or two tracks only along
+macro edges and at macro corners, where the macro rings and pins leave fewer
+tracks, so cells are also kept off a 16 um ring around every macro, a 30 um
+square around every macro corner and the north mouths of the row N channels
+(runs/compact.rst).
+
+Pins and clock reach
+--------------------
+
+The ``sym_`` pins are on the west edge, centred on the datapath band. The
+``pd_`` pins, ``clk_dac`` and ``rst_dac_n`` are on the east edge in release
+1.0's order and at release 1.0's heights above the south edge (doc/east_pins.txt,
+756.5 to 941.5 um), which the unchanged keep-out allows (review H4). The
+register port, ``clk_reg`` and ``rst_reg_n`` are on the north edge over row N's
+wide channel, and ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en`` and the
+scan ports west of them.
+
+``clk_core`` enters the north edge at the point whose longest Manhattan reach
+to the far sink corners is least (review H2): the south-west and south-east
+corners of the table band and the east end of the strip over the guard are
+all 2.77 mm away at x = 777.2 um. The plan's budget scales the trunk's 1.5 ns
+for 2.7 mm to 1.54 ns, which with 0.3 ns at the pin, 0.5 ns through the gate and
+0.8 ns in the leaves gives 3.14 ns at ss against the 3.5 ns limit. The clock
+report measures it on the layout.
+
+Checks
+------
+
+The floorplan check (``make check-floorplan-compact``) reads the keep-out from
+its parameter, lists every pin by edge and order, holds the east pins to
+doc/east_pins.txt, reports the utilization and holds the macros to the generic
+rules (R0 or MX, grid, 60 um channels, top edges on the 6.9 um pitch, a tapped
+band of 14 um or more at a core edge) in place of release 1.0's arrangement.
+Its bad cases (``make check-floorplan-compact-bad``) must each fail: a
+quarter-width keep-out, a reversed ``pd_data`` bus, intruders in the keep-out
+and faulty macros. The footprint comparison with L21 is dropped, since a new
+outline cannot pass it (review H4). The revision tie check expects ``BASE``
+0x15, and ``make compact-metal-check`` runs the metal trial's stage on the
+derivative's routed layout, since its 24 ties are placed anew.
+
 Macro clock gating (set aside)
 ==============================
 

@@ -10,7 +10,10 @@ N_CPG = 4 (27,547 cells), L10 onwards N_CPG = 5 (28,712 cells, eight macros), an
 capture fix of commit ``070840c`` (28,856 cells by sign-off's count). G1 and G2 are the 90 MHz
 grade of release 1.2 and G3a, G3b and G3 that of release 1.3, timed at 11.111 ns. E1 and E2 are
 the ECOs of releases 1.1 and 1.3. R1 to R6 are release 1.4's layouts of both grades, Q1 to Q5 its
-trials to global routing, and M1 its metal-only trial (runs/r14.rst).
+trials to global routing, and M1 its metal-only trial (runs/r14.rst). C1 to C10 are the compact
+derivative of release 1.5 (runs/compact.rst); C2 to C8 group its trials, each over up to three
+placement draws. Peak memory counts every process of a run together and was recorded from
+release 1.5 on, with the wall time; earlier rows say not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +27,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - DRC
      - area (um2)
      - record
+     - peak memory / time
    * - S1
      - synthesis, N_CPG 3, 4, 5
      - +0.03, +0.04, +0.02 (estimate)
@@ -33,6 +37,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - 264,655 / 278,178 / 290,928 cells only
      - synth_ncpg.rst
+     - not recorded
    * - L2
      - placement
      - +0.943
@@ -42,6 +47,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - 2,252,000
      - placement.rst
+     - not recorded
    * - L3
      - clock tree, trunk
      - n/a
@@ -51,6 +57,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - n/a
      - clock_tree.rst
+     - not recorded
    * - L4
      - GDS, trunk with tap buffers and padding
      - +1.39 (6r)
@@ -60,6 +67,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,314,108
      - clock_tree.rst
+     - not recorded
    * - L5s
      - final, tree builder
      - +1.68 (6r)
@@ -69,6 +77,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - clock_tree.rst
+     - not recorded
    * - L8
      - GDS, trunk without tap buffers
      - +0.687
@@ -78,6 +87,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,294,813
      - clock_tree.rst
+     - not recorded
    * - L10
      - GDS, N_CPG 5, pulse row R0, trunk
      - +1.78
@@ -87,6 +97,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - macro_row.rst
+     - not recorded
    * - L11
      - route, pulse row MX, trunk
      - +1.10 (6r)
@@ -96,6 +107,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - macro_row.rst
+     - not recorded
    * - L12
      - GDS, MX, tree builder
      - +1.04
@@ -105,6 +117,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - macro_row.rst
+     - not recorded
    * - L13
      - GDS, sym_ pins moved, repair after global route
      - +0.675
@@ -114,6 +127,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,594,339
      - macro_row.rst
+     - not recorded
    * - L15
      - GDS, scan-mode hold repair, chain order, port buffers
      - +0.902
@@ -123,6 +137,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - scan_timing.rst
+     - not recorded
    * - L16
      - GDS, every chain ends in clk_core
      - n/a
@@ -132,6 +147,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - signoff.rst
+     - not recorded
    * - L17
      - GDS, clock-reach blockages removed; whole sign-off PASS
      - +1.270 (placed +0.527)
@@ -141,6 +157,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,557,729 (375,247 cells)
      - signoff.rst
+     - not recorded
    * - L18
      - GDS, east channel 120 um, clock-buffer tree, 0.3 ns skew bound
      - +1.08 (6r)
@@ -150,6 +167,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - congestion.rst
+     - not recorded
    * - L18b to L18g45
      - GDS, tree settings and placement density, one at a time
      - +0.32 to +1.62 (6r)
@@ -159,6 +177,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - congestion.rst
+     - not recorded
    * - L19, L19r
      - GDS, pulse-row channels 80 um, east channel 100 um; L19r with R0 tables
      - +1.53, +1.36 (6r)
@@ -168,6 +187,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - congestion.rst
+     - not recorded
    * - L20
      - GDS, channel mouths blocked; whole sign-off, timing and decks passed
      - +0.94 (6r); sign-off +1.108
@@ -177,6 +197,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,553,011 (370,530 cells)
      - signoff.rst
+     - not recorded
    * - L21
      - GDS, capture fix, delay line MX; whole sign-off PASS
      - +1.60 (6r); sign-off +1.703
@@ -186,6 +207,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,562,561 (380,080 cells)
      - signoff.rst, congestion.rst
+     - not recorded
    * - L21w
      - GDS, pulse-row channels 100 um, east channel 80 um (not adopted)
      - -0.04 (6r)
@@ -195,6 +217,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 1
      - n/a
      - congestion.rst
+     - not recorded
    * - E1
      - release 1.1 ECO on L21: 300 cells added, 71 removed, none moved; GDS, whole sign-off
      - sign-off +1.702
@@ -204,6 +227,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,564,382 (381,900 cells)
      - eco1.rst
+     - not recorded
    * - G1
      - release 1.2 (90 MHz) from release 1.1's RTL: synthesis at 11.111 ns, medium effort,
        release 1.0's floorplan script; GDS
@@ -214,6 +238,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,627,091 (6r)
      - grade90.rst
+     - not recorded
    * - G2
      - as G1, synthesis at high effort (29,570 cells); GDS, whole sign-off
      - +0.99 (6r); sign-off +1.119
@@ -223,6 +248,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,568,407 (385,925 cells)
      - grade90.rst
+     - not recorded
    * - G3a
      - release 1.3's RTL at 11.111 ns with G2's script and settings; GDS, whole sign-off FAIL
        (slew behind test_mode)
@@ -233,6 +259,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,566,766 (384,285 cells)
      - grade90.rst
+     - not recorded
    * - G3b
      - as G3a, test_mode's case lifted for the last design repair; every sign-off group passes,
        flag ordering margin -0.085 ns at tt
@@ -243,6 +270,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,566,766 (384,285 cells)
      - grade90.rst
+     - not recorded
    * - E2
      - release 1.3 ECO on E1: 270 cells added, 101 removed, none moved; GDS, whole sign-off PASS
      - sign-off +1.680
@@ -252,6 +280,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,566,868 (384,387 cells)
      - eco2.rst
+     - not recorded
    * - G3
      - as G3b with the flag at the reset synchronizer (commit ``eb085ff``); GDS, whole sign-off
        PASS, ordering margin +0.620 ns at ff
@@ -262,6 +291,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 2,575,611 (393,130 cells)
      - grade90.rst
+     - not recorded
    * - Q1
      - global route, G3's netlist with soft blockages in the pulse channels' middles and at the keep-out corner (90 MHz, 4 threads)
      - n/a
@@ -271,6 +301,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - n/a
      - r14.rst
+     - not recorded
    * - R1
      - GDS, release 1.4's netlist at 90 MHz with Q1's blockages, no spares
      - +0.51 (6r)
@@ -280,6 +311,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - r14.rst
+     - not recorded
    * - Q2
      - global route, R1 with one site of padding in the register channel
      - n/a
@@ -289,6 +321,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - n/a
      - r14.rst
+     - not recorded
    * - Q3
      - global route, R1 with two sites of padding
      - n/a
@@ -298,6 +331,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - n/a
      - r14.rst
+     - not recorded
    * - R2
      - GDS, release 1.4's netlist at 75 MHz with Q2's settings
      - +1.77 (6r)
@@ -307,6 +341,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 1 (met1 spacing at the keep-out edge)
      - n/a
      - r14.rst
+     - not recorded
    * - Q4, Q5
      - global route, soft blockage over the strip between the keep-out and the delay line, 75 and 90 MHz
      - n/a
@@ -316,6 +351,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - n/a
      - n/a
      - r14.rst
+     - not recorded
    * - R3, R4
      - GDS, Q4's settings, no spares, 75 and 90 MHz
      - +1.48, +0.44 (6r)
@@ -325,6 +361,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - n/a
      - r14.rst
+     - not recorded
    * - R5
      - GDS with 38 spare groups, 75 MHz; whole sign-off PASS; release 1.4's 75 MHz layout
      - sign-off +1.531
@@ -334,6 +371,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 382,232 cells
      - r14.rst
+     - not recorded
    * - R6
      - GDS with 39 spare groups, 90 MHz; whole sign-off PASS; release 1.4's 90 MHz layout
      - sign-off +0.558
@@ -343,6 +381,7 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - 395,350 cells
      - r14.rst
+     - not recorded
    * - M1
      - metal-only trial on R5: METAL bit 0 moved to the tie's high output, one net rerouted; whole sign-off PASS
      - sign-off +1.531
@@ -352,3 +391,54 @@ trials to global routing, and M1 its metal-only trial (runs/r14.rst).
      - 0
      - as R5
      - r14.rst
+     - not recorded
+   * - C1
+     - GDS, compact derivative, first floorplan of the plan
+     - +1.73 (6r)
+     - 0
+     - n/a
+     - 11 / 16
+     - 0
+     - n/a
+     - compact.rst
+     - not recorded / 1.5 min
+   * - C2 to C8
+     - GDS, 47 trials of the floorplan over up to three placement draws, four threads
+     - -0.05 to +1.81 (6r)
+     - 0
+     - n/a
+     - 0 to 1,012 after the hold repair; C8: 0 / 2
+     - 0 to 3
+     - n/a
+     - compact.rst
+     - not recorded / 2 to 4 min, three side by side
+   * - C9
+     - detailed routing, C8 with a full timed global route first; stopped by its overflow check
+     - n/a
+     - n/a
+     - n/a
+     - 0 / 2, 1 after the new global route
+     - n/a
+     - n/a
+     - compact.rst
+     - not recorded / 1.5 min
+   * - C10
+     - GDS, untimed full global route before detailed routing; sign-off FAIL (output hold at ff, -0.060), spare report FAIL (216.1 um)
+     - sign-off +1.391
+     - 0
+     - -0.060 (sign-off)
+     - 0 / 2, 0 after the new global route
+     - 0
+     - 384,290 cells
+     - compact.rst
+     - layout 1.3 GiB / 1.6 min (eight threads); sign-off 13.7 GiB / 31.8 min
+   * - C11
+     - GDS, C10 with the edge spares put back, clk_dac hold repaired again and one round of padding before detailed routing; release 1.5's layout
+     - +1.10 (6r)
+     - 0
+     - n/a / 102 more
+     - 0 / 2, 2 then 0 after the new global routes
+     - 0
+     - n/a
+     - compact.rst
+     - layout 1.6 min (eight threads)
