@@ -1459,6 +1459,16 @@ tracks, so cells are also kept off a 16 um ring around every macro, a 30 um
 square around every macro corner and the north mouths of the row N channels
 (runs/compact.rst).
 
+Three steps of the derivative's flow follow from its first layouts. The spares
+for the port-0 pins on the west core edge, which lie 140 to 190 um from the
+nearest row, are put back where they were packed after legalization, inside
+the rings. The clk_dac paths are repaired for hold once more before detailed
+routing with 0.25 ns more uncertainty, since sign-off's mean-arrival reference
+for the ``pd_`` outputs differs from the flow's by up to 0.16 ns at ff. Every
+net is then routed again globally, and where an edge is still over, the cells
+beside it are padded and legalized again, up to three times; the stage stops
+if overflow is left.
+
 Pins and clock reach
 --------------------
 

@@ -29,6 +29,21 @@ cfr_90,setup_slack_ns,0.977549
 cfr_90,synth_cells,30578
 cfr_90,timed_endpoints,41649
 cfr_90,wire_length_um,1.95613e+06
+cfr_compact,bench_latency_cycles,69
+cfr_compact,bench_throughput_pct,100
+cfr_compact,cell_area_um2,382038
+cfr_compact,core_area_um2,4.55484e+06
+cfr_compact,die_area_um2,4.59816e+06
+cfr_compact,excepted_endpoints,280
+cfr_compact,exceptions,15
+cfr_compact,hold_slack_ns,0.098522
+cfr_compact,max_delays_ns,13.333
+cfr_compact,period_ns,13.333
+cfr_compact,power_mw,92.4107
+cfr_compact,setup_slack_ns,1.21952
+cfr_compact,synth_cells,28912
+cfr_compact,timed_endpoints,41649
+cfr_compact,wire_length_um,1.90108e+06
 cfr_eco1,bench_latency_cycles,69
 cfr_eco1,bench_throughput_pct,100
 cfr_eco1,cell_area_um2,381900
