@@ -69,10 +69,10 @@ early: $(EARLY_DESIGN)
 # from it and starts at once. One whole sign-off run peaks at 13.7 GiB (runs/table.rst), so three
 # lanes run side by side on the 48 GiB machine while the foreground builds the other layouts and
 # their views one after the other, each lane starting a run once its views are built: the compact
-# derivative with its own checks and then release 1.4's 75 MHz grade; release 1.0, 1.1 and 1.3
-# with the earlier releases' own checks; the 90 MHz grade of release 1.3, release 1.4's 90 MHz
-# grade and the metal trial with release 1.4's own checks. Own checks that share a folder stay in
-# one lane. Each run's peak memory and time go to build/signoff/peak_memory.txt.
+# derivative and then release 1.4's 75 MHz grade, with the own checks of both grades; release 1.0,
+# 1.1 and 1.3 with the earlier releases' own checks; the 90 MHz grade of release 1.3, release
+# 1.4's 90 MHz grade and the metal trial. Own checks follow their run, and those that share a
+# folder stay in one lane. Each run's peak memory and time go to build/signoff/peak_memory.txt.
 SIGNOFF_PEAK := build/signoff/peak_memory.txt
 SIGNOFF_READY := build/signoff/ready
 
@@ -98,23 +98,21 @@ signoff:
 	{ $(MAKE) --no-print-directory views-compact && { $(call signoff_one,$(COMPACT_SIGNOFF_CONFIG)); } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
 	  { $(call signoff_wait,views-r14) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_75)); }; } || status=1; \
+	  $(MAKE) --no-print-directory own-checks-r14 || status=1; \
+	  { $(call signoff_wait,views-r14-90) && $(MAKE) --no-print-directory own-checks-r14-90; } || status=1; \
 	  exit $$status; } > build/signoff-lane-compact.log 2>&1 & lane_compact=$$!; \
 	{ { $(call signoff_wait,views) && { $(call signoff_one,$(SIGNOFF_CONFIG)); }; } || status=1; \
-	  { $(call signoff_wait,views-eco1) && { $(call signoff_one,$(ECO_SIGNOFF_CONFIG)); }; } || status=1; \
-	  { $(call signoff_wait,views-eco2) && { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); }; } || status=1; \
-	  { $(call signoff_wait,views-grade90); } || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  { $(call signoff_wait,views-eco1) && { $(call signoff_one,$(ECO_SIGNOFF_CONFIG)); }; } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	  { $(call signoff_wait,views-eco2) && { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); }; } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco2 || status=1; \
-	  $(MAKE) --no-print-directory own-checks-grade90 || status=1; \
+	  { $(call signoff_wait,views-grade90) && $(MAKE) --no-print-directory own-checks-grade90; } || status=1; \
 	  $(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
 	  exit $$status; } > build/signoff-lane-earlier.log 2>&1 & lane_earlier=$$!; \
 	{ { $(call signoff_wait,views-grade90) && { $(call signoff_one,$(GRADE90_SIGNOFF_CONFIG)); }; } || status=1; \
 	  { $(call signoff_wait,views-r14-90) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_90)); }; } || status=1; \
 	  { $(call signoff_wait,views-r14-metal) && { $(call signoff_one,$(R14_METAL_SIGNOFF_CONFIG)); }; } || status=1; \
-	  { $(call signoff_wait,views-r14); } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-r14 || status=1; \
-	  $(MAKE) --no-print-directory own-checks-r14-90 || status=1; \
 	  $(MAKE) --no-print-directory own-checks-r14-metal || status=1; \
 	  exit $$status; } > build/signoff-lane-grades.log 2>&1 & lane_grades=$$!; \
 	$(call signoff_build,views); \
