@@ -195,3 +195,30 @@ right after packing instead, and the check had stopped the stage on four trials
 of these changes without the padding. C11 is the derivative's layout (doc/layout_compact.png,
 and runs/congestion_compact.png for the map after the scan-mode hold repair,
 before the last global route).
+
+Derivation against the layout
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derived in the plan
+     - C11
+   * - utilization of the placeable core, synthesized / placed
+     - 62.6% (about 63% expected at 4.6 mm2)
+     - 62.7% / 64.6% (floorplan check)
+   * - clk_core reach and insertion at ss
+     - 2.77 mm, 3.14 ns budget
+     - 3.262 ns, skew 0.302 ns (clock report)
+   * - global-route overflow before detailed routing
+     - 0, channels sized from their crossings
+     - 16 on C1; 2 after the scan-mode hold repair on C11, 0 after the last global route
+   * - register channel
+     - 130 um for 80 pins and three read ports
+     - no overflow there on C11 (release 1.4's R5: 32 tracks)
+
+The channels held what the derivation gave them; the overflow came from macro
+corners and from the two mouths of row N, which the derivation did not count,
+and from buffers added after global routing.
+
