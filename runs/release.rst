@@ -1,3 +1,72 @@
+Release 1.5
+===========
+
+Release 1.5 was rebuilt from commit ``cf717be`` on a fresh clone with an empty build folder, at
+the default thread counts (8 for the layouts, 4 for each sign-off run and the views). Later
+commits change documents only.
+
+``make signoff`` built the source copies, then ran three lanes beside the foreground. The
+foreground built release 1.0's synthesis, L21 and its views, then the views of E1, G3, R5, R6,
+E2 and M1 with their layouts, one after the other. The first lane built the compact derivative
+C11 and its views at once and ran ``cfr_compact`` with its own checks, then ``cfr_r14`` and the
+own checks of both release 1.4 grades. The second ran ``cfr``, ``cfr_eco1`` and ``cfr_eco2``,
+each followed by its own checks, then the 90 MHz grade's own checks and release 1.3's sweep on
+release 1.1's RTL. The third ran ``cfr_90``, ``cfr_r14_90`` and ``cfr_r14_metal`` with the
+trial's own checks. C11 came out byte for byte as in the working checkout (the same routed DEF),
+and so did its floorplan steps::
+
+    [INFO FLW-0124] 48 edge spares back beside their packed places
+    [INFO FLW-0125] round 1: 2 gcell edges overflow, 19 cells near them padded
+    [INFO FLW-0121] global routes rebuilt with no overflow before detailed routing
+
+Every configuration gave SIGNOFF PASS and every own check passed on all eight layouts::
+
+    SIGNOFF PASS cfr_compact: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14_90: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS cfr_r14_metal: 31 passed; not applicable: lock, levels, faults
+    VIEW CHECK PASS                        (each of the eight view sets)
+    ABSTRACT KEEP-OUT SELF-TEST PASS: a 900 um keep-out parameter is refused   (C11)
+    XCHECK PASS, SCAN PASS, CLOCK PASS, HOLD PASS, SRAM SLEW PASS   (on each layout)
+    RESET ORDER PASS                       (E2, G3, R5, R6, M1, C11; self-test on each)
+    REVISION TIES PASS, SPARES PASS        (R5, R6, M1, C11; 0x004B1500 on C11)
+    METAL TRIAL PASS: bit 0 moved on the derivative's routed layout, no cell changed, 0 routing violations
+    COMPACT FLOORPLAN SELF-TEST PASS: every planted fault is found and the clean layout passes
+    check_floorplan: 0 faults (E1, E2, G3, R5, R6, C11); check_footprint: 0 differences (G3, R5, R6)
+    reset sweep: release 1.1 fails in the sweep, as expected
+
+``make signoff`` took 155 minutes and exited 0. The record group of each configuration
+compared its figures with runs/signoff.csv and passed. On the same build, into its own folder,
+beside the last runs::
+
+    signoff run signoff/cfr_compact.toml --release   (35 minutes)
+    SIGNOFF PASS cfr_compact: 30 passed; not applicable: lock, frozen, levels, faults
+
+Peak memory and wall time of each sign-off run, every process of the run counted together
+(``build/signoff/peak_memory.txt``)::
+
+    cfr_compact       11.5 GiB   30.2 min
+    cfr               16.2 GiB   38.0 min
+    cfr_90            15.5 GiB   39.0 min
+    cfr_r14           18.7 GiB   37.6 min
+    cfr_eco1          15.4 GiB   40.6 min
+    cfr_r14_90        17.6 GiB   39.1 min
+    cfr_eco2          16.4 GiB   42.3 min
+    cfr_r14_metal     18.6 GiB   38.3 min
+
+Free memory fell to 2 GiB once, at 05:53, while three whole runs and a view set's slack run ran
+side by side; no process was killed. A 12 GiB swap file was then added to the machine for the
+rest of the run as a guard, and at most 164 KiB of it was used. A watchdog that would have paused
+a view set's slack run below 4 GiB free never acted.
+
+The clone lies outside the folder that holds the specification's lock, so the lock check had
+nothing to compare there (N/A). ``signoff lock`` in the working checkout passed on the same
+commit (LOCK PASS).
+
 Release 1.4
 ===========
 

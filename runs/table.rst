@@ -442,3 +442,61 @@ release 1.5 on, with the wall time; earlier rows say not recorded.
      - n/a
      - compact.rst
      - layout 1.6 min (eight threads)
+
+Sign-off runs
+-------------
+
+Peak memory of every process of a whole sign-off run together, and its wall time, at four
+threads. Three ran side by side in the release run, so its times are longer than a run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - peak memory
+     - time
+   * - cfr_compact
+     - C10, working checkout, beside view builds
+     - 13.7 GiB
+     - 31.8 min
+   * - cfr_compact
+     - C11 with --record, working checkout, beside view builds
+     - 13.0 GiB
+     - 33.5 min
+   * - cfr_compact, slack group only
+     - C11's view set
+     - 5.7 GiB
+     - 2.9 min
+   * - cfr_compact
+     - release 1.5's release run (cf717be)
+     - 11.5 GiB
+     - 30.2 min
+   * - cfr
+     - release 1.5's release run (cf717be)
+     - 16.2 GiB
+     - 38.0 min
+   * - cfr_90
+     - release 1.5's release run (cf717be)
+     - 15.5 GiB
+     - 39.0 min
+   * - cfr_r14
+     - release 1.5's release run (cf717be)
+     - 18.7 GiB
+     - 37.6 min
+   * - cfr_eco1
+     - release 1.5's release run (cf717be)
+     - 15.4 GiB
+     - 40.6 min
+   * - cfr_r14_90
+     - release 1.5's release run (cf717be)
+     - 17.6 GiB
+     - 39.1 min
+   * - cfr_eco2
+     - release 1.5's release run (cf717be)
+     - 16.4 GiB
+     - 42.3 min
+   * - cfr_r14_metal
+     - release 1.5's release run (cf717be)
+     - 18.6 GiB
+     - 38.3 min
