@@ -8,7 +8,7 @@ ECO2_SIGNOFF_CONFIG := signoff/cfr_eco2.toml
 SIGNOFF_THREADS ?= 4
 EARLY_DESIGN ?= build/synth/cfr.v
 
-.PHONY: all synth equiv early bench bench-eco1 bench-eco2 signoff signoff-earlier
+.PHONY: all synth equiv early bench bench-eco1 bench-eco2 signoff signoff-earlier signoff-estimate signoff-one
 .DEFAULT_GOAL := all
 
 # SYNTHESIS, LAYOUT AND SIMULATION
@@ -64,70 +64,31 @@ early: $(EARLY_DESIGN)
 
 
 # SIGN-OFF
-# The command and the own checks both run, and a miss of either fails the target. The routed L21
-# layout is the shared first stage of releases 1.0 to 1.4; the compact derivative needs nothing
-# from it and starts at once. One whole sign-off run peaks at 13.7 GiB (runs/table.rst), so three
-# lanes run side by side on the 48 GiB machine while the foreground builds the other layouts and
-# their views one after the other, each lane starting a run once its views are built: the compact
-# derivative and then release 1.4's 75 MHz grade, with the own checks of both grades; release 1.0,
-# 1.1 and 1.3 with the earlier releases' own checks; the 90 MHz grade of release 1.3, release
-# 1.4's 90 MHz grade and the metal trial. Own checks follow their run, and those that share a
-# folder stay in one lane. Each run's peak memory and time go to build/signoff/peak_memory.txt.
+# The command and the own checks both run, and a miss of either fails the target. The jobs, what
+# each waits for, and their recorded peak memory and time are in mk/signoff_jobs.txt. Jobs run side
+# by side only while the recorded peaks of the running ones leave a fifth of the memory free, so
+# at most two whole sign-off runs go together, with view builds and own checks beside them where
+# they fit. The queue prints its estimate of the whole before it starts, and each job's measured
+# peak memory and time go to build/signoff/peak_memory.txt.
 SIGNOFF_PEAK := build/signoff/peak_memory.txt
-SIGNOFF_READY := build/signoff/ready
-
-# $(call signoff_one,configuration): one sign-off run with its peak memory and time recorded
-signoff_one = name=$$(basename $(1) .toml); \
-	signoff run $(1) -j $(SIGNOFF_THREADS) > build/signoff/$$name.log 2>&1 & run=$$!; \
-	$(CHECK_PYTHON) scripts/peak_memory.py --pid $$run --name $$name --out $(SIGNOFF_PEAK); \
-	wait $$run; result=$$?; grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/$$name.log; \
-	test $$result -eq 0
-
-# $(call signoff_wait,views): a lane waits until the foreground has built those views
-signoff_wait = while [ ! -e $(SIGNOFF_READY)-$(1) ]; do sleep 20; done; grep -q '^built' $(SIGNOFF_READY)-$(1)
-
-# $(call signoff_build,views): the foreground builds views and tells the lanes
-signoff_build = if $(MAKE) --no-print-directory $(1); then echo built > $(SIGNOFF_READY)-$(1); \
-	else echo failed > $(SIGNOFF_READY)-$(1); status=1; fi
+SIGNOFF_QUEUE = $(CHECK_PYTHON) scripts/signoff_queue.py --jobs mk/signoff_jobs.txt --logs build/signoff/queue \
+	--peaks $(SIGNOFF_PEAK)
 
 signoff:
 	mkdir -p build/signoff
-	rm -f $(SIGNOFF_PEAK) $(SIGNOFF_READY)-*
-	$(MAKE) --no-print-directory compact-source
-	status=0; \
-	{ $(MAKE) --no-print-directory views-compact && { $(call signoff_one,$(COMPACT_SIGNOFF_CONFIG)); } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
-	  { $(call signoff_wait,views-r14) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_75)); }; } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-r14 || status=1; \
-	  { $(call signoff_wait,views-r14-90) && $(MAKE) --no-print-directory own-checks-r14-90; } || status=1; \
-	  exit $$status; } > build/signoff-lane-compact.log 2>&1 & lane_compact=$$!; \
-	{ { $(call signoff_wait,views) && { $(call signoff_one,$(SIGNOFF_CONFIG)); }; } || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  { $(call signoff_wait,views-eco1) && { $(call signoff_one,$(ECO_SIGNOFF_CONFIG)); }; } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	  { $(call signoff_wait,views-eco2) && { $(call signoff_one,$(ECO2_SIGNOFF_CONFIG)); }; } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-eco2 || status=1; \
-	  { $(call signoff_wait,views-grade90) && $(MAKE) --no-print-directory own-checks-grade90; } || status=1; \
-	  $(MAKE) --no-print-directory check-reset-sweep-release11 || status=1; \
-	  exit $$status; } > build/signoff-lane-earlier.log 2>&1 & lane_earlier=$$!; \
-	{ { $(call signoff_wait,views-grade90) && { $(call signoff_one,$(GRADE90_SIGNOFF_CONFIG)); }; } || status=1; \
-	  { $(call signoff_wait,views-r14-90) && { $(call signoff_one,$(R14_SIGNOFF_CONFIG_90)); }; } || status=1; \
-	  { $(call signoff_wait,views-r14-metal) && { $(call signoff_one,$(R14_METAL_SIGNOFF_CONFIG)); }; } || status=1; \
-	  $(MAKE) --no-print-directory own-checks-r14-metal || status=1; \
-	  exit $$status; } > build/signoff-lane-grades.log 2>&1 & lane_grades=$$!; \
-	$(call signoff_build,views); \
-	$(call signoff_build,views-eco1); \
-	$(call signoff_build,views-grade90); \
-	$(call signoff_build,views-r14); \
-	$(call signoff_build,views-r14-90); \
-	$(call signoff_build,views-eco2); \
-	$(call signoff_build,views-r14-metal); \
-	wait $$lane_compact || status=1; \
-	wait $$lane_earlier || status=1; \
-	wait $$lane_grades || status=1; \
-	tail -n 30 build/signoff-lane-compact.log build/signoff-lane-earlier.log build/signoff-lane-grades.log; \
-	cat $(SIGNOFF_PEAK); \
-	exit $$status
+	rm -rf $(SIGNOFF_PEAK) build/signoff/queue
+	$(SIGNOFF_QUEUE)
+
+signoff-estimate:
+	$(SIGNOFF_QUEUE) --estimate
+
+# One whole sign-off run; only SIGNOFF PASS passes.
+signoff-one:
+	mkdir -p build/signoff
+	name=$$(basename $(SIGNOFF_ONE) .toml); \
+	signoff run $(SIGNOFF_ONE) -j $(SIGNOFF_THREADS) > build/signoff/$$name.log 2>&1; result=$$?; \
+	grep -h -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff/$$name.log; \
+	test $$result -eq 0 && tail -n 1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS'
 
 # Release 1.1's run starts when release 1.0's ends, and ECO 2's when the grade's ends. Release
 # 1.3's bench must also fail on release 1.1's RTL, in its reset sweep alone.
