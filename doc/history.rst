@@ -2,16 +2,354 @@
 cfr release history
 ===================
 
-Every release of ``cfr`` up to release 1.3 is kept here in full, and release 1.4's status,, newest first, with its targets against
+Every release of ``cfr`` up to release 1.5 is kept here in full, newest first, with its targets against
 the results it reached, the commit and run behind each figure, and its status and open items as
 recorded at its release. The README describes the current release and how to build and test all
 of them.
 
-Release 1.4 status
-==================
+Release 1.5: the compact derivative
+===================================
 
-Release 1.4 is commit ``4a26f53``; its targets and results stay in the README as the full-size
-block. On a fresh clone of it with an empty build folder, ``make signoff`` rebuilt L21, E1, E2,
+Release 1.5 is ``cfr_compact``, a derivative of release 1.4's 75 MHz block for a slot of at most
+2,300 by 2,000 um beside a smaller transmit synthesizer (*cfr plan*, Release 1.5: the compact
+derivative). Function, latency, pins and their edges, the eight macros and the spare pool are
+release 1.4's. It has a floorplan of its own, designed from the data flow and the macros' pin
+sides, with release 1.0's keep-out, and ``REVISION`` reads ``BASE`` 0x15. The picture is run C11.
+
+.. image:: layout_compact.png
+   :width: 640
+
+Targets and results, release 1.5
+--------------------------------
+
+The figures come from layout run C11 (runs/compact.rst), made by the flow of commit ``d7889c6``,
+its whole sign-off run with ``--record`` and the own checks on it (``make own-checks-compact``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - ``cfr_compact`` (C11)
+     - from
+   * - die width, height, area
+     - <= 2,300 um, <= 2,000 um, <= 4,600,000 um2
+     - 2,300.00 um, 1,999.20 um, 4,598,160 um2
+     - sign-off goals
+   * - keep-out: release 1.0's 730.595 um square and 20 um guard, from one parameter
+     - free of cells, routing and straps; abstract leaves it free
+     - free; a quarter-width keep-out fails the floorplan check
+     - floorplan check, abstract step
+   * - east pins: release 1.0's order and heights
+     - equal to doc/east_pins.txt
+     - equal; a reversed ``pd_data`` fails the floorplan check
+     - sign-off rebuilt, floorplan check
+   * - global-route overflow before detailed routing
+     - 0
+     - 0 (one round of padding at two edges)
+     - global route (FLW-0121)
+   * - clk_core period
+     - 13.333 ns
+     - 13.333 ns
+     - sign-off goals
+   * - setup slack, 3 modes, ss/tt/ff, 5% OCV
+     - >= 0
+     - +1.220 ns (func, ss)
+     - sign-off
+   * - hold slack, 3 modes, ss/tt/ff
+     - >= 0
+     - +0.099 ns (func, ff)
+     - sign-off
+   * - hold buffers, all modes, by mode, corner and cause
+     - < 8% of cell area
+     - 428, 0.89%
+     - hold report
+   * - clk_core skew / insertion at ss (reach 2.77 mm, budget 3.14 ns)
+     - <= 0.6 / 3.5 ns
+     - 0.302 / 3.262 ns
+     - clock report
+   * - clk_dac, clk_reg skew / insertion at ss
+     - <= 0.6 / 3.0, 0.6 / 3.5 ns
+     - 0.009 / 1.106, 0.111 / 1.287 ns
+     - clock report
+   * - clock-pin slew
+     - <= 150 ps
+     - 116.6 ps at tt
+     - sign-off
+   * - SRAM input slew, every corner
+     - <= 0.25 ns (the plan's)
+     - 0.178 ns at ss
+     - SRAM slew report
+   * - late reset flag ordering margin, ss / tt / ff
+     - >= 0 (the plan's)
+     - +3.189 / +1.698 / +1.074 ns
+     - ordering check
+   * - ``REVISION`` in RTL and netlists; bits on their own tie cells
+     - 0x004B_1500; 24 of 24
+     - passes; 24 of 24
+     - sign-off bench and gatesim, revision tie check
+   * - spare cells: groups, area; farthest register / port-0 pin from a type
+     - <= 2%; <= 200 um
+     - 37 groups, 592 cells, 1.25%; 178.7 / 196.6 um
+     - spare report
+   * - metal trial on C11 (``METAL`` bit 0)
+     - no cell changed, rerouted net clean
+     - 0 cells changed, 0 violations, ``REVISION`` 0x004B_1501
+     - ``make compact-metal-check``
+   * - power at the bench workload; static IR drop
+     - reported; <= 3%
+     - 92.4 mW; 0.044%
+     - sign-off (SRAMs estimated)
+   * - throughput, latency
+     - >= 99.9%, <= 80 cycles
+     - 100%, 69 cycles
+     - sign-off bench
+   * - utilization of the placeable core / whole core, synthesized
+     - derived, reported
+     - 62.6% / 55.0%
+     - floorplan generator and check
+   * - scan chains
+     - 8, within 5%
+     - 8 of 589 to 590, 2 lockup latches
+     - scan shift, floorplan check
+   * - DRC, LVS, antennas
+     - clean
+     - clean (0 DRC, 0 opens, 0 shorts, 0 antenna nets)
+     - sign-off
+   * - equivalence, four-state check
+     - proved; no unknown after reset
+     - proved; passes with its planted fault
+     - sign-off, ``make compact-equiv``, ``make xcheck-compact``
+   * - hand-off port slacks from the views alone, 3 modes at 3 corners
+     - within 5 ps of sign-off
+     - 4,633 of 4,633
+     - view check
+   * - coverage, lines / branches; mutants
+     - >= 90%; >= 26 of 30
+     - 100% / 98.9%; 29 of 30 (control 20 of 20)
+     - sign-off
+
+Release 1.5 status
+------------------
+
+Release 1.5 is commit ``cf717be``. On a fresh clone of it with an empty build folder, ``make
+signoff`` rebuilt all eight layouts (L21, E1, E2, G3, R5, R6, the trial M1 and the derivative's
+C11) with their view sets and gave SIGNOFF PASS for ``cfr_compact``, ``cfr``, ``cfr_90``,
+``cfr_eco1``, ``cfr_eco2``, ``cfr_r14``, ``cfr_r14_90`` and ``cfr_r14_metal``, with every own
+check passing on every layout and release 1.3's sweep failing on release 1.1's RTL as it must,
+in 155 minutes (runs/release.rst). ``signoff run --release`` passed for ``cfr_compact`` on the
+same build. C11 there equals the working checkout's, so the figures in the table are that run's.
+Later commits change documents only.
+
+Open for release 1.5, as at its release:
+
+- Its overflow is 0 only after the hook before detailed routing routes every net again and pads
+  the cells beside the two edges still over on C11. The flow's own global route left 2 tracks
+  after the scan-mode hold repair, and many of the floorplan trials ended 1 to 5 tracks over
+  (runs/compact.rst); the margin is small, and a changed netlist may need another round.
+- The spares for the west-edge port-0 pins of capture buffer 0 and table 0 stand in the rings
+  kept for routing, put back there after legalization; the farthest type is 196.6 um away,
+  3.4 um inside the reach.
+- clk_core's insertion at ss is 3.262 ns, above the plan's 3.14 ns budget and 0.238 ns under the
+  3.5 ns limit, which the longer reach (2.77 mm) costs; scan-mode hold gains from it.
+- The ``pd_`` outputs needed an extra hold repair in the flow, because sign-off's mean-arrival
+  reference on its extraction differs from the flow's estimate by up to 0.16 ns at ff.
+
+Release 1.4: revision register and spare cells
+==============================================
+
+.. image:: layout_r14.png
+   :width: 640
+
+Targets and results, release 1.4
+--------------------------------
+
+Release 1.4 folds ECO 1 and ECO 2 into one implementation of each grade in release 1.0's
+footprint, with the ``REVISION`` register and spare cells (*cfr plan*, Release 1.4: revision
+register and spare cells).
+
+The figures come from layout runs R5 (75 MHz) and R6 (90 MHz) and the metal trial M1 on R5, made
+by the flow of commit ``3594b96`` from release 1.4's sources (runs/r14.rst), their whole sign-off
+runs with ``--record`` and the own checks on them (``make own-checks-r14``, ``make
+own-checks-r14-90``, ``make own-checks-r14-metal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - 75 MHz (R5)
+     - 90 MHz (R6)
+     - from
+   * - clk_core and clk_dac period
+     - 13.333 / 11.111 ns
+     - 13.333 ns
+     - 11.111 ns
+     - sign-off goals
+   * - setup slack, 3 modes, ss/tt/ff, 5% OCV
+     - >= 0
+     - +1.531 ns
+     - +0.558 ns
+     - sign-off
+   * - hold slack, 3 modes, ss/tt/ff, 0.3 ns tester-clock skew in the scan modes
+     - >= 0
+     - +0.085 ns
+     - +0.088 ns
+     - sign-off
+   * - hold buffers, all modes, by mode, corner and cause
+     - < 8% of cell area
+     - 219, 0.45%
+     - 412, 0.75%
+     - hold report
+   * - clk_core skew / insertion at ss
+     - <= 0.6 / 3.5 ns
+     - 0.391 / 2.876 ns
+     - 0.374 / 3.249 ns
+     - clock report
+   * - clk_dac, clk_reg skew / insertion at ss
+     - <= 0.6 / 3.0, 0.6 / 3.5 ns
+     - 0.039 / 1.081, 0.205 / 1.285 ns
+     - 0.055 / 0.929, 0.146 / 1.197 ns
+     - clock report
+   * - clock-pin slew at tt
+     - <= 150 ps
+     - 117.8 ps
+     - 112.3 ps
+     - sign-off
+   * - SRAM input slew, every corner
+     - <= 0.25 ns (the plan's)
+     - 0.173 ns at ss
+     - 0.162 ns at ss
+     - SRAM slew report
+   * - late reset flag ordering margin, ss / tt / ff
+     - >= 0 (the plan's)
+     - +1.717 / +0.890 / +0.551 ns
+     - +2.069 / +1.126 / +0.713 ns
+     - ordering check
+   * - flag to the macros' port-0 pins, setup slack at ss
+     - >= 0
+     - +7.012 ns
+     - +2.881 ns
+     - ordering check
+   * - ``REVISION``, RTL and both netlists, reset value, after each reset, write ignored
+     - 0x004B_1400 / 0x005A_1400
+     - passes
+     - passes
+     - sign-off bench and gatesim
+   * - revision bits on their own tie cells, synthesized and routed netlists
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+     - revision tie check
+   * - spare cells: groups, cells, area
+     - <= 2% of cell area
+     - 38 groups, 608 cells, 4,850 um2, 1.28%
+     - 39 groups, 624 cells, 4,977 um2, 1.27%
+     - spare report
+   * - farthest register / port-0 pin from a spare of some type
+     - <= 200 um
+     - 179.3 / 196.2 um
+     - 183.4 / 196.9 um
+     - spare report
+   * - a register within reach of two groups can take
+     - a few flops, a few tens of gates
+     - 4 flops, 22 gates
+     - 4 flops, 22 gates
+     - spare report
+   * - spare inputs tied (each check fails with one left untied)
+     - every input
+     - 1,254 of 1,254
+     - 1,287 of 1,287
+     - floorplan and clock checks
+   * - metal trial M1 on R5: cells added / removed / moved / resized, base layers
+     - 0 / 0 / 0 / 0, unchanged
+     - 0 / 0 / 0 / 0, unchanged; one net rerouted; ``REVISION`` 0x004B_1401
+     - no trial
+     - ``cfr_r14_metal`` sign-off
+   * - global-route overflow before detailed routing
+     - 0 (the plan's aim)
+     - 32 tracks, register channel only
+     - 39 tracks, register channel only
+     - global route, congestion map
+   * - power at the bench workload
+     - reported
+     - 92.4 mW
+     - 102.5 mW
+     - sign-off (SRAMs estimated)
+   * - static IR drop per rail
+     - <= 3%
+     - 0.044%
+     - 0.048%
+     - sign-off (estimate)
+   * - throughput, latency
+     - >= 99.9%, <= 80 cycles
+     - 100%, 69 cycles
+     - 100%, 69 cycles
+     - sign-off bench
+   * - die area, ports, pins, pin order, outline
+     - release 1.0's (L21)
+     - equal
+     - equal
+     - sign-off goals, frozen, rebuilt
+   * - footprint and abstract against release 1.0
+     - equal
+     - 0 differences
+     - 0 differences
+     - footprint and abstract checks
+   * - utilization of the placeable core, synthesized / placed
+     - floats, reported
+     - 48.0% / 50.0%
+     - 48.1% / 50.1%
+     - floorplan check
+   * - instances, standard cells and macros
+     - about 38,000 (an estimate)
+     - 37,155
+     - 39,153
+     - hold report
+   * - scan chains
+     - 8, within 5%
+     - 8 of 589 to 590, 2 lockup latches
+     - 8 of 589 to 590, 2 lockup latches
+     - scan shift
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - sign-off
+   * - equivalence with the RTL
+     - proved
+     - proved
+     - proved
+     - sign-off, ``make r14-equiv``, ``make r14-90-equiv``
+   * - four-state check with every macro's port-0 select and write enable, and ``REVISION``
+     - no unknown after reset
+     - passes, with its two planted faults
+     - as 75 MHz (one source set)
+     - four-state check and its self-test
+   * - hand-off port slacks from the views alone, 3 modes at 3 corners
+     - within 5 ps of sign-off
+     - 4,608 of 4,608
+     - 4,632 of 4,632
+     - view check
+   * - coverage, lines / branches
+     - >= 90%
+     - 100% / 98.9%
+     - 100% / 98.9%
+     - sign-off
+   * - mutants, all / control
+     - >= 26 of 30 / 14 of 20
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+     - sign-off
+
+The spare pool serves a fix of a few flops and a few tens of gates near any register. A fix the
+size of ECO 1 or ECO 2 still needs new base layers (review F4). 810 to 921 registers lie within
+reach of one whole group only, which holds 2 flops and 11 gates.
+
+Release 1.4 status
+------------------
+
+Release 1.4 is commit ``4a26f53``. On a fresh clone of it with an empty build folder, ``make signoff`` rebuilt L21, E1, E2,
 G3, R5, R6 and the trial M1 to GDS with their seven view sets (seven view checks passed, five
 abstracts equal to release 1.0's) and gave SIGNOFF PASS for ``cfr_90``, ``cfr_eco1``,
 ``cfr_eco2``, ``cfr_r14``, ``cfr_r14_90`` and ``cfr_r14_metal``, with every own check passing on
@@ -21,6 +359,38 @@ the memory, and the kernel killed one router process of its routing check; run a
 build, ``cfr`` gave SIGNOFF PASS, and ``make signoff-earlier`` run once more on that build passed
 whole (runs/release.rst). ``signoff run --release`` passed for ``cfr_r14`` and ``cfr_r14_90`` on
 the same build.
+
+Open for release 1.4, as at release 1.5:
+
+- Global routing leaves tracks over before detailed routing (review B5): 32 tracks on R5 and 39
+  on R6, all in the register channel under the north pins, where about 200 nets cross in 89 um
+  (runs/r14.rst). The pulse channels and the keep-out corner, which G3 overflowed (137 tracks),
+  are clear. Every overflowed edge had free tracks, and detailed routing ends with 0 violations.
+  Earlier layouts: about 50 on L21 and E1, 36 on G2, 137 on G3, and 167 congested edges on E2's
+  incremental routes.
+- Review items A1.3 and A1.5 (low): long port-0 routes to the CPGs and met3 pins of the mirrored
+  macros off the track grid. Timing, DRC and LVS pass with them.
+- Mutant survivor 23 (``cfr_out_fifo.sv:220``) acts only with a clk_dac reset shorter than the
+  specified minimum, so no legal test reaches it.
+- No bench runs test mode, so the late reset flag's test-mode branch is not covered.
+- Zero-delay simulation cannot produce the race at the edge that review E1 describes. The unit
+  benches imitate a disturbed take, and the ordering check covers the race on the layouts.
+- A generator's read on port 0 of a pulse table can still be cut by the core reset's fall. A read
+  changes no entry, and the specification says so.
+- The release 1.1 reset runs place each reset at one random point of the stop's crossing to
+  clk_reg, not at every cycle. The simulator can miss an asynchronous reset edge made in a time
+  step where other bench processes resume. The release 1.1 bench moves each assertion into a
+  step of its own, and release 1.0's bench, which is locked, does not.
+- ``ID`` reads the same in every release. ``REVISION`` tells release 1.4 and later apart and
+  reads 0 on releases 1.0 to 1.3, which can be told apart only by ``CTRL`` bit 3 (release 1.1
+  onwards).
+- 810 (R6) to 921 (R5) registers lie within reach of one whole spare group only, and the
+  west-edge address pins of capture buffer 0 and pulse table 0 lie 193 to 197 um from their
+  nearest spares of some types, within the 200 um reach by a few microns.
+- The bench checks ``REVISION`` against the bench's own ``CFR_GRADE``. In an RTL run the RTL and
+  the bench are compiled together, so a design file that gave them different grades would pass
+  there; the gate-level runs on the synthesized netlist would catch it.
+- SRAM timing, power and IR drop are estimates, since the macros have a typical view only.
 
 Release 1.3: port-0 writes kept through a core reset
 ====================================================
