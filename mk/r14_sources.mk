@@ -5,7 +5,7 @@
 # expanded late and the keys are worked out in the recipes.
 R14_DIR := build/r14
 R14_SRC := $(R14_DIR)/src
-R14_PATCHES = $(sort $(wildcard r14/*.patch))
+R14_PATCHES = $(sort $(wildcard r14/*.patch)) $(sort $(wildcard r151/*.patch))
 R14_METAL_DIR := build/r14_metal
 R14_METAL_SRC := $(R14_METAL_DIR)/src
 R14_METAL_PATCHES = $(sort $(wildcard r14_metal/*.patch))
