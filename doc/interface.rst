@@ -904,13 +904,124 @@ rst_reg_n alone
 - Core state is unchanged. A pending core write is handled as given under
   `Outcomes where requests meet`_.
 - The port takes requests 6 ``clk_reg`` cycles after ``rst_reg_n`` rises,
-  or 7 if the rise falls close to a ``clk_reg`` edge. A request raised earlier
-  waits until then.
+  or 7 if the rise falls close to a ``clk_reg`` edge, also when the other
+  resets rise with it. A request raised earlier waits until then. By then
+  ``CAPTURE_RUN`` has crossed to ``clk_reg``, so the first capture read
+  follows it exactly.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``sym_ready`` is 0 during the core reset, ``reg_ack`` is 0 during the
 register reset and for core registers during the core reset (apart from the
 case below), and ``pd_valid`` is 0 during the ``clk_dac`` reset.
+
+Resets in each cycle of a crossing
+----------------------------------
+
+The table lists every transfer between clocks and the testbench run that
+asserts each reset in every cycle of it, from launch to use in the receiving
+clock. Every reset in these runs lasts exactly 200 ns and is the run's own
+(``+test=reset_core``, ``reset_dac``, ``reset_reg`` or ``reset_all``). Each run
+starts from a random state, and each placement is followed by an access in
+the first cycle after the reset ends. Where the reset is asynchronous to the
+receiving clock, every cycle holds two falls at different phases. The sweeps
+are:
+
+- *pointer*: 6 falls, in the middle of each interval between ``clk_core`` and
+  ``clk_dac`` edges, from the edge that writes a sample to the third
+  ``clk_dac`` edge, which uses its pointer, and from the read pointer's launch
+  to the third ``clk_core`` edge after it.
+- *restart*: 35 or 36 falls, one in each such interval from the release of a
+  ``clk_dac`` reset to the second ``clk_dac`` edge after ``pd_valid`` rises
+  (session start, ``reader_ready``, the first writes and the fourth write's
+  pointer).
+- *underflow*: 13 falls over 6 ``clk_core`` cycles after the ``clk_dac``
+  edge that lowers ``pd_valid`` for an underflow.
+- *bridge*: for a ``SHAPER_TAP`` write, a ``RING_T`` read and a ``CTRL``
+  write that changes ``CAPTURE_RUN``, falls at 0.25 and 0.75 of every cycle
+  of the request rising (``clk_core``, 5 cycles), the acknowledge rising
+  (``clk_reg``, 5 or 6), the request falling (4) and the acknowledge falling
+  (3), 34 to 36 falls each. The first access after the reset is a second
+  write, a read of ``DELAY_DEPTH``, or a capture read.
+- *stop*: 6 stops by a dropped peak, with the fall at 0.25 and 0.75 of the
+  part of the ``clk_reg`` cycle after the edge that ends ``S`` and of the
+  next two ``clk_reg`` cycles. The first access is a capture read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - transfer
+     - ``rst_core_n``
+     - ``rst_dac_n``
+     - ``rst_reg_n``
+     - all three
+   * - FIFO write pointer and the word it marks, ``clk_core`` to ``clk_dac``
+     - pointer, restart (new)
+     - pointer, restart (new)
+     - pointer, restart (new), no effect
+     - pointer, restart (new)
+   * - FIFO read pointer, ``clk_dac`` to ``clk_core``
+     - pointer (new)
+     - pointer (new)
+     - pointer (new), no effect
+     - pointer (new)
+   * - FIFO session start and end, ``clk_core`` to ``clk_dac``; ``reader_ready``, ``clk_dac`` to ``clk_core``
+     - restart, underflow (new)
+     - restart, underflow (new; release 1.4 placed a second reset in cycles 0 to 13 of the restart at one phase)
+     - restart, underflow (new), no effect
+     - restart, underflow (new)
+   * - FIFO underflow flag, ``clk_dac`` to ``clk_core``
+     - underflow (new)
+     - underflow (new)
+     - underflow (new), no effect
+     - underflow (new)
+   * - register request with its held address, data and direction, ``clk_reg`` to ``clk_core``
+     - bridge (new; release 1.4 placed 32 falls at one phase per core cycle for a ``RING_T`` write)
+     - bridge (new), no effect
+     - bridge (new; release 1.4 as for ``rst_core_n``)
+     - bridge (new; release 1.4 24 falls)
+   * - acknowledge and core-active flag with the read data, ``clk_core`` to ``clk_reg``
+     - bridge (new)
+     - bridge (new), no effect
+     - bridge (new)
+     - bridge (new); the port's return at four ``clk_reg`` phases
+   * - ``CAPTURE_RUN`` after a ``CTRL`` write, ``clk_core`` to ``clk_reg`` (capture reads)
+     - bridge (new)
+     - bridge (new), no effect
+     - bridge (new)
+     - bridge (new)
+   * - ``CAPTURE_RUN`` cleared by a stop, ``clk_core`` to ``clk_reg``
+     - stop (new); release 1.3's sweep of cycles ``S - 1`` to ``S + 2``
+     - stop (new), no effect
+     - stop (new; release 1.4 placed one fall at a random point)
+     - stop (new)
+
+The capture buffers are written on ``clk_core`` and read on ``clk_reg``. A
+read returns data only once ``CAPTURE_RUN`` 0 has crossed, so the two
+``CAPTURE_RUN`` rows cover them. ``+test=reset_all`` ends with the same
+resets in test mode (`Resets in test mode`_).
+
+Resets in test mode
+-------------------
+
+``test_mode`` changes only while all three reset pins are low. While it is 1,
+each reset pin drives its domain's clears directly, so a domain leaves reset
+at its first clock edge after the pin rises, two cycles earlier than in
+functional operation:
+
+- The register port takes requests 4 ``clk_reg`` cycles after ``rst_reg_n``
+  rises.
+- Symbol slots fall in cycles 0, 4, 8 and so on, counted from the cycle that
+  ends at the first ``clk_core`` edge after ``rst_core_n`` rises.
+- ``pd_valid`` rises 2 ``clk_dac`` cycles earlier after a ``clk_dac`` reset
+  than it does at the same phase in functional operation.
+
+The core reset pin also takes the place of the late reset flag. It gates the
+port-0 writes of the pulse table and the capture buffers from its fall, so a
+write whose performing edge comes after the fall is dropped, unlike in
+functional operation. No write goes to another entry, and no other entry
+changes. While ``scan_en`` is 1 every SRAM is deselected, so shifting leaves
+the pulse tables and the capture buffers as they were.
 
 Outcomes where requests meet
 ============================
@@ -945,8 +1056,9 @@ Capture reads and writes
   shows the stop (``CAPTURE_RUN`` 0 or ``CAPTURE_TRIGGERED`` 1) returns the
   entry.
 - A read returns data only once ``clk_reg`` has seen the stop, which takes up
-  to 3 ``clk_reg`` cycles. A read raised after a stop that no ``CTRL`` or
-  ``STATUS`` read has shown returns 0 or the entry.
+  to 3 ``clk_reg`` cycles. A read raised within those 3 cycles after a stop
+  that no ``CTRL`` or ``STATUS`` read has shown returns 0 or the entry. A
+  read raised later returns the entry.
 - Reads do not disturb the writer. The writer is stopped whenever a read
   returns data, so a read cannot meet a write of the same row.
 - After a core reset ``CAPTURE_RUN`` is 0. For about 3 ``clk_reg`` cycles
@@ -991,6 +1103,9 @@ Register accesses and resets
   not.
 - ``rst_reg_n`` during a pending core write: the write is performed once or
   abandoned, and its address and data are not mixed with another access.
+- ``rst_reg_n`` and ``rst_core_n`` asserted together during a pending core
+  access: the access is abandoned. A write that the core performed before the
+  fall is undone by the core reset, so the register holds its reset value.
 - ``rst_dac_n`` has no effect on the register port.
 
 Capture stop by a dropped peak
@@ -1097,7 +1212,13 @@ outcomes where events meet:
   ``FIFO_OVERFLOW`` is set. The session ends and restarts.
 - Underflow: ``pd_valid`` falls in the cycle after the last entry, and
   ``FIFO_UNDERFLOW`` is set in the core a few cycles later. The session ends
-  and restarts.
+  and restarts. If ``rst_dac_n`` falls before the first ``clk_core`` edge
+  after the ``clk_dac`` edge that lowered ``pd_valid``, the underflow may go
+  unrecorded. From that edge on it is always recorded. Firmware that resets
+  the predistorter takes ``FIFO_UNDERFLOW`` as unknown for an underflow in
+  the last ``clk_core`` cycle before the reset.
+- Underflow and ``rst_dac_n`` together: the writer stops at the earlier of
+  the two stops.
 
 Symbol underrun
 ---------------
