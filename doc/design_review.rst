@@ -60,8 +60,12 @@ First review
      - ``+test=reset_core``, ``reset_dac`` and ``reset_all`` in mid-traffic.
        ``+test=phase`` with ``clk_dac`` at 0, 3 ps, a quarter, half and a
        period less 3 ps after ``clk_core``. ``fifo_tb`` at the same
-       extremes and with the phase drifting.
-     - Passed.
+       extremes and with the phase drifting. From release 1.5.1 the pointer,
+       restart and underflow sweeps of all four reset runs, two falls in
+       every cycle of each FIFO crossing (*cfr interface*, Resets in each
+       cycle of a crossing).
+     - Passed. The sweeps pass on the RTL and both netlists of R5, R6, M1
+       and C11 (runs/r151.rst).
    * - R3
      - The toggle bridge replayed the last held write after ``rst_core_n``
        alone when the number of accesses since power-up was odd, so
@@ -73,8 +77,11 @@ First review
      - ``+test=reset_core`` and ``reset_reg`` after an odd and an even
        number of accesses, with a write at each of 32 core-cycle offsets
        of its transfer and an access in the first cycle after the reset.
-       ``+test=reset_all`` at 24 offsets. ``bridge_tb``.
-     - Passed.
+       ``+test=reset_all`` at 24 offsets. ``bridge_tb``. From release 1.5.1
+       the bridge sweeps of all four reset runs, for a write, a read and a
+       ``CTRL`` write, at 0.25 and 0.75 of every cycle of both directions.
+     - Passed. The sweeps pass on the RTL and both netlists of R5, R6, M1
+       and C11 (runs/r151.rst).
    * - R4
      - After every core reset the delay line returned about 52 unwritten
        rows, random in gate simulation, and they reached the predistorter
@@ -194,8 +201,11 @@ Second review
      - ``+test=reset_dac`` with a second reset at each ``clk_dac`` cycle of
        the restart, ``+test=reset_core`` and ``reset_all`` at the minimum
        length. ``fifo_tb`` with resets of either side and both at random
-       times.
-     - Passed.
+       times. From release 1.5.1 the restart sweep places every reset in
+       each interval of both clocks from a ``clk_dac`` release to the
+       ``pd_valid`` rise.
+     - Passed. The sweeps pass on the RTL and both netlists of R5, R6, M1
+       and C11 (runs/r151.rst).
    * - S2
      - After an underflow, an overflow or a disable the FIFO kept running
        with what was left and never regained its four-entry margin.
@@ -215,8 +225,12 @@ Second review
        the handshake is idle. Only the request resets. The minimum reset
        length covers the core's completion or abandonment of the access.
      - ``+test=reset_reg`` with ``rst_reg_n`` at each of 32 core-cycle
-       offsets of a pending ring-table write. ``bridge_tb``.
-     - Passed.
+       offsets of a pending ring-table write. ``bridge_tb``. From release
+       1.5.1 the bridge sweeps of ``+test=reset_reg`` and ``reset_all``, two
+       phases in every cycle of the handshake, with a second access in the
+       first cycle after the reset.
+     - Passed. With the request not cleared by ``rst_reg_n``, the
+       ``reset_all`` sweep fails (runs/r151.rst).
    * - S4
      - A ring-table write in mid-stream could detect a peak with the old
        ``T^2`` and compute its error with the new ``T``, so the correction
@@ -524,8 +538,12 @@ later strobe, a status clear that beats the stop, same-cycle writes judged
 against the new values, no reset on the arm flag, and the stop losing to
 the write) failed the unit bench. The five of them that show at the ports
 also failed the top-level bench. These copies were not kept. The reset runs
-place each reset at one random point of the stop's crossing to ``clk_reg``,
-not at every cycle of it.
+of release 1.1 place each reset at one random point of the stop's crossing to
+``clk_reg``, not at every cycle of it. From release 1.5.1 each reset run makes
+six stops with its reset at 0.25 and 0.75 of each ``clk_reg`` cycle of the
+crossing and a capture read in the first cycle after the reset, which passes on
+R5, R6, M1 and C11 and fails on a copy whose run synchronizer the core reset
+sets (runs/r151.rst).
 
 Review of release 1.2
 =====================

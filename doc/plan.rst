@@ -1503,6 +1503,29 @@ outline cannot pass it (review H4). The revision tie check expects ``BASE``
 0x15, and ``make compact-metal-check`` runs the metal trial's stage on the
 derivative's routed layout, since its 24 ties are placed anew.
 
+Release 1.5.1: reset tests and a bounded sign-off
+=================================================
+
+Release 1.5.1 is releases 1.4 and 1.5 with more testbench runs, and their
+RTL, layouts and ``REVISION`` do not change. The bench of the four reset runs
+(``r151/30-tb.patch``, applied after ``r14/``) places each reset in every
+cycle of each transfer between clocks, at two phases where the reset is
+asynchronous to the receiving clock, and ``+test=reset_all`` ends with the
+resets in test mode (*cfr interface*, Resets in each cycle of a crossing, and
+Resets in test mode). The sign-off design files already hold twelve runs, the
+most the command takes, so the new parts extend the reset runs. Each adds at
+most about 0.9 ms of simulated time, so that the gate-level runs, which
+repeat every run eight times per configuration, add a few minutes.
+
+``make signoff`` runs its jobs from a table of their recorded peak memory and
+time (mk/signoff_jobs.txt). A job starts only while the recorded peaks of the
+running jobs leave a fifth of the memory free, 37.8 of 47.2 GiB. Whole
+sign-off runs peak at 11.5 to 18.7 GiB, so at most two run side by side, with
+a view build (6 GiB) or own checks (3 GiB) beside them where they fit. The
+view builds of the full-size releases form one chain, since each reuses the
+sources and layouts of the one before. The sign-off runs, about 320 minutes
+of work, bound the whole at about 180 minutes.
+
 Macro clock gating (set aside)
 ==============================
 
