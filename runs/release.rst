@@ -1,3 +1,15 @@
+Release 1.5.1
+=============
+
+Release 1.5.1 adds the reset sweeps and the test-mode part to the bench of releases 1.4 and 1.5
+and runs ``make signoff`` from a table of recorded peaks (*cfr plan*, Release 1.5.1). Before the
+release run, ``make signoff-estimate`` printed::
+
+    signoff_queue: 26 jobs, memory 47.2 GiB, budget 37.8 GiB (20% left free), 16 threads
+    signoff_queue: estimate 179 min from the recorded times
+
+The run is recorded here when it ends.
+
 Release 1.5
 ===========
 
