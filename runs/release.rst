@@ -8,7 +8,56 @@ release run, ``make signoff-estimate`` printed::
     signoff_queue: 26 jobs, memory 47.2 GiB, budget 37.8 GiB (20% left free), 16 threads
     signoff_queue: estimate 179 min from the recorded times
 
-The run is recorded here when it ends.
+``make signoff`` then ran on a fresh clone of commit ``9866aa9`` with an empty build folder, at
+the default thread counts (8 for the layouts and view builds, 4 for each sign-off run). It passed
+whole in 155 minutes (exit 0)::
+
+    passed   cfr                    SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, levels, faults
+    passed   cfr_eco1               SIGNOFF PASS cfr_eco1: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_90                 SIGNOFF PASS cfr_90: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_eco2               SIGNOFF PASS cfr_eco2: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_r14                SIGNOFF PASS cfr_r14: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_r14_90             SIGNOFF PASS cfr_r14_90: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_r14_metal          SIGNOFF PASS cfr_r14_metal: 31 passed; not applicable: lock, levels, faults
+    passed   cfr_compact            SIGNOFF PASS cfr_compact: 30 passed; not applicable: lock, frozen, levels, faults
+    passed   sweep-release11        reset sweep: release 1.1 fails in 8 checks of the sweep, as expected
+    signoff_queue: 155 min; most recorded peak memory side by side 37.6 GiB; least available memory seen 10.9 GiB of 47.2
+
+All eight view builds and their view checks passed, and five abstracts equal release 1.0's. Every
+own check passed on all eight layouts (``own-checks``, ``-eco1``, ``-eco2``, ``-grade90``,
+``-r14``, ``-r14-90``, ``-r14-metal``, ``-compact``). The record group of each configuration
+compared its figures with runs/signoff.csv and passed. In the bench of ``cfr_r14``,
+``cfr_r14_90``, ``cfr_r14_metal`` and ``cfr_compact`` every new run passed on the RTL and, in the
+gate-level group, on the synthesized and final netlists from three random starts and all ones;
+branch coverage is 263 of 264 on each, and mutants 29 of 30 (control 20 of 20).
+
+The layouts are release 1.5's. From release 1.5's release build 420 files had been hashed: the
+routed databases, DEF files, synthesized and final netlists, LEF, Liberty and SDC files of all
+eight layouts and their view sets are byte-identical to it. The 81 GDS and SPEF files carry the
+date of their writing; with the GDS header dates and the SPEF ``*DATE`` line masked, each equals
+the working checkout's, whose databases equal release 1.5's.
+
+No swap file was added and nothing of the machine was changed. A job started only while the
+recorded peaks of the running jobs stayed within 37.8 GiB, and at most two whole sign-off runs ran
+side by side. The machine's available memory never fell below 10.9 GiB (23%). Measured peak and
+time of each job, every process of the job counted together (``build/signoff/peak_memory.txt``)::
+
+    cfr_compact   13.6 GiB   31.1 min        views           7.9 GiB   11.9 min
+    cfr           20.0 GiB   32.9 min        views-compact   5.7 GiB   10.6 min
+    cfr_eco1      18.3 GiB   36.4 min        views-eco1      8.0 GiB   12.1 min
+    cfr_90        18.8 GiB   37.2 min        views-grade90   7.9 GiB   11.6 min
+    cfr_eco2      18.8 GiB   34.6 min        views-r14       7.9 GiB   12.0 min
+    cfr_r14       14.4 GiB   34.4 min        views-r14-90    8.0 GiB   13.4 min
+    cfr_r14_90    17.6 GiB   36.8 min        views-eco2      8.0 GiB   12.0 min
+    cfr_r14_metal 17.5 GiB   33.1 min        views-r14-metal 8.0 GiB    9.2 min
+    own checks    2.4 to 2.6 GiB, 2.9 to 4.5 min each; sweep-release11 1.2 GiB, 1.9 min
+
+Several measured peaks are above the recorded ones that the queue used (``cfr`` 20.0 against
+16.2 GiB, the view builds 7.9 to 8.0 against 6.0 GiB). The measure adds the resident pages of
+every process of a job, so pages that its processes share are counted more than once, and the
+machine's own figure stayed above a fifth free. The table keeps the release 1.5 figures for this
+release. The sign-off runs of the four configurations whose bench grew took 31.1 to 36.8 minutes,
+against 30.2 to 39.1 in release 1.5's run, where three ran side by side.
 
 Release 1.5
 ===========

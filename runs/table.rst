@@ -447,7 +447,8 @@ Sign-off runs
 -------------
 
 Peak memory of every process of a whole sign-off run together, and its wall time, at four
-threads. Three ran side by side in the release run, so its times are longer than a run alone.
+threads. Three ran side by side in release 1.5's release run and at most two in release 1.5.1's,
+so their times are longer than a run alone.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +501,35 @@ threads. Three ran side by side in the release run, so its times are longer than
      - release 1.5's release run (cf717be)
      - 18.6 GiB
      - 38.3 min
+   * - cfr_compact
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 13.6 GiB
+     - 31.1 min
+   * - cfr
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 20.0 GiB
+     - 32.9 min
+   * - cfr_eco1
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 18.3 GiB
+     - 36.4 min
+   * - cfr_90
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 18.8 GiB
+     - 37.2 min
+   * - cfr_eco2
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 18.8 GiB
+     - 34.6 min
+   * - cfr_r14
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 14.4 GiB
+     - 34.4 min
+   * - cfr_r14_90
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 17.6 GiB
+     - 36.8 min
+   * - cfr_r14_metal
+     - release 1.5.1's release run (9866aa9), at most two side by side
+     - 17.5 GiB
+     - 33.1 min
