@@ -164,8 +164,8 @@ by side at four threads each) and all passed::
     PASS  mutants      2 of 2 items passed      (29 of 30, control 20 of 20; survivor 24 as before)
 
 Each took 25 to 26 minutes beside the other three. A gate-level ``reset_core`` run on the final
-netlist takes 65 to 75 s there, against 34 to 37 s in release 1.5's run of ``cfr_r14``. The
-RTL runs of the bench add about 5 s together. The whole sign-off runs of the release run give the
+netlist takes 65 to 75 s there, against 34 to 37 s without the new parts (the working
+checkout's earlier run of ``cfr_r14``). The RTL runs of the bench add about 5 s together. The whole sign-off runs of the release run give the
 change per configuration (runs/release.rst).
 
 Coverage
