@@ -529,15 +529,17 @@ nothing). Releases 1.0 to 1.3 leave 0x00B unmapped, so it reads 0 there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 18 18 42
+   :widths: 10 10 18 12 18 32
 
    * - bits
      - field
      - release 1.4
      - release 1.5
+     - release 1.6
      - changed by
    * - [31:24]
      -
+     - 0
      - 0
      - 0
      -
@@ -545,22 +547,26 @@ nothing). Releases 1.0 to 1.3 leave 0x00B unmapped, so it reads 0 there.
      - ``GRADE``
      - 75 (0x4B) or 90 (0x5A)
      - 75 (0x4B)
+     - 75 (0x4B) or 90 (0x5A)
      - the grade's ``clk_core`` rate in MHz, set by the grade's build
    * - [15:8]
      - ``BASE``
      - 0x14
      - 0x15
+     - 0x16
      - a release with base layers of its own
    * - [7:0]
      - ``METAL``
+     - 0x00
      - 0x00
      - 0x00
      - a metal-only change of those base layers
 
 ``BASE`` is 0x14 for both grades of release 1.4, which share one set of
 sources. Release 1.5, the compact derivative ``cfr_compact``, has base layers
-of its own and reads 0x15. ``METAL`` is 0 in both releases as built. The
-values read are:
+of its own and reads 0x15. Release 1.6 lays out both grades of release 1.4's
+function again and reads 0x16 at both. ``METAL`` is 0 in every release as
+built. The values read are:
 
 .. list-table::
    :header-rows: 1
@@ -578,14 +584,24 @@ values read are:
    * - 1.5, ``cfr_compact``
      - 75 MHz
      - 0x004B_1500
+   * - 1.6
+     - 75 MHz
+     - 0x004B_1600
+   * - 1.6
+     - 90 MHz
+     - 0x005A_1600
 
 Each of the 24 low bits is taken from its own tie cell, which has both a high
 and a low output, so a later metal-only change sets ``METAL`` by moving one
-connection per bit. Release 1.5 behaves as release 1.4's 75 MHz grade, so
-firmware that reads ``BASE`` 0x14 or 0x15 needs no workaround. Firmware that
+connection per bit. Releases 1.5 and 1.6 behave as release 1.4, so firmware
+that reads ``BASE`` 0x14, 0x15 or 0x16 needs no workaround. Firmware that
 reads 0 runs on release 1.3 or earlier, and if it cannot rule out release 1.1
 it applies the workaround of the integration notes for the core reset
 (*cfr integration notes*, Release 1.3), which is harmless on release 1.3.
+
+The metal trial on release 1.6's 75 MHz layout, which qualifies a metal-only
+change and is not a release, moves ``METAL`` bit 0 to the high output of its
+tie cell and reads 0x004B_1601.
 
 RING_T (0x020 to 0x023)
 -----------------------
