@@ -13,7 +13,7 @@ SPARE_KIT_LEFS = $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_DIR)/lef/$(m).lef)
 spare-report:
 	mkdir -p $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/spare_report.py --def $(SPARE_DEF) --cell-lef $(LAYOUT_CELL_LEF) \
-		--macro-lef $(LAYOUT_MACRO_LEFS) --json $(CHECK_DIR)/spare_report.json > $(CHECK_DIR)/spare_report.txt; \
+		--macro-lef $(LAYOUT_MACRO_LEFS) --json $(CHECK_DIR)/spare_report.json $(SPARE_REPORT_OPTIONS) > $(CHECK_DIR)/spare_report.txt; \
 		status=$$?; cat $(CHECK_DIR)/spare_report.txt; exit $$status
 
 # A layout with no spare cell beside one register must fail with that register named, and a

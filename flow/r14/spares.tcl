@@ -20,6 +20,27 @@ set spare_types {
 set spare_tie_type tie
 set spare_tie_pin LO
 
+# A layout may set the group's count of each type by name in SPARE_GROUP (such as "flop 1 nand 1").
+# The types stay, every group holds each of them, and one tie serves a whole group.
+if { [info exists ::env(SPARE_GROUP)] } {
+  set counts [dict create {*}$::env(SPARE_GROUP)]
+  set content {}
+  foreach { type master_name count } $spare_types {
+    if { [dict exists $counts $type] } {
+      set count [dict get $counts $type]
+      dict unset counts $type
+    }
+    if { ![string is integer -strict $count] || $count < 1 || ($type eq $spare_tie_type && $count != 1) } {
+      utl::error FLW 111 "SPARE_GROUP: $count $type cells per group cannot be placed"
+    }
+    lappend content $type $master_name $count
+  }
+  if { [dict size $counts] > 0 } {
+    utl::error FLW 112 "SPARE_GROUP names no spare type: [dict keys $counts]"
+  }
+  set spare_types $content
+}
+
 proc spare_microns { value } {
   return [ord::dbu_to_microns $value]
 }
@@ -44,9 +65,19 @@ foreach { type master_name count } $spare_types {
 # REGISTERS AND PORT-0 PINS
 # Every register and every port-0 pin of a memory must lie within reach of a group. The groups
 # are sited for a smaller radius, so that legalization and the later stages can move cells
-# without breaking the reach.
+# without breaking the reach. SPARE_REACH and SPARE_RADIUS give a layout its own values.
 set spare_reach 200.0
 set spare_radius 170.0
+if { [info exists ::env(SPARE_REACH)] } {
+  set spare_reach $::env(SPARE_REACH)
+}
+if { [info exists ::env(SPARE_RADIUS)] } {
+  set spare_radius $::env(SPARE_RADIUS)
+}
+if { ![string is double -strict $spare_reach] || ![string is double -strict $spare_radius] || \
+     $spare_radius <= 0 || $spare_radius > $spare_reach } {
+  utl::error FLW 113 "spare radius $spare_radius um must be positive and within the reach of $spare_reach um"
+}
 set register_pattern {__((s|se|e)?df[a-z0-9]+|dl[xr][tb][pn])_[0-9]+$}
 set port0_pattern {^(clk|csb|web|wmask|addr|din|dout)0(\[[0-9]+\])?$}
 set point_x {}
