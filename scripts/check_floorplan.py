@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spare_list import read_used_spares
+
 # TARGETS
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
@@ -658,9 +660,13 @@ def check_chains(findings, design, outputs, chains_file):
 
 
 # Spare cells serve no function. Each input must sit on a net that a tie cell drives, so that no
-# spare input floats and the spare flops stay in reset.
-def check_spares(findings, design, outputs, inputs):
+# spare input floats and the spare flops stay in reset. A spare that a metal change lists as used
+# is held to the opposite: each of its inputs must have a driver other than a tie cell.
+def check_spares(findings, design, outputs, inputs, used=None):
     spares = sorted(name for name in design["components"] if name.startswith(SPARE_PREFIX))
+    if used is not None:
+        for name in sorted(set(used) - set(spares)):
+            findings.check(False, f"listed spare {name} is not in the layout")
     if not spares:
         return
     netlist = Netlist(design, outputs)
@@ -676,10 +682,17 @@ def check_spares(findings, design, outputs, inputs):
             driver = netlist.driver(net)
             tie = driver is not None and driver[0] in design["components"] and \
                 TIE.search(design["components"][driver[0]]["master"])
+            if used is not None and name in used:
+                findings.check(driver is not None and not tie,
+                               f"spare {name} is listed as used, but its input {pin} is on {net}, driven by "
+                               f"{'/'.join(driver) if driver else 'nothing'}")
+                continue
             findings.check(tie, f"spare {name} input {pin} is on {net}, driven by "
                            f"{'/'.join(driver) if driver else 'nothing'}, not by a tie cell")
     groups = {re.sub(r"^spare_([^_]+)_.*$", r"\1", name) for name in spares}
     print(f"spares: {len(spares)} cells in {len(groups)} groups, {pins} inputs checked for ties")
+    if used is not None:
+        print(f"spares: {len(set(used) & set(spares))} of them listed as used, their inputs checked for logic drivers")
 
 
 def main():
@@ -703,11 +716,14 @@ def main():
     parser.add_argument("--generic-macros", action="store_true",
                         help="check orientation, grid, core, keep-out, channels, top edges and group counts "
                         "in place of release 1.0's macro arrangement")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="a metal change's list of used spares, whose inputs must be off the tie cells")
     args = parser.parse_args()
 
     try:
         keepout_parameters = read_keepout(args.keepout) if args.keepout else None
         east_list = read_east_pins(args.east_pins) if args.east_pins else None
+        used = [name for _, name, _ in read_used_spares(args.used_spares)["spares"]] if args.used_spares else None
     except (OSError, ValueError) as error:
         print(f"check_floorplan: cannot run: {error}")
         sys.exit(2)
@@ -754,7 +770,7 @@ def main():
         check_macros(findings, design, sizes, core, keepout)
     check_routing_layers(findings, settings, design)
     check_chains(findings, design, outputs, args.chains)
-    check_spares(findings, design, outputs, inputs)
+    check_spares(findings, design, outputs, inputs, used)
 
     for fault in findings.faults:
         print(f"FAIL {fault}")

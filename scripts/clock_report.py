@@ -9,6 +9,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from spare_list import read_used_spares
+
 ROOT = Path(__file__).resolve().parents[1]
 LAYOUT = ROOT / "build/layout/results/sky130hd/cfr/base"
 PARASITICS = ROOT / "build/parasitics"
@@ -147,14 +149,27 @@ def parse_sinks(path, mode, corner):
     return clocks, sinks, unclocked, used, {"cells": spare_count[0], "inputs": spare_inputs}
 
 
-def untied_spares(spares):
-    # A spare input passes only when a tie cell drives its net.
+def untied_spares(spares, used=None):
+    # A spare input passes only when a tie cell drives its net. An input of a spare that a metal
+    # change lists as used passes only when something other than a tie cell drives it.
     findings = []
+    listed = set()
     for pin, driver, master in spares["inputs"]:
+        cell = pin.rsplit("/", 1)[0]
+        if used is not None and cell in used:
+            listed.add(cell)
+            if driver in ("none", "undriven"):
+                findings.append(f"spare input {pin} is listed as used but is on "
+                                f"{'no net' if driver == 'none' else 'an undriven net'}")
+            elif TIE.search(master):
+                findings.append(f"spare input {pin} is listed as used but is driven by {driver} ({master}), a tie cell")
+            continue
         if driver in ("none", "undriven"):
             findings.append(f"spare input {pin} is on {'no net' if driver == 'none' else 'an undriven net'}")
         elif not TIE.search(master):
             findings.append(f"spare input {pin} is driven by {driver} ({master}), not by a tie cell")
+    if used is not None:
+        findings += [f"listed spare {name} has no input in the layout" for name in sorted(set(used) - listed)]
     return findings
 
 
@@ -288,6 +303,8 @@ def main():
                         help="tighten one clock's insertion limit")
     parser.add_argument("--self-test", nargs="?", const=str(ROOT / "tests/cases/clock_slow_leaf.tcl"),
                         metavar="TCL", help="inject a slow clock leaf and expect a failure")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="a metal change's list of used spares, whose inputs must be off the tie cells")
     parser.add_argument("--spare-self-test", nargs="?", const=str(ROOT / "tests/cases/clock_spare_untied.tcl"),
                         metavar="TCL", help="add a spare group with an untied input and expect it reported")
     args = parser.parse_args()
@@ -305,6 +322,15 @@ def main():
         name, _, value = item.partition("=")
         max_insertion[name] = min(float(value), max_insertion.get(name, float("inf")))
     max_skew = min(args.max_skew, MAX_SKEW_NS)
+
+    used = None
+    if args.used_spares:
+        try:
+            used = {name for _, name, _ in read_used_spares(args.used_spares)["spares"]}
+        except (OSError, ValueError) as error:
+            print(f"  cannot judge: {error}")
+            print("CLOCK FAIL: the list of used spares cannot be read")
+            return 1
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -346,6 +372,15 @@ def main():
         first = next(iter(spare_results.values()))
         if any(spares != first for spares in spare_results.values()):
             findings.append("cannot judge: the sessions disagree on the spare cells' inputs")
+        elif used is not None:
+            untied = untied_spares(first, used)
+            used_inputs = sum(1 for pin, _, _ in first["inputs"] if pin.rsplit("/", 1)[0] in used)
+            spare_lines.append(f"spares: {first['cells']} cells, {len(first['inputs'])} inputs, "
+                               f"{used_inputs} of them on the {len(used)} spares listed as used in "
+                               f"{args.used_spares}, {len(untied)} findings; spare flops are no sinks")
+            findings.extend(untied[:10])
+            if len(untied) > 10:
+                findings.append(f"{len(untied) - 10} more spare findings")
         elif first["cells"]:
             untied = untied_spares(first)
             spare_lines.append(f"spares: {first['cells']} cells, {len(first['inputs'])} inputs, "
