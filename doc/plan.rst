@@ -1526,6 +1526,184 @@ view builds of the full-size releases form one chain, since each reuses the
 sources and layouts of the one before. The sign-off runs, about 320 minutes
 of work, bound the whole at about 180 minutes.
 
+Release 1.6: routing margin on the full-size block
+==================================================
+
+Release 1.6 lays out release 1.4's function again at both grades in L21's
+footprint, with the register channel under the north pins sized from its
+nets, and qualifies spare gates in metal. Die, core, row grid, pins, keep-out
+and abstract are L21's. The capture row moves south, and the pulse row, the
+delay line and the 61.86 um strip under them stay. ``REVISION`` reads
+``BASE`` 0x16: the patches in ``r16/`` are applied after release 1.4's to a
+copy of its own in ``build/r16/src`` and change only that value in the RTL,
+the model, the bench and the unit tests.
+
+Register channel
+----------------
+
+Between the guard's top (750.60 um) and the core's top (1,988.32 um), less
+the pulse row and the capture row (416.54 um each), 404.64 um remain for the
+register channel (83.12 um in L21), the middle band (259.66 um) and the strip. A count of met1 and
+met3 tracks says that release 1.4 should not have overflowed in the channel
+(review J1), so the supply is taken from the global router itself. Each gcell
+of a routed database holds the router's capacity and usage per layer
+(``flow/r16/gcell_dump.tcl``). Routed once more with every net left out, the
+usage is what the rails, the via stacks to the met4 straps, the pins and the
+router's 20% derate take, and capacity less that usage is the supply for
+signal wires. The demand at a vertical line is the number of edges of each
+net's rectilinear spanning tree that cross it, for every net with a pin in
+the band; pins beyond the band enter through the nearest gap between the
+macros. This count matched the router's own use of the line within 3% at
+every line of the channel on R5 (``scripts/channel_model.py``).
+
+The model was checked against release 1.4's two layouts after the scan-mode
+hold repair (``make r16-channel-derivation``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, band
+     - height
+     - worst line
+     - supply
+     - demand
+     - router's use
+     - overflow predicted / recorded
+   * - R5, register channel
+     - 83.12 um (30.56 rows)
+     - x = 1,338.6 um
+     - 191 (6.25 a row)
+     - 204
+     - 197
+     - 35 / 32
+   * - R6, register channel
+     - 83.12 um
+     - x = 1,304.1 um
+     - 195 (6.38 a row)
+     - 207
+     - 204
+     - 48 / 39
+   * - R5, middle band
+     - 259.66 um (95.46 rows)
+     - x = 1,255.8 um
+     - 575 (6.02 a row)
+     - 429
+     - 414
+     - 0 / 0
+   * - R6, middle band
+     - 259.66 um
+     - x = 752.1 um
+     - 569 (5.96 a row)
+     - 440
+     - 419
+     - 0 / 0
+
+Every overflowed edge on both layouts is horizontal (met1 and met3), so the
+channel's height is what helps. With a tenth of the tracks free at every
+line of both layouts, the channel needs 37 whole rows (R5's line at
+x = 1,338.6 um sets it: 204 / (0.9 x 6.25) = 36.3). The capture row's top edge
+keeps L21's 6.9 um pitch and goes to 1,884.50 um, 20.70 um south, so the
+channel is 103.82 um and the band 238.96 um (``flow/r16/channel.json``). At
+those heights the model leaves the channel 85% and 86% used and the band 81%
+and 84% used on R5 and R6, so both bands keep their tenth and the read
+multiplexer stays as it is. The capture row's bottom edge, at 1,467.96 um,
+stays above the ``sym_`` pins on the west edge.
+
+What the layouts added
+----------------------
+
+The first layouts (runs/r16.rst, T1) had no overflow in the channel and one
+track over at four to seven gcell edges elsewhere. Each place was read on the
+congestion map, and each fix follows a cause:
+
+- The band's rows next to the macros' pin edges, where the capture and
+  pulse-table write buses run along the band (review J2), were full while
+  its middle was half used. A lower placement density or soft blockages
+  along those edges pushed the pool sum out of the band, and the channel
+  between tables 1 and 2 then overflowed by hundreds of tracks (T2, T4,
+  T11): the band cannot give up placement area. Padding at legalization
+  leaves global placement as it is: one site on each side of every band and
+  channel cell, three within 13.8 um of a pin edge.
+- Cells at the south mouths of the pulse-row channels took the vertical
+  tracks of the nets entering them. Placement is blocked 20 um deep there.
+- The channel between tables 1 and 2 carries most nets between the middle
+  and south bands and used 93% of its vertical tracks on R6 and up to 99% on
+  the first runs. The pulse-row channels carry only wires, so their rows are
+  cut, which takes the via stacks from the rails to the met4 straps with them
+  and raises the channel's supply from 162 to 189 tracks. Keeping rows in
+  the channels' address zones for spares gave that channel 50 edges over
+  again (Y1).
+- The strip under the delay line used 96 to 100% of its tracks at the
+  keep-out's north-west corner on R5, R6 and the first runs. Its blocked
+  parts lose their rows and rails, which gives a quarter more met1 tracks.
+- Repair put buffers on the last sites beside the guard's west edge, where
+  their met1 pin shapes lay within spacing of the keep-out's obstruction and
+  detailed routing left one or two markers (N3). After detailed routing such
+  a cell moves west to the nearest free span of its row and its nets are
+  routed again; the stage stops if a marker is left.
+
+With these the channel stays clear, and one track is left over at two
+(75 MHz) and four (90 MHz) gcell edges, at the macro corners where the band
+meets the mouths of the pulse-row and capture channels. Corner squares,
+wider pin-edge padding, rows cut in the capture channels or at the keep-out's
+edge moved the residue without removing it, twice into the channel (N4, N5),
+since the router ends once every overflowed edge still has free tracks and
+any change before placement moves the whole placement. The zero target is a
+listed miss (``signoff/pending``): the stage before detailed routing stops on
+any overflow in the register channel and on more edges than the grade lists,
+and detailed routing clears the rest.
+
+Spares
+------
+
+The plan asks for every functional register and macro port-0 pin within
+190 um of a group with each type. ``scripts/spare_plan.py`` places the
+port-0 pins from the macro LEF and finds the nearest row sites outside the
+macros' 2 um halo. The ``addr0[8]`` pins of capture buffer 0 and pulse
+table 0 lie on the core's west edge, 184.5 um from their macro's end, and at
+best one cell of each type fits within 191.7 um and 191.3 um of them, so
+190 um cannot be met for those two pins in this footprint. The groups are
+sited for a radius of 160 um, which keeps release 1.4's 30 um for
+legalization, and hold release 1.4's content, since the 2% cap does not bind.
+With the pulse-row channels' rows cut, the tables' address pins on the
+channel sides lose their nearest rows, so the farthest port-0 pins are 205
+and 209 um from a spare of each type, against 196 and 197 um on release 1.4.
+The routing margin was put first, and the reach stands in
+``signoff/pending``; every register is within 177 um.
+
+Metal trial
+-----------
+
+The trial ``R16M`` starts from the routed 75 MHz database. ``METAL`` bit 0
+moves from the low to the high output of its own tie cell as in M1, so the
+revision tie check keeps its one-tie-per-bit rule (review J3). One bit of a
+capture buffer's read data, between its read register and the read
+multiplexer, is routed through two inverters of the nearest spare group,
+whose inputs are taken off the group's tie (``flow/r16/metal_eco.tcl``,
+``flow/r16/metal_trial.txt``). No cell is added, removed, moved or resized,
+antenna faults are mended by layer changes or spare diodes, and the
+function is unchanged, so ``r16_metal/`` states only ``METAL`` = 1. The spare
+tie checks take the trial's list and accept exactly the listed spares off
+their ties, and fail on a list that names a spare left on its tie in place of
+one used (review J4, ``make check-spares-used-bad``). A later fix that uses a
+spare flop adds a clock sink: its configuration lists that flop under the
+``[frozen]`` table's ``except`` with its reason, and the clock report gives
+skew and insertion with it.
+
+Sign-off and release
+--------------------
+
+``signoff/cfr_r16.toml`` and ``signoff/cfr_r16_90.toml`` include the locked
+limits and the grade's modes, keep ports, pins, pin order and outline against
+the routed L21 DEF and rebuild the east pins equal to doc/east_pins.txt.
+``signoff/cfr_r16_metal.toml`` keeps ports, pins, pin order, outline,
+placement, clock tree and base layers against the 75 MHz layout, with goals
+of no cell added, removed or moved. Every own check of release 1.4 runs on
+both layouts and the trial, with the footprint compared before the rows are
+cut around the macros and the spare report at 190 um. ``make signoff`` runs
+eleven configurations from the job table, whose peaks are measured with
+shared pages counted once.
+
 Macro clock gating (set aside)
 ==============================
 

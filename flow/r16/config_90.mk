@@ -1,0 +1,9 @@
+# The 90 MHz grade of release 1.6 runs the 90 MHz grade's flow and settings.
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_DIR)/flow/grade90/config.mk
+include $(PROJECT_DIR)/flow/r16/common.mk
+
+# ROUTING
+# Gcell edges that may still overflow before detailed routing, outside the register channel:
+# a listed miss of the zero target (signoff/pending).
+export R16_OVERFLOW_LISTED = 4
