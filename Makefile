@@ -21,9 +21,12 @@ include tools/grade90.mk
 include tools/baseline90.mk
 include tools/r14.mk
 include tools/compact.mk
+include tools/r16.mk
+include tools/r16_metal.mk
 include $(sort $(wildcard mk/*.mk))
 
-all: views views-eco1 views-eco2 views-grade90 views-r14 views-r14-90 views-r14-metal views-compact
+all: views views-eco1 views-eco2 views-grade90 views-r14 views-r14-90 views-r14-metal views-compact \
+	views-r16 views-r16-90 views-r16-metal
 
 # LAYOUT
 # The layout stages run in order from the floorplan to the GDS whenever the netlist, a flow
@@ -332,19 +335,19 @@ check-abstract-grade90:
 # The flow runs through global and detailed placement with its stop conditions, then the
 # equivalence proof and the early sign-off check run on what it placed.
 .PHONY: ci ci-layout ci-grade90 bench-grade90
-# Release 1.4's bench group, unit benches, four-state check, synthesis, proof and placement take
-# the place of release 1.3's (make bench-eco2 unit-eco2 xcheck-eco2 ci-grade90), so that CI keeps
+# Release 1.6's bench group, unit benches, four-state check, synthesis, proof and placement, as
+# the current full-size release, take the place of the earlier releases' groups, so that CI keeps
 # to its time. The earlier releases' sources are unchanged, and their groups run in the whole
 # sign-off.
 ci:
-	$(MAKE) --no-print-directory compact-source
+	$(MAKE) --no-print-directory r16-source r16-metal-source
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory bench-compact > build/ci-bench-compact.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory bench-r16 > build/ci-bench-r16.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory bench unit model-test xcheck xcheck-self-test hold-report-self-test ci-layout \
-		unit-compact model-test-compact xcheck-compact xcheck-compact-self-test ci-compact || status=1; \
+		unit-r16 model-test-r16 xcheck-r16 xcheck-r16-self-test ci-r16 || status=1; \
 	wait $$bench || status=1; \
-	cat build/ci-bench-compact.log; \
+	cat build/ci-bench-r16.log; \
 	exit $$status
 
 ci-layout: SCAN_NETLIST = $(PLACED_NETLIST)
