@@ -1623,35 +1623,50 @@ congestion map, and each fix follows a cause:
   between tables 1 and 2 then overflowed by hundreds of tracks (T2, T4,
   T11): the band cannot give up placement area. Padding at legalization
   leaves global placement as it is: one site on each side of every band and
-  channel cell, three within 13.8 um of a pin edge.
+  channel cell, three within 13.8 um of a pin edge. Spare groups are not
+  padded, so that they keep their reach.
 - Cells at the south mouths of the pulse-row channels took the vertical
   tracks of the nets entering them. Placement is blocked 20 um deep there.
 - The channel between tables 1 and 2 carries most nets between the middle
   and south bands and used 93% of its vertical tracks on R6 and up to 99% on
-  the first runs. The pulse-row channels carry only wires, so their rows are
-  cut, which takes the via stacks from the rails to the met4 straps with them
-  and raises the channel's supply from 162 to 189 tracks. Keeping rows in
-  the channels' address zones for spares gave that channel 50 edges over
-  again (Y1).
+  the first runs. It carries only wires, so its rows are cut, which takes the
+  via stacks from the rails to the met4 straps with them and raises its
+  supply from 162 to 189 tracks. Keeping rows in its address zone for spares
+  gave it 50 edges over again (Y1). The other pulse-row channels used half
+  their tracks or less and keep their rows, where repair buffers the nets
+  that cross the row in the west: with those rows cut too, such nets ran
+  1.5 mm with 0.85 ns of slew (K7E, K11).
 - The strip under the delay line used 96 to 100% of its tracks at the
   keep-out's north-west corner on R5, R6 and the first runs. Its blocked
-  parts lose their rows and rails, which gives a quarter more met1 tracks.
+  parts lose their rows and rails, which gives a quarter more met1 tracks,
+  except under the delay line's read data pins: with no row there, their
+  wires to the south band carried up to 106 fF against the 27.56 fF limit
+  (N6, K5).
 - Repair put buffers on the last sites beside the guard's west edge, where
   their met1 pin shapes lay within spacing of the keep-out's obstruction and
   detailed routing left one or two markers (N3). After detailed routing such
   a cell moves west to the nearest free span of its row and its nets are
   routed again; the stage stops if a marker is left.
+- Nets to table 0's west-edge pins through the 4.6 um margin came out of
+  detailed routing up to 2.4 mm long, with 1.7 ns of slew at ss (N6). After
+  detailed routing a routed repair extracts, buffers and routes again with
+  the placement repair's slew and capacitance margins; the electrical check
+  of sign-off is the judge.
+- Timing repair in placement left ``scan_en`` driving two flops beside the
+  buffer it had put there (K7E), which sign-off refuses. Before the clock
+  tree, an input port that drives logic gets a buffer of its own.
 
-With these the channel stays clear, and one track is left over at two
-(75 MHz) and four (90 MHz) gcell edges, at the macro corners where the band
-meets the mouths of the pulse-row and capture channels. Corner squares,
-wider pin-edge padding, rows cut in the capture channels or at the keep-out's
-edge moved the residue without removing it, twice into the channel (N4, N5),
-since the router ends once every overflowed edge still has free tracks and
-any change before placement moves the whole placement. The zero target is a
-listed miss (``signoff/pending``): the stage before detailed routing stops on
-any overflow in the register channel and on more edges than the grade lists,
-and detailed routing clears the rest.
+With these, one track is left over at ten gcell edges on the 75 MHz grade
+and at one on the 90 MHz grade: where the band meets the pulse row above
+table 1, and on the 75 MHz grade at three edges in the register channel's
+lowest rows above capture buffer 1's east end, where the nets of the channel
+between buffers 1 and 2 turn. Corner squares, wider pin-edge padding, rows
+cut in the capture channels or at the keep-out's edge moved the residue
+without removing it (N4, N5, V, X), since the router ends once every
+overflowed edge still has free tracks and any change before placement moves
+the whole placement. The zero target is a listed miss
+(``signoff/pending``): the stage before detailed routing stops on more edges
+than the grade lists, and detailed routing clears the rest.
 
 Spares
 ------
@@ -1664,17 +1679,17 @@ table 0 lie on the core's west edge, 184.5 um from their macro's end, and at
 best one cell of each type fits within 191.7 um and 191.3 um of them, so
 190 um cannot be met for those two pins in this footprint. The groups are
 sited for a radius of 160 um, which keeps release 1.4's 30 um for
-legalization, and hold release 1.4's content, since the 2% cap does not bind.
-With the pulse-row channels' rows cut, the tables' address pins on the
-channel sides lose their nearest rows, so the farthest port-0 pins are 205
-and 209 um from a spare of each type, against 196 and 197 um on release 1.4.
-The routing margin was put first, and the reach stands in
-``signoff/pending``; every register is within 177 um.
+legalization, hold release 1.4's content, since the 2% cap does not bind,
+and are not padded, so that they stay packed (40 and 41 groups, 1.30% and
+1.33%). Every register is within 172 um. Table 2's ``addr0[8]``, on the side
+that faces the channel whose rows are cut, is 205 and 217 um from a spare of
+each type, and the two west-edge pins 192 to 202 um. The routing margin was
+put first, and the reach stands in ``signoff/pending``.
 
 Metal trial
 -----------
 
-The trial ``R16M`` starts from the routed 75 MHz database. ``METAL`` bit 0
+The trial KM starts from the routed 75 MHz database. ``METAL`` bit 0
 moves from the low to the high output of its own tie cell as in M1, so the
 revision tie check keeps its one-tie-per-bit rule (review J3). One bit of a
 capture buffer's read data, between its read register and the read

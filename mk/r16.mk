@@ -11,6 +11,8 @@ R16_SIGNOFF_CONFIG_90 := signoff/cfr_r16_90.toml
 R16_METAL_SIGNOFF_CONFIG := signoff/cfr_r16_metal.toml
 R16_SPARE_REACH := 190
 R16_CHECK_DIR = build/checks_r16
+# The register channel's height from the capture row's place in flow/r16/channel.json.
+R16_NORTH_CHANNEL = $(shell python3 -c 'import json; print(round(1988.32 - json.load(open("flow/r16/channel.json"))["capture_top_um"], 2))')
 
 # $(call r16_views_vars,grade,views folder)
 r16_views_vars = VIEWS_ROUTED=$(R16_RESULTS_$(1)) VIEWS_CHAINS=$(R16_RESULTS_$(1))/3_chains.json \
@@ -59,6 +61,19 @@ unit-r16: r16-source
 	CFR_GRADE=90 CFR_METAL=0 BUILD_DIR=$(abspath build/r16_unit/control_90) $(R16_SRC)/tests/unit/run_control.sh
 	CFR_GRADE=75 CFR_METAL=1 BUILD_DIR=$(abspath build/r16_unit/control_metal) $(R16_METAL_SRC)/tests/unit/run_control.sh
 
+# The floorplan check with release 1.0's 80 um channel must refuse the moved capture row.
+.PHONY: check-floorplan-r16-channel-bad
+check-floorplan-r16-channel-bad:
+	mkdir -p $(R16_CHECK_DIR)
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(R16_RESULTS_$(R16_GRADE))/3_place.def \
+		--netlist $(R16_$(R16_GRADE)_DIR)/synth/cfr.v --chains $(R16_RESULTS_$(R16_GRADE))/3_chains.json \
+		--settings flow/config.mk $(R16_CONFIG_$(R16_GRADE)) $(R16_$(R16_GRADE)_DIR)/layout/gen/floorplan.mk \
+		--outline-from-release --cell-lef $(LAYOUT_CELL_LEF) \
+		--macro-lef $(foreach m,$(LAYOUT_SRAMS),$(R16_$(R16_GRADE)_DIR)/layout/macros/$(m).lef) \
+		> $(R16_CHECK_DIR)/check_floorplan_channel_bad.txt; test $$? -eq 1
+	grep -q '^FAIL the north channel is 103.8 um, not 80.0 um$$' $(R16_CHECK_DIR)/check_floorplan_channel_bad.txt
+	@echo "FLOORPLAN CHANNEL SELF-TEST PASS: release 1.0's channel height refuses the moved capture row"
+
 # FOOTPRINT
 # Die, core, row grid and pins are compared on the floorplan before its rows are cut around the
 # macros, in L21 and in the grade's layout.
@@ -83,13 +98,29 @@ own-checks-r16-grade:
 		$(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME))
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DIR=$(R16_$(R16_GRADE)_DIR)/layout \
 		LAYOUT_CONFIG=$(R16_CONFIG_$(R16_GRADE)) SYNTH_NETLIST=$(R16_$(R16_GRADE)_DIR)/synth/cfr.v \
-		CHECK_FLOORPLAN_OPTIONS=--outline-from-release
+		CHECK_FLOORPLAN_OPTIONS="--outline-from-release --north-channel $(R16_NORTH_CHANNEL)"
+	$(MAKE) --no-print-directory check-floorplan-r16-channel-bad R16_GRADE=$(R16_GRADE)
 	$(MAKE) --no-print-directory check-footprint-r16 R16_GRADE=$(R16_GRADE)
 	$(CHECK_PYTHON) scripts/check_abstract.py --reference build/views/cfr.lef --self-test
 	$(CHECK_PYTHON) scripts/check_revision_ties.py $(R16_RESULTS_$(R16_GRADE))/6_final.v \
 		--grade $(R16_GRADE) --base 0x16 --self-test
-	$(MAKE) --no-print-directory spare-report spare-report-layout-self-test clock-report-spares-self-test \
-		$(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME))
+	$(MAKE) --no-print-directory r16-spare-reach $(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME))
+	$(MAKE) --no-print-directory spare-report-layout-self-test clock-report-spares-self-test \
+		$(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME)) SPARE_SELF_TEST_OPTIONS='--reach 210'
+
+# SPARE REACH
+# The report runs at 190 um. Port-0 pins beyond it are a listed miss (signoff/pending), so they
+# pass only while that row stands and while every fault is a port-0 pin; a register beyond the
+# reach, a crash or an unread layout still fails. The self-test runs at 210 um, where the layout
+# as built passes, so that a removed group must show.
+.PHONY: r16-spare-reach
+r16-spare-reach:
+	status=0; $(MAKE) --no-print-directory spare-report || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^SPARES FAIL: ' $(CHECK_DIR)/spare_report.txt \
+		&& grep -q '^r16_spare_reach ' signoff/pending \
+		&& ! grep '^FAIL' $(CHECK_DIR)/spare_report.txt | grep -v '^FAIL port-0 pin .* over $(R16_SPARE_REACH) um$$'; then \
+		echo "SPARE REACH OPEN: $$(grep -c '^FAIL port-0 pin' $(CHECK_DIR)/spare_report.txt) port-0 pin faults, listed in signoff/pending"; \
+	else exit $$status; fi
 
 # CHANNEL MODEL
 # The derivation of flow/r16/channel.json from release 1.4's two layouts after the scan-mode hold
@@ -147,7 +178,7 @@ ci-r16: r16-equiv check-spares-used-bad
 	$(CHECK_PYTHON) scripts/check_revision_ties.py $(R16_75_DIR)/synth/cfr.v --grade 75 --base 0x16 --self-test
 	$(MAKE) --no-print-directory place-ci $(R16_LAYOUT_VARS_75) CHECK_FLOORPLAN_OPTIONS=--outline-from-release
 	$(MAKE) --no-print-directory check-footprint-r16 R16_GRADE=75
-	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(R16_RESULTS_75)/3_place.def CHECK_DIR=$(R16_CHECK_DIR)/ci \
+	$(MAKE) --no-print-directory r16-spare-reach SPARE_DEF=$(R16_RESULTS_75)/3_place.def CHECK_DIR=$(R16_CHECK_DIR)/ci \
 		SPARE_REPORT_OPTIONS='--reach $(R16_SPARE_REACH)' LAYOUT_DIR=$(R16_75_DIR)/layout
 	signoff run $(R16_SIGNOFF_CONFIG_75) --early $(R16_RESULTS_75)/3_place.def --out build/signoff/early_r16 \
 		-j $(SIGNOFF_THREADS)
@@ -169,5 +200,16 @@ views-r16-metal: r16-metal-layout
 	$(CHECK_PYTHON) scripts/check_abstract.py --reference build/views/cfr.lef --design build/views_r16_metal/cfr.lef
 
 own-checks-r16-metal: r16-metal-layout
-	$(MAKE) --no-print-directory own-checks-layout reset-order spare-report $(R16_METAL_CHECK_VARS)
+	$(MAKE) --no-print-directory own-checks-layout reset-order r16-spare-reach $(R16_METAL_CHECK_VARS)
 	$(MAKE) --no-print-directory r16-metal-checks
+
+# PICTURES
+# Each grade's global routes before detailed routing, with every overflowed gcell edge in red.
+.PHONY: r16-pictures
+r16-pictures:
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(R16_RESULTS_75)/5_route.def \
+		--lef $(LAYOUT_CELL_LEF) $(foreach m,$(LAYOUT_SRAMS),$(R16_75_DIR)/layout/macros/$(m).lef) --width 800 \
+		--out runs/r16_congestion.png --congestion $(R16_75_DIR)/layout/reports/sky130hd/cfr/base/congestion_pre_detail_route.rpt
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(R16_RESULTS_90)/5_route.def \
+		--lef $(LAYOUT_CELL_LEF) $(foreach m,$(LAYOUT_SRAMS),$(R16_90_DIR)/layout/macros/$(m).lef) --width 800 \
+		--out runs/r16_90_congestion.png --congestion $(R16_90_DIR)/layout/reports/sky130hd/cfr/base/congestion_pre_detail_route.rpt

@@ -32,7 +32,7 @@ spare-report-self-test:
 # On a layout with spares: it passes as built and fails with one group removed.
 spare-report-layout-self-test:
 	$(CHECK_PYTHON) scripts/spare_report.py --self-test --def $(SPARE_DEF) --cell-lef $(LAYOUT_CELL_LEF) \
-		--macro-lef $(LAYOUT_MACRO_LEFS)
+		--macro-lef $(LAYOUT_MACRO_LEFS) $(SPARE_SELF_TEST_OPTIONS)
 
 # One spare flop has its clock on clk_core; it must be the only spare fault, and no spare flop
 # may count as a scan flop on no chain.

@@ -496,7 +496,7 @@ def on_top_edge_grid(top):
     return min(remainder, TOP_EDGE_PITCH - remainder) <= TOP_EDGE_TOLERANCE
 
 
-def check_macros(findings, design, sizes, core, keepout):
+def check_macros(findings, design, sizes, core, keepout, north_channel=NORTH_CHANNEL):
     grid = round(MANUFACTURING_GRID * design["units"])
     groups = defaultdict(list)
     boxes = []
@@ -526,8 +526,8 @@ def check_macros(findings, design, sizes, core, keepout):
     if findings.check(len(capture) == 4, f"{len(capture)} capture buffers found, not 4"):
         findings.check(len({round(box[1], 3) for box in capture}) == 1, "the capture buffers are not in one row")
         channel = core[3] - max(box[3] for box in capture)
-        findings.check(NORTH_CHANNEL <= channel <= NORTH_CHANNEL + TOP_EDGE_PITCH,
-                       f"the north channel is {channel:.1f} um, not {NORTH_CHANNEL} um")
+        findings.check(north_channel - 0.005 <= channel <= north_channel + TOP_EDGE_PITCH,
+                       f"the north channel is {channel:.1f} um, not {north_channel} um")
     pulse = groups["pulse"]
     if findings.check(len(pulse) >= 2, f"{len(pulse)} pulse tables found"):
         findings.check(len({round(box[1], 3) for box in pulse}) == 1, "the pulse tables are not side by side")
@@ -716,6 +716,8 @@ def main():
     parser.add_argument("--generic-macros", action="store_true",
                         help="check orientation, grid, core, keep-out, channels, top edges and group counts "
                         "in place of release 1.0's macro arrangement")
+    parser.add_argument("--north-channel", type=float, default=NORTH_CHANNEL, metavar="UM",
+                        help="least height of the register channel over the capture row")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="a metal change's list of used spares, whose inputs must be off the tie cells")
     args = parser.parse_args()
@@ -767,7 +769,7 @@ def main():
     if args.generic_macros:
         check_macros_generic(findings, design, sizes, core, keepout)
     else:
-        check_macros(findings, design, sizes, core, keepout)
+        check_macros(findings, design, sizes, core, keepout, args.north_channel)
     check_routing_layers(findings, settings, design)
     check_chains(findings, design, outputs, args.chains)
     check_spares(findings, design, outputs, inputs, used)

@@ -16,9 +16,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/r16/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/r16/padding.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/r16/padding.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/r16/pre_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/r16/padding.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/r16/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/r16/post_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/r16_post_detail_route.tcl

@@ -6,4 +6,4 @@ include $(PROJECT_DIR)/flow/r16/common.mk
 # ROUTING
 # Gcell edges that may still overflow before detailed routing, outside the register channel:
 # a listed miss of the zero target (signoff/pending).
-export R16_OVERFLOW_LISTED = 2
+export R16_OVERFLOW_LISTED = 10

@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 # middle band gave the channel 20.7 um, and its rows next to the macros' pin edges, where the
 # write buses run along the band and the channels' nets turn into the band, were full while its
 # middle was half used (runs T1 to W2). Its cells get a site on each side, and those within
-# 13.8 um of a pin edge, the capture row's top included, get three.
+# 13.8 um of a pin edge, the capture row's top included, get three. Spare groups stay packed, so
+# that they keep their reach to the macros' port-0 pins.
 set edge_reach [ord::microns_to_dbu 13.8]
 set capture_bottom 1e12
 set capture_top 0
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set padding {channel {} band {} edge {}}
 foreach inst [$block getInsts] {
-  if { [$inst isFixed] || ![[$inst getMaster] isCore] } {
+  if { [$inst isFixed] || ![[$inst getMaster] isCore] || [string match spare_* [$inst getName]] } {
     continue
   }
   set y [lindex [$inst getLocation] 1]

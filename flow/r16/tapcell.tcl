@@ -49,26 +49,45 @@ foreach inst [$block getInsts] {
 }
 set row_macros [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $row_macros]
 
-# WIRE-ONLY CHANNELS OF THE PULSE ROW
-# The channels between the pulse tables and the delay line carry only wires, and the one between
-# tables 1 and 2 took 93 to 99% of its vertical tracks (R6 and runs N1). Their rows go, and with
-# them the via stacks from the rails to the met4 straps, which held a third of its met2 tracks.
-set channel_rows 0
-for { set i 0 } { $i < [llength $row_macros] - 1 } { incr i } {
-  set left [[lindex $row_macros $i] getBBox]
-  set right [[lindex $row_macros [expr { $i + 1 }]] getBBox]
-  incr channel_rows [cut_rows [$left xMax] [expr { min([$left yMin], [$right yMin]) }] \
-    [$right xMin] [expr { max([$left yMax], [$right yMax]) }]]
+# WIRE-ONLY CHANNEL BETWEEN TABLES 1 AND 2
+# The pulse-row channels carry only wires, and the one between tables 1 and 2, in the middle of
+# the generators' crossings to the band, took 93 to 99% of its vertical tracks (R6 and runs N1);
+# the others used a half or less. Its rows go, and with them the via stacks from the rails to the
+# met4 straps, which held a third of its met2 tracks. The other channels keep their rows, where
+# repair buffers the nets that cross the row in the west and spares stand (runs N6, K11).
+set tables {}
+foreach inst $row_macros {
+  if { [string match *u_cpg_pool* [$inst getName]] } {
+    lappend tables $inst
+  }
 }
+set left [[lindex $tables 1] getBBox]
+set right [[lindex $tables 2] getBBox]
+set channel_rows [cut_rows [$left xMax] [expr { min([$left yMin], [$right yMin]) }] \
+  [$right xMin] [expr { max([$left yMax], [$right yMax]) }]]
 
 # STRIP UNDER THE DELAY LINE
 # Every net from the delay line and the east pins to the south band passes the keep-out's
 # north-west corner in the 61.86 um strip, whose wires filled 96 to 100% of its tracks there on
 # release 1.4 and on the first runs of this release. No cell may stand in the strip's blocked
 # parts, so their rows go, and with them the met1 rails that took a quarter of its met1 tracks.
+# Under the delay line's read data pins the rows stay: those outputs need buffers beside them,
+# or the wires to the south band load them past their capacitance limit (K1).
 set strip_top [tcl::mathfunc::min {*}[lmap inst $row_macros { [$inst getBBox] yMin }]]
-set strip_rows [cut_rows [expr { [$guard xMin] - [ord::microns_to_dbu 91.0] }] [$guard yMax] \
-  [[$block getCoreArea] xMax] $strip_top]
+set delay [lindex $row_macros end]
+set read_pins {}
+foreach iterm [$delay getITerms] {
+  if { [string match dout1* [[$iterm getMTerm] getName]] } {
+    set box [$iterm getBBox]
+    lappend read_pins [$box xMin] [$box xMax]
+  }
+}
+set margin [ord::microns_to_dbu 10.0]
+set read_west [expr { [tcl::mathfunc::min {*}$read_pins] - $margin }]
+set read_east [expr { [tcl::mathfunc::max {*}$read_pins] + $margin }]
+set strip_west [expr { [$guard xMin] - [ord::microns_to_dbu 91.0] }]
+set strip_rows [cut_rows $strip_west [$guard yMax] $read_west $strip_top]
+incr strip_rows [cut_rows $read_east [$guard yMax] [[$block getCoreArea] xMax] $strip_top]
 
 utl::info FLW 147 "rows cut in the pulse row's channels ($channel_rows) and in the strip under the delay line ($strip_rows)"
 
