@@ -35,6 +35,7 @@ r16-metal-equiv: r16-metal-synth
 # Both grades take release 1.0's floorplan script through flow/r16/footprint.tcl, which moves the
 # capture row to the place in flow/r16/channel.json.
 R16_LAYOUT_KEY_INPUTS = $(filter-out flow/r16/metal_eco.tcl flow/r16/metal_trial.txt flow/r16/gcell_dump.tcl,$(sort $(wildcard flow/r16/*))) \
+	tools/r16_post_detail_route.tcl \
 	$(filter-out flow/r14/metal_eco.tcl,$(sort $(wildcard flow/r14/*))) $(LAYOUT_ABS)/gen/floorplan.tcl
 R16_LAYOUT_VARS_75 = LAYOUT_DIR=$(R16_75_DIR)/layout SYNTH_NETLIST=$(R16_75_DIR)/synth/cfr.v \
 	FUNC_SDC=$(R14_SDC_DIR_75)/cfr_func.sdc LAYOUT_CONFIG=$(R16_CONFIG_75) \
