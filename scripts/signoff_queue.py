@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from peak_memory import running, tree_rss  # noqa: E402
+from peak_memory import MeasureError, running, tree_memory, tree_rss  # noqa: E402
 
 GIB = 2**30
 
@@ -83,16 +83,25 @@ def memory_available():
     return float("nan")
 
 
-def startable(job, state, running_jobs, budget, threads):
-    if state[job.name] != "waiting":
-        return False
-    if any(state[before] != "passed" for before in job.after):
-        return False
+def ready(job, state):
+    return state[job.name] == "waiting" and all(state[before] == "passed" for before in job.after)
+
+
+def held(job, running_jobs, budget, threads):
+    """What keeps a ready job from starting beside the running ones, or None."""
     if not running_jobs:
-        return True
+        return None
     peaks = sum(other.peak for other in running_jobs)
+    if peaks + job.peak > budget:
+        return f"memory, {peaks:.1f} GiB recorded for {', '.join(other.name for other in running_jobs)}"
     used = sum(other.threads for other in running_jobs)
-    return peaks + job.peak <= budget and used + job.threads <= threads
+    if used + job.threads > threads:
+        return f"threads, {used} in use by {', '.join(other.name for other in running_jobs)}"
+    return None
+
+
+def startable(job, state, running_jobs, budget, threads):
+    return ready(job, state) and held(job, running_jobs, budget, threads) is None
 
 
 def order(jobs):
@@ -100,23 +109,36 @@ def order(jobs):
 
 
 def estimate(jobs, budget, threads):
-    """Minutes of the whole, from each job's recorded time, if every job passes."""
+    """Minutes of the whole and the plan, from each job's recorded time, if every job passes."""
     state = {name: "waiting" for name in jobs}
     running_jobs = []
     ends = []
+    plan = []
+    last_held = {}
     now = 0.0
     while True:
         for job in order(jobs):
-            if startable(job, state, running_jobs, budget, threads):
-                state[job.name] = "running"
-                running_jobs.append(job)
-                heapq.heappush(ends, (now + job.minutes, job.name))
+            if not ready(job, state):
+                continue
+            reason = held(job, running_jobs, budget, threads)
+            if reason:
+                kind = reason.split(",")[0]
+                if last_held.get(job.name) != kind:
+                    plan.append(f"{now:5.0f} min  held  {job.name:<22} {job.peak:4.1f} GiB, by {reason}")
+                    last_held[job.name] = kind
+                continue
+            state[job.name] = "running"
+            running_jobs.append(job)
+            heapq.heappush(ends, (now + job.minutes, job.name))
+            plan.append(f"{now:5.0f} min  start {job.name:<22} {job.peak:4.1f} GiB, "
+                        f"{sum(other.peak for other in running_jobs):4.1f} GiB recorded for "
+                        f"{', '.join(other.name for other in running_jobs)}")
         if not ends:
             break
         now, name = heapq.heappop(ends)
         state[name] = "passed"
         running_jobs = [job for job in running_jobs if job.name != name]
-    return now
+    return now, plan
 
 
 def refused(job, state):
@@ -143,15 +165,21 @@ def main():
         sys.exit(f"signoff_queue: job {biggest.name} alone needs {biggest.peak} GiB of a {budget:.1f} GiB budget")
     print(f"signoff_queue: {len(jobs)} jobs, memory {total:.1f} GiB, budget {budget:.1f} GiB "
           f"({args.free:.0%} left free), {args.threads} threads")
-    print(f"signoff_queue: estimate {estimate(jobs, budget, args.threads):.0f} min from the recorded times")
+    minutes, plan = estimate(jobs, budget, args.threads)
+    for line in plan:
+        print(f"signoff_queue: plan {line}")
+    print(f"signoff_queue: estimate {minutes:.0f} min from the recorded times")
     if args.estimate:
         return 0
 
     logs = Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
     Path(args.peaks).parent.mkdir(parents=True, exist_ok=True)
+    if not Path(args.peaks).exists():
+        Path(args.peaks).write_text("# job\tPSS peak GiB\tminutes\tRSS-sum peak GiB\n")
     state = {name: "waiting" for name in jobs}
-    active = {}                             # name -> (process, job, start, peak)
+    active = {}                             # name -> [process, job, start, PSS peak, RSS-sum peak]
+    unmeasured = {}                         # name -> why its peak could not be measured
     start_all = time.time()
     lowest_free = memory_available()
     most_declared = 0.0
@@ -167,7 +195,7 @@ def main():
                                            start_new_session=True)
                 log.close()
                 state[job.name] = "running"
-                active[job.name] = [process, job, time.time(), 0]
+                active[job.name] = [process, job, time.time(), 0, 0]
                 declared = sum(entry[1].peak for entry in active.values())
                 most_declared = max(most_declared, declared)
                 print(f"signoff_queue: {time.strftime('%H:%M:%S')} start {job.name} "
@@ -178,17 +206,29 @@ def main():
         time.sleep(args.interval)
         lowest_free = min(lowest_free, memory_available())
         for name, entry in list(active.items()):
-            process, job, start, peak = entry
+            process, job, start, peak_pss, peak_rss = entry
             if running(process.pid):
-                entry[3] = max(peak, tree_rss(process.pid))
+                # A job whose peak cannot be measured runs on, and the queue fails at the end.
+                try:
+                    pss, rss = tree_memory(process.pid)
+                    entry[3] = max(peak_pss, pss)
+                    entry[4] = max(peak_rss, rss)
+                except MeasureError as error:
+                    entry[4] = max(peak_rss, tree_rss(process.pid))
+                    if name not in unmeasured:
+                        unmeasured[name] = str(error)
+                        print(f"signoff_queue: {time.strftime('%H:%M:%S')} {name}: peak not measured: {error}",
+                              flush=True)
                 continue
             result = process.wait()
             minutes = (time.time() - start) / 60
             state[name] = "passed" if result == 0 else "failed"
+            pss = "unmeasured" if name in unmeasured else f"{peak_pss / GIB:.1f}"
             with open(args.peaks, "a") as out:
-                out.write(f"{name}\t{entry[3] / GIB:.1f}\t{minutes:.1f}\n")
+                out.write(f"{name}\t{pss}\t{minutes:.1f}\t{peak_rss / GIB:.1f}\n")
             print(f"signoff_queue: {time.strftime('%H:%M:%S')} {state[name]} {name} (exit {result}, "
-                  f"peak {entry[3] / GIB:.1f} GiB, {minutes:.1f} min)", flush=True)
+                  f"PSS peak {pss if name in unmeasured else pss + ' GiB'}, RSS sum {peak_rss / GIB:.1f} GiB, "
+                  f"{minutes:.1f} min)", flush=True)
             del active[name]
 
     minutes = (time.time() - start_all) / 60
@@ -201,7 +241,9 @@ def main():
         print(f"{state[name]:<8} {name:<22} {lines[-1] if lines else ''}")
     for name in failed:
         print(f"signoff_queue: {state[name]}: {name} (log {logs / (name + '.log')})")
-    return 1 if failed else 0
+    for name, error in unmeasured.items():
+        print(f"signoff_queue: peak not measured: {name}: {error}")
+    return 1 if failed or unmeasured else 0
 
 
 if __name__ == "__main__":
