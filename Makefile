@@ -213,7 +213,7 @@ scan-shift-self-test:
 
 clock-report: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \
-		--sdc '$(CHECK_SDC)' --work $(abspath $(CHECK_DIR))/clock
+		--sdc '$(CHECK_SDC)' --work $(abspath $(CHECK_DIR))/clock $(CLOCK_REPORT_OPTIONS)
 
 clock-report-self-test: parasitics
 	$(CHECK_PYTHON) scripts/clock_report.py --sta $(CHECK_STA) --def $(ROUTED_DEF) --spef '$(CORNER_SPEF)' \

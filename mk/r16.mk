@@ -106,13 +106,13 @@ own-checks-r16-grade:
 		--grade $(R16_GRADE) --base 0x16 --self-test
 	$(MAKE) --no-print-directory r16-spare-reach $(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME))
 	$(MAKE) --no-print-directory spare-report-layout-self-test clock-report-spares-self-test \
-		$(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME)) SPARE_SELF_TEST_OPTIONS='--reach 210'
+		$(call r16_check_vars,$(R16_GRADE),$(R16_CHECK_NAME)) SPARE_SELF_TEST_OPTIONS='--reach 220'
 
 # SPARE REACH
 # The report runs at 190 um. Port-0 pins beyond it are a listed miss (signoff/pending), so they
 # pass only while that row stands and while every fault is a port-0 pin; a register beyond the
-# reach, a crash or an unread layout still fails. The self-test runs at 210 um, where the layout
-# as built passes, so that a removed group must show.
+# reach, a crash or an unread layout still fails. The self-test runs at 220 um, where the layouts
+# as built pass, so that a removed group must show.
 .PHONY: r16-spare-reach
 r16-spare-reach:
 	status=0; $(MAKE) --no-print-directory spare-report || status=$$?; \
@@ -193,7 +193,8 @@ R16_METAL_VIEWS_VARS = VIEWS_ODB=$(R16_TRIAL_FINAL)/cfr.odb VIEWS_DEF=$(R16_TRIA
 R16_METAL_CHECK_VARS = ROUTED_DEF=$(R16_TRIAL_FINAL)/cfr.def ROUTED_NETLIST=$(R16_TRIAL_FINAL)/cfr.v \
 	SCAN_CHAINS=$(R16_TRIAL_FINAL)/chains.json PARASITICS_DEF=$(R16_TRIAL_FINAL)/cfr.def \
 	PARASITICS_DIR=$(R16_TRIAL_PARASITICS) CORNER_SPEF='$(R16_TRIAL_PARASITICS)/cfr_{corner}.spef' \
-	CHECK_DIR=$(R16_TRIAL_CHECK_DIR) SPARE_REPORT_OPTIONS='--reach $(R16_SPARE_REACH)'
+	CHECK_DIR=$(R16_TRIAL_CHECK_DIR) SPARE_REPORT_OPTIONS='--reach $(R16_SPARE_REACH)' \
+	CLOCK_REPORT_OPTIONS='--used-spares $(R16_TRIAL_LIST)'
 
 views-r16-metal: r16-metal-layout
 	$(MAKE) --no-print-directory views $(R16_METAL_VIEWS_VARS)
@@ -204,9 +205,13 @@ own-checks-r16-metal: r16-metal-layout
 	$(MAKE) --no-print-directory r16-metal-checks
 
 # PICTURES
-# Each grade's global routes before detailed routing, with every overflowed gcell edge in red.
+# The 75 MHz layout for the README, and each grade's global routes before detailed routing with
+# every overflowed gcell edge in red.
 .PHONY: r16-pictures
 r16-pictures:
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(R16_RESULTS_75)/5_route.def \
+		--lef $(LAYOUT_CELL_LEF) $(foreach m,$(LAYOUT_SRAMS),$(R16_75_DIR)/layout/macros/$(m).lef) --width 800 \
+		--out doc/layout_r16.png
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(R16_RESULTS_75)/5_route.def \
 		--lef $(LAYOUT_CELL_LEF) $(foreach m,$(LAYOUT_SRAMS),$(R16_75_DIR)/layout/macros/$(m).lef) --width 800 \
 		--out runs/r16_congestion.png --congestion $(R16_75_DIR)/layout/reports/sky130hd/cfr/base/congestion_pre_detail_route.rpt

@@ -55,6 +55,7 @@ check-spares-used: r16-metal-parasitics
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(R16_TRIAL_FINAL)/cfr.def --netlist $(R16_TRIAL_NETLIST) \
 		--chains $(R16_TRIAL_FINAL)/chains.json \
 		--settings flow/config.mk $(R16_TRIAL_CONFIG) $(R16_TRIAL_LAYOUT)/gen/floorplan.mk --outline-from-release \
+		--north-channel $(R16_NORTH_CHANNEL) \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(R16_TRIAL_MACRO_LEFS) --used-spares $(R16_TRIAL_LIST) \
 		> $(R16_TRIAL_CHECK_DIR)/check_floorplan_used.txt; test $$? -le 1
 	cat $(R16_TRIAL_CHECK_DIR)/check_floorplan_used.txt
@@ -117,6 +118,7 @@ check-spares-used-bad-trial: r16-metal-parasitics
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(R16_TRIAL_FINAL)/cfr.def --netlist $(R16_TRIAL_NETLIST) \
 		--chains $(R16_TRIAL_FINAL)/chains.json \
 		--settings flow/config.mk $(R16_TRIAL_CONFIG) $(R16_TRIAL_LAYOUT)/gen/floorplan.mk --outline-from-release \
+		--north-channel $(R16_NORTH_CHANNEL) \
 		--cell-lef $(LAYOUT_CELL_LEF) --macro-lef $(R16_TRIAL_MACRO_LEFS) \
 		--used-spares $(R16_TRIAL_CHECK_DIR)/metal_trial_wrong.txt > $(R16_TRIAL_CHECK_DIR)/check_floorplan_wrong.txt; \
 		test $$? -eq 1
