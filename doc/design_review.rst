@@ -1066,6 +1066,97 @@ Minor points, each taken into the plan:
   run's recorded peak memory and time, and are stated before the release
   commit.
 
+Review of release 1.6, routing margin on the full-size block
+=============================================================
+
+Release 1.6 lays out release 1.4's function again at both grades in L21's
+footprint with the register channel sized from its nets, and qualifies spare
+gates in metal (*cfr plan*, Release 1.6). The plan was reviewed with the
+frozen core's heights, the channel's tracks, the bands' demand, the clock
+reach, the metal trial and the release run worked through. Its cases are J1
+to J4, with three minor points after the table. Results name their run
+(runs/r16.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+     - result
+   * - J1
+     - A count of met1 and met3 tracks in the 83.12 um channel gives about
+       290 after the router's 0.2 derate for about 200 nets, so it sizes the
+       channel at about 63 um and says that R5 and R6 should not have
+       overflowed. Rails, the via stacks under the met4 straps and the pins
+       leave about 156 to 180 tracks. Demand counted before placement also
+       leaves out the scan, clock and hold-repair nets.
+     - high
+     - Supply per row from the global router's own capacities in the
+       channel on R5 and R6, demand at the worst line after the scan-mode
+       hold repair with every net that has pins on both sides, the
+       overflowed edges' direction read as well; the model is used only once
+       it reproduces the recorded overflow, and the channel then gets whole
+       rows with a tenth free.
+     - The derivation in *cfr plan*, Release 1.6, before the first placement
+       (``make r16-channel-derivation``), and the overflow of release 1.6's
+       layouts.
+     - Model reproduced: 35 and 48 tracks predicted where R5 and R6 recorded 32 and 39, all horizontal; 37 rows derived (``make r16-channel-derivation`` passes against ``flow/r16/channel.json``). K1 and K2's channels are 87% and 85% used at their worst lines; K1 leaves 3 one-track edges in the channel's lowest rows, K2 none. The zero target overall is missed (10 and 1 edges) and listed in ``signoff/pending`` (runs/r16.rst).
+   * - J2
+     - The frozen core leaves 404.64 um for the channel, the middle band and
+       the 61.86 um strip, and the plan did not say which gives up rows. It
+       counted the capture and pulse-table write buses as crossings of the
+       band, where they run along it to the macros' facing edges.
+     - medium
+     - The strip and the pulse row stay; the rows come from the middle band,
+       whose demand is counted at its worst vertical line with both write
+       buses, the stream, the error value, the generator outputs, scan and
+       resets.
+     - The same derivation, and the band's overflow on release 1.6's
+       layouts.
+     - The band gave up 20.70 um and is 81% and 80% used at its worst lines on K1 and K2. Its rows next to the pin edges needed padding at legalization, the channel between tables 1 and 2 lost its rows, and the strip its blocked rows except under the delay line's read pins (runs/r16.rst).
+   * - J3
+     - A trial that drives a ``METAL`` bit from a spare inverter leaves its
+       tie cell driving nothing, so the revision tie check's one-tie-per-bit
+       rule fails, or is loosened until it no longer catches a bit folded
+       into the read multiplexer.
+     - medium
+     - The revision bits change only by their ties (bit 0, as in M1); the
+       spares are used elsewhere.
+     - The revision tie check on the trial, unchanged.
+     - The revision tie check passes unchanged on KM: 24 of 24 bits on their own ties, ``METAL`` 0x01.
+   * - J4
+     - A spare inverter whose input stays on its tie gives a constant: no
+       timing path, no untied input and almost no antenna risk, so the trial
+       shows nothing of what a real fix meets. A fix that uses a spare flop
+       adds a clock sink, which a configuration with the clock tree frozen
+       rejects.
+     - medium
+     - One capture read-data bit between its read register and the read
+       multiplexer is routed through two spare inverters with their inputs
+       taken off the tie; the spare tie checks accept exactly the listed
+       spares; a spare flop's new sink goes under the ``[frozen]`` table's
+       ``except`` with its reason.
+     - The trial's sign-off (equivalence, timing through the spares at every
+       corner, antennas) and the spare tie checks on a wrongly listed spare
+       (``make check-spares-used-bad``).
+     - KM routes capture buffer 3's read data bit 23 through two inverters of spare group g38 with no cell added, removed, moved or resized, 0 routing markers and 0 antenna faults; the spare tie checks pass with the trial's list and report exactly the three wrong inputs on the wrongly listed copy and on the small case.
+
+Minor points, each taken into the plan:
+
+- Eleven sign-off runs, two side by side, take over three and a half hours,
+  and two of the largest together leave no room for a layout build, so the
+  runs are paired by peaks measured with shared pages counted once
+  (``scripts/peak_memory.py``, mk/signoff_jobs.txt).
+- The 190 um reach needs more groups at the same 2% cap, derived from the
+  port-0 pins' places; the west-most macros leave no room beside their
+  west-edge pins (``scripts/spare_plan.py``).
+- Chip integration sees new GDS in every layer and moved spares, not only new
+  netlists and views (*cfr integration notes*, Release 1.6).
+
 Changes to the plan
 ===================
 

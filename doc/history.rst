@@ -2,10 +2,35 @@
 cfr release history
 ===================
 
-Every release of ``cfr`` up to release 1.5 is kept here in full, newest first, with its targets against
+Every release of ``cfr`` up to release 1.5.1 is kept here in full, newest first, with its targets against
 the results it reached, the commit and run behind each figure, and its status and open items as
 recorded at its release. The README describes the current release and how to build and test all
 of them.
+
+Release 1.5.1: reset tests and a bounded sign-off
+=================================================
+
+Release 1.5.1 is releases 1.4 and 1.5 with more reset tests and a memory-bounded ``make
+signoff``; their layouts, netlists and ``REVISION`` are unchanged (*cfr plan*, Release 1.5.1).
+Its targets and results are release 1.4's (R5, R6) and release 1.5's (C11) below.
+
+Release 1.5.1 is commit ``9866aa9``. On a fresh clone of it with an empty build folder, ``make
+signoff`` rebuilt all eight layouts (L21, E1, E2, G3, R5, R6, M1 and C11) byte for byte as in
+release 1.5's build, apart from the dates written into GDS and SPEF files, and gave SIGNOFF PASS
+for ``cfr``, ``cfr_eco1``, ``cfr_eco2``, ``cfr_90``, ``cfr_r14``, ``cfr_r14_90``,
+``cfr_r14_metal`` and ``cfr_compact``, with every own check passing and release 1.3's sweep
+failing on release 1.1's RTL as it must, in 155 minutes against the 179 estimated beforehand. At
+most two whole sign-off runs ran side by side, and available memory never fell below 10.9 of
+47.2 GiB (runs/release.rst). The new reset runs pass on the RTL and both netlists of R5, R6, M1
+and C11, and branch coverage is 263 of 264 (runs/r151.rst).
+
+Open for release 1.5.1, as at release 1.6:
+
+- R5 and R6 leave 32 and 39 tracks over in global routing, in the register channel under the
+  north pins; detailed routing ends with 0 violations (review B5). Release 1.6 sizes that channel
+  from its nets.
+- The spares for the west-edge port-0 pins lie 193 to 197 um from their farthest pin, within the
+  200 um reach by a few microns.
 
 Release 1.5: the compact derivative
 ===================================

@@ -11,6 +11,40 @@ figure is from the release layout, run L21, and its whole sign-off run
 SRAM macros are estimates, because the macros have a typical timing and
 power view only (see `What rests on estimates`_).
 
+Release 1.6
+===========
+
+Release 1.6 lays out release 1.4's function again at both grades with more
+routing room in the register channel and qualifies spare gates in metal
+(*cfr plan*, Release 1.6: routing margin on the full-size block): run K1 at
+75 MHz and run K2 at 90 MHz (runs/r16.rst). It replaces release 1.4 in the
+same slot. For chip integration:
+
+- Ports, pins, pin order, layers, outline, keep-out, power pins and the
+  abstract are release 1.0's at both grades. The frozen checks of
+  ``signoff/cfr_r16.toml`` and ``signoff/cfr_r16_90.toml`` hold them against
+  L21, both LEFs equal release 1.0's (``make views-r16``,
+  ``make views-r16-90``) and both east-edge pin orders equal
+  ``doc/east_pins.txt``.
+- Function, latency, throughput, constraints and the register map are
+  release 1.4's. ``REVISION`` reads 0x004B_1600 at 75 MHz and 0x005A_1600 at
+  90 MHz (*cfr interface*, REVISION).
+- Every layer of the GDS is new: the capture buffers sit 20.70 um further
+  south inside the core, and cells, wires and the grid inside the core are
+  the release's own, so the top merges the block's GDS and runs its checks
+  again. Netlists, parasitics, timing views and chains are new in
+  ``build/views_r16/`` and ``build/views_r16_90/``, and the tester's patterns
+  come from each grade's netlist and ``scan_chains.txt``.
+- The spare groups have new places (40 at 75 MHz, 41 at 90 MHz, release
+  1.4's content, 1.30% and 1.33% of the standard-cell area). Every register is
+  within 172 um of every spare type. Three macro port-0 pins are farther than
+  the 190 um asked, the farthest 205 and 217 um (``signoff/pending``).
+- A metal-only fix on release 1.6 can use spare gates in a timed path: the
+  trial KM on K1 routed a capture read data bit through two spare inverters
+  and moved a ``REVISION`` bit, with no cell added, removed, moved or
+  resized. A fix that uses a spare flop adds a clock sink, which its
+  sign-off configuration lists under the frozen table's ``except``.
+
 Release 1.5, the compact derivative
 ===================================
 
