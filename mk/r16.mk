@@ -176,7 +176,8 @@ signoff-r16: views-r16 views-r16-90 views-r16-metal
 # design.
 ci-r16: r16-equiv check-spares-used-bad
 	$(CHECK_PYTHON) scripts/check_revision_ties.py $(R16_75_DIR)/synth/cfr.v --grade 75 --base 0x16 --self-test
-	$(MAKE) --no-print-directory place-ci $(R16_LAYOUT_VARS_75) CHECK_FLOORPLAN_OPTIONS=--outline-from-release
+	$(MAKE) --no-print-directory place-ci $(R16_LAYOUT_VARS_75) \
+		CHECK_FLOORPLAN_OPTIONS="--outline-from-release --north-channel $(R16_NORTH_CHANNEL)"
 	$(MAKE) --no-print-directory check-footprint-r16 R16_GRADE=75
 	$(MAKE) --no-print-directory r16-spare-reach SPARE_DEF=$(R16_RESULTS_75)/3_place.def CHECK_DIR=$(R16_CHECK_DIR)/ci \
 		SPARE_REPORT_OPTIONS='--reach $(R16_SPARE_REACH)' LAYOUT_DIR=$(R16_75_DIR)/layout
