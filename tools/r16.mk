@@ -54,7 +54,8 @@ r16-90-layout: r16-90-synth $(R14_NEEDS)
 
 # Placement alone, for continuous integration.
 r16-place: r16-synth $(R14_NEEDS)
-	$(MAKE) --no-print-directory place-ci $(R16_LAYOUT_VARS_75) CHECK_FLOORPLAN_OPTIONS=--outline-from-release
+	$(MAKE) --no-print-directory place-ci $(R16_LAYOUT_VARS_75) \
+		CHECK_FLOORPLAN_OPTIONS="--outline-from-release --north-channel $(R16_NORTH_CHANNEL)"
 
 # CHANNEL MODEL
 # The router's capacity and usage of every gcell, and the pins of every net, of a layout after the
