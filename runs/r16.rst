@@ -245,6 +245,62 @@ capture buffer 0 and of tables 0 and 2, the farthest 205.3 um (K1) and 217.0 um 
 2's, whose west side faces the channel that lost its rows. The west-edge pins cannot come under
 191.3 um in this footprint (``scripts/spare_plan.py``), so the 190 um reach is a listed miss.
 
+Metal trial KM
+--------------
+
+On K1's routed database (``make r16-metal-layout``), ``METAL`` bit 0 moved from the low to the
+high output of its tie cell, and capture buffer 3's read data bit 23 was routed from its read
+register's output through ``spare_g38_inv0`` and ``spare_g38_inv1`` to the read multiplexer's pin
+``_27985_/B1``. Group g38 is the nearest with two free inverters, 167.6 um from the midpoint of
+the register and the pin, which stand 11 um apart in the register channel, so the trial's wire runs
+out to the group and back. The script stopped on the first list, which named release 1.4's group
+g37, and the list was set to the group it named (``flow/r16/metal_trial.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - place (um)
+     - to the register pin
+     - to the multiplexer pin
+   * - ``spare_g38_inv0``
+     - 1,405.07, 1,899.92
+     - 163.3 um
+     - 176.5 um
+   * - ``spare_g38_inv1``
+     - 1,406.91, 1,902.64
+     - 158.7 um
+     - 171.9 um
+
+Five nets changed: the read data bit, the two new nets between the inverters and to the
+multiplexer, the group's tie net and the revision bit. The router added 343.8 um of wire (met1
++200.9, met2 +40.4, met3 +101.2, met4 +1.4), all of it in the register channel. One routing marker
+of the first pass was cleared in the next, antennas were clean with no diode, and all 410,354
+cells kept their master, place and orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack, K1 / KM (func)
+     - hold slack, K1 / KM
+   * - ss_100C_1v60
+     - 44.886 / 44.131 ns
+     - 2.736 / 3.352 ns
+   * - tt_025C_1v80
+     - 46.739 / 46.302 ns
+     - 1.317 / 1.624 ns
+   * - ff_n40C_1v95
+     - 47.440 / 47.185 ns
+     - 0.782 / 0.973 ns
+
+The path is the register port's read of a capture buffer, from its read register to the
+``reg_rdata`` flop, so the two inverters and their 170 um detour cost 0.3 to 0.8 ns of a 44 ns slack; the scan modes
+give 10 ns less setup slack and the same hold. The revision tie check reads 0x004B1601 with one
+tie per bit, and the spare tie checks pass with the trial's list and report exactly three wrong
+inputs on the copy that names the group's first NAND gate in place of the second inverter
+(``make check-spares-used-bad-trial``).
+
 Figures of K1, K2 and KM
 ------------------------
 

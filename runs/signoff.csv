@@ -119,3 +119,33 @@ cfr_r14_metal,setup_slack_ns,1.53055
 cfr_r14_metal,synth_cells,29095
 cfr_r14_metal,timed_endpoints,41649
 cfr_r14_metal,wire_length_um,1.94061e+06
+cfr_r16,bench_latency_cycles,69
+cfr_r16,bench_throughput_pct,100
+cfr_r16,cell_area_um2,398666
+cfr_r16,core_area_um2,5.77649e+06
+cfr_r16,die_area_um2,5.82652e+06
+cfr_r16,excepted_endpoints,280
+cfr_r16,exceptions,15
+cfr_r16,hold_slack_ns,0.076456
+cfr_r16,max_delays_ns,13.333
+cfr_r16,period_ns,13.333
+cfr_r16,power_mw,93.022
+cfr_r16,setup_slack_ns,1.81229
+cfr_r16,synth_cells,29069
+cfr_r16,timed_endpoints,41649
+cfr_r16,wire_length_um,1.95349e+06
+cfr_r16_90,bench_latency_cycles,69
+cfr_r16_90,bench_throughput_pct,100
+cfr_r16_90,cell_area_um2,399905
+cfr_r16_90,core_area_um2,5.77649e+06
+cfr_r16_90,die_area_um2,5.82652e+06
+cfr_r16_90,excepted_endpoints,280
+cfr_r16_90,exceptions,15
+cfr_r16_90,hold_slack_ns,0.092539
+cfr_r16_90,max_delays_ns,11.111
+cfr_r16_90,period_ns,11.111
+cfr_r16_90,power_mw,103.315
+cfr_r16_90,setup_slack_ns,0.826771
+cfr_r16_90,synth_cells,30581
+cfr_r16_90,timed_endpoints,41649
+cfr_r16_90,wire_length_um,1.99322e+06
