@@ -1716,8 +1716,13 @@ placement, clock tree and base layers against the 75 MHz layout, with goals
 of no cell added, removed or moved. Every own check of release 1.4 runs on
 both layouts and the trial, with the footprint compared before the rows are
 cut around the macros and the spare report at 190 um. ``make signoff`` runs
-eleven configurations from the job table, whose peaks are measured with
-shared pages counted once.
+eleven configurations from the job table (mk/signoff_jobs.txt). Peaks are now
+measured with shared pages counted once; release 1.6's whole runs peaked at
+16.1 to 18.7 GiB so, within 1% of the resident sum, so two of the largest
+fill 37.2 of the 37.8 GiB budget and no view build starts beside them. The earlier
+jobs keep release 1.5.1's resident sums until the release run measures them
+again. From the recorded peaks and times the whole is estimated at 240
+minutes (``make signoff-estimate``).
 
 Macro clock gating (set aside)
 ==============================

@@ -149,3 +149,18 @@ cfr_r16_90,setup_slack_ns,0.826771
 cfr_r16_90,synth_cells,30581
 cfr_r16_90,timed_endpoints,41649
 cfr_r16_90,wire_length_um,1.99322e+06
+cfr_r16_metal,bench_latency_cycles,69
+cfr_r16_metal,bench_throughput_pct,100
+cfr_r16_metal,cell_area_um2,398666
+cfr_r16_metal,core_area_um2,5.77649e+06
+cfr_r16_metal,die_area_um2,5.82652e+06
+cfr_r16_metal,excepted_endpoints,280
+cfr_r16_metal,exceptions,15
+cfr_r16_metal,hold_slack_ns,0.076469
+cfr_r16_metal,max_delays_ns,13.333
+cfr_r16_metal,period_ns,13.333
+cfr_r16_metal,power_mw,93.022
+cfr_r16_metal,setup_slack_ns,1.81229
+cfr_r16_metal,synth_cells,28977
+cfr_r16_metal,timed_endpoints,41649
+cfr_r16_metal,wire_length_um,1.95383e+06

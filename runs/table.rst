@@ -12,7 +12,8 @@ grade of release 1.2 and G3a, G3b and G3 that of release 1.3, timed at 11.111 ns
 the ECOs of releases 1.1 and 1.3. R1 to R6 are release 1.4's layouts of both grades, Q1 to Q5 its
 trials to global routing, and M1 its metal-only trial (runs/r14.rst). C1 to C10 are the compact
 derivative of release 1.5 (runs/compact.rst); C2 to C8 group its trials, each over up to three
-placement draws. Peak memory counts every process of a run together and was recorded from
+placement draws. K1 and K2 are release 1.6's layouts of both grades and KM its metal trial; T1
+to T11, N1 to N6, V, W, X, Y1 and K3 to K11 group its trials (runs/r16.rst). Peak memory counts every process of a run together and was recorded from
 release 1.5 on, with the wall time; earlier rows say not recorded.
 
 .. list-table::
@@ -442,6 +443,57 @@ release 1.5 on, with the wall time; earlier rows say not recorded.
      - n/a
      - compact.rst
      - layout 1.6 min (eight threads)
+   * - T1 to T11
+     - trials to the global route before detailed routing, release 1.4's netlists, channel of 37 rows
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 662 edges before detailed routing
+     - n/a
+     - n/a
+     - r16.rst
+     - not recorded
+   * - N1 to N6, V, W, X, Y1, K3 to K11
+     - trials with release 1.6's netlists; N3 on, through detailed routing and the electrical check
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 76 edges before detailed routing
+     - 0 to 2
+     - n/a
+     - r16.rst
+     - not recorded
+   * - K1
+     - GDS with 40 spare groups, 75 MHz; whole sign-off PASS with --record; release 1.6's 75 MHz layout
+     - sign-off +1.812
+     - 0
+     - +0.076 (sign-off, all modes and corners) / 292
+     - 2, 4 after the hold repair / 10 before detailed routing
+     - 0
+     - 398,666 um2 cells
+     - r16.rst
+     - 18.5 GiB / 26.0 min (sign-off)
+   * - K2
+     - GDS with 41 spare groups, 90 MHz; whole sign-off PASS with --record; release 1.6's 90 MHz layout
+     - sign-off +0.827
+     - 0
+     - +0.093 (sign-off, all modes and corners) / 314
+     - 7, 7 after the hold repair / 1 before detailed routing
+     - 0
+     - 399,905 um2 cells
+     - r16.rst
+     - 18.7 GiB / 26.4 min (sign-off)
+   * - KM
+     - metal-only trial on K1: METAL bit 0 to the tie's high output, a read data bit through two spare inverters; whole sign-off PASS with --record
+     - sign-off +1.812
+     - 0
+     - +0.076 (sign-off)
+     - n/a (touched nets routed incrementally)
+     - 0
+     - as K1
+     - r16.rst
+     - 16.1 GiB / 22.9 min (sign-off)
+
 
 Sign-off runs
 -------------
@@ -533,3 +585,27 @@ so their times are longer than a run alone.
      - release 1.5.1's release run (9866aa9), at most two side by side
      - 17.5 GiB
      - 33.1 min
+   * - cfr_r16
+     - K1, working checkout, beside cfr_r16_90; proportional set size (resident sum 16.6 GiB)
+     - 16.5 GiB
+     - 23.6 min
+   * - cfr_r16_90
+     - K2, working checkout, beside cfr_r16; proportional set size (resident sum 17.3 GiB)
+     - 17.2 GiB
+     - 23.7 min
+   * - cfr_r16
+     - K1 with --record, beside cfr_r16_90 and a CI run; proportional set size (resident sum 18.7 GiB)
+     - 18.5 GiB
+     - 26.0 min
+   * - cfr_r16_90
+     - K2 with --record, beside cfr_r16 and a CI run; proportional set size (resident sum 18.8 GiB)
+     - 18.7 GiB
+     - 26.4 min
+   * - cfr_r16_metal
+     - KM with --record, beside cfr_r16 --release; proportional set size (resident sum 16.2 GiB)
+     - 16.1 GiB
+     - 22.9 min
+   * - cfr_r16
+     - K1 with --release, beside cfr_r16_metal
+     - not measured
+     - 22 min
