@@ -10,13 +10,14 @@ up and reads its status and the capture buffers through a register port on
 including the bit-exact arithmetic. The design behind it is described in
 *cfr plan*.
 
-This document covers releases 1.0 to 1.5. Release 1.1 added to release 1.0
+This document covers releases 1.0 to 1.6. Release 1.1 added to release 1.0
 a stop of the capture run by a dropped peak (`Stop by a dropped peak`_), with
 one control and one status bit. Release 1.3 keeps the pulse-table and
 capture writes through a core reset (`rst_core_n alone`_), which release 1.1
 does not. Release 1.4 added the read-only ``REVISION`` register
 (`REVISION (0x00B)`_). Release 1.5 is the compact derivative ``cfr_compact``,
-with release 1.4's 75 MHz function in a smaller outline. The ports are the
+with release 1.4's 75 MHz function in a smaller outline, and release 1.6
+lays out release 1.4's function again at both grades. The ports are the
 same in all releases, and so are the registers apart from ``REVISION``.
 
 A *cycle* is a ``clk_core`` cycle unless another clock is named. A *slot*
