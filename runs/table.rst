@@ -609,3 +609,11 @@ so their times are longer than a run alone.
      - K1 with --release, beside cfr_r16_metal
      - not measured
      - 22 min
+   * - cfr_r16_90
+     - K2 with --release, beside cfr
+     - not measured
+     - 21 min
+   * - cfr
+     - L21, working checkout, beside cfr_r16_90 --release; proportional set size (resident sum 16.6 GiB)
+     - 16.4 GiB
+     - 17.3 min
