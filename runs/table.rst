@@ -617,3 +617,7 @@ so their times are longer than a run alone.
      - L21, working checkout, beside cfr_r16_90 --release; proportional set size (resident sum 16.6 GiB)
      - 16.4 GiB
      - 17.3 min
+   * - cfr_eco1
+     - E1, working checkout, beside cfr_90; proportional set size (resident sum 17.1 GiB)
+     - 17.1 GiB
+     - 22.0 min
