@@ -621,3 +621,7 @@ so their times are longer than a run alone.
      - E1, working checkout, beside cfr_90; proportional set size (resident sum 17.1 GiB)
      - 17.1 GiB
      - 22.0 min
+   * - cfr_90
+     - G3, working checkout, beside cfr_eco1 and cfr_eco2; proportional set size (resident sum 16.3 GiB)
+     - 16.2 GiB
+     - 21.9 min
