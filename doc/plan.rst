@@ -1720,9 +1720,9 @@ eleven configurations from the job table (mk/signoff_jobs.txt). Peaks are now
 measured with shared pages counted once; release 1.6's whole runs peaked at
 16.1 to 18.7 GiB so, within 1% of the resident sum, so two of the largest
 fill 37.2 of the 37.8 GiB budget and no view build starts beside them. The sign-off
-runs of releases 1.0, 1.1 and 1.2 were measured the same way; the other
+runs of releases 1.0 to 1.3 were measured the same way; the other
 earlier jobs keep release 1.5.1's resident sums until the release run
-measures them again. From the recorded peaks and times the whole is estimated at 230
+measures them again. From the recorded peaks and times the whole is estimated at 224
 minutes (``make signoff-estimate``).
 
 Macro clock gating (set aside)

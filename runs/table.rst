@@ -625,3 +625,7 @@ so their times are longer than a run alone.
      - G3, working checkout, beside cfr_eco1 and cfr_eco2; proportional set size (resident sum 16.3 GiB)
      - 16.2 GiB
      - 21.9 min
+   * - cfr_eco2
+     - E2, working checkout, beside cfr_90; proportional set size (resident sum 16.3 GiB)
+     - 16.3 GiB
+     - 21.1 min
