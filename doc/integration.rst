@@ -270,9 +270,9 @@ Clocks
      - asynchronous to both
 
 ``clk_dac`` and ``clk_core`` must come from one reference. The output FIFO
-absorbs any fixed phase between them, and we derive that it rides out about
-three cycles (40 ns) of ``clk_dac`` gaining on ``clk_core`` and about six
-(80 ns) of it falling behind, counted from the start of a session. A steady
+absorbs any fixed phase between them, and we derive that it rides out at
+least three cycles (40 ns) of ``clk_dac`` gaining on ``clk_core`` and at least
+six (80 ns) of it falling behind, counted from the start of a session. A steady
 frequency offset will empty or fill the FIFO. The block then stops
 ``pd_valid``, sets a status bit and restarts the stream, which the
 predistorter sees as a gap.

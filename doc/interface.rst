@@ -221,7 +221,7 @@ domain's reset:
    reads one entry per ``clk_dac`` cycle. It sees the write pointer through
    a two-flop synchronizer, so ``pd_valid`` is raised by the third rising
    ``clk_dac`` edge after the ``clk_core`` edge that writes the fourth sample
-   of the session. ``STATUS.FIFO_RUNNING`` reads 1 while the writer streams.
+   of the session.
 
 At equal clock rates ``pd_valid`` then stays high. It falls only on one of
 these events, each of which ends the session:
@@ -253,7 +253,9 @@ reset.
 
 At equal rates neither overflow nor underflow occurs in streaming. A
 ``clk_dac`` a little faster than ``clk_core`` ends in underflow, and a slower
-one in overflow.
+one in overflow. A ``clk_dac`` that stops acts as a slower one: the session
+ends in overflow, ``pd_valid`` falls once ``clk_dac`` runs again, and the
+restart bound applies from that fall.
 
 Latency
 -------
@@ -289,12 +291,12 @@ and after ``rst_reg_n``.
 
 Registers of the ``clk_reg`` domain are answered directly. Registers of the
 ``clk_core`` domain are reached through a four-phase level handshake into
-``clk_core``. Outside resets, each access is acknowledged within 24
-``clk_reg`` cycles of the edge at which ``reg_req`` is first seen high. A
-pulse-table write that waits for the CPGs may take 48. A write to ``CTRL`` is
-acknowledged only once the ``CAPTURE_RUN`` value that it leaves has crossed
-to ``clk_reg``. The capture reads that follow it are given under
-`Capture reads and writes`_.
+``clk_core``. Outside resets, and with ``clk_core`` and ``clk_reg`` at their
+rated rates, each access is acknowledged within 24 ``clk_reg`` cycles of the
+edge at which ``reg_req`` is first seen high. A pulse-table write that waits
+for the CPGs may take 48. A write to ``CTRL`` is acknowledged only once the
+``CAPTURE_RUN`` value that it leaves has crossed to ``clk_reg``. The capture
+reads that follow it are given under `Capture reads and writes`_.
 
 Register map
 ============
@@ -465,7 +467,8 @@ wins, so the bit stays set.
      - ``FIFO_RUNNING``
      - 0
      - live
-     - the FIFO writer is streaming
+     - 1 from the writer's sight of the reader's ready answer to the end of
+       the session, also before the first sample is written
    * - 5
      - ``CAPTURE_WRAPPED``
      - 0
@@ -664,11 +667,12 @@ both 1, each output sample offered to the FIFO is written to entry
 ``CAPTURE_WRAPPED`` is set, the oldest entry is the one at
 ``CAPTURE_POINTER``.
 
-A run ends when firmware clears ``CAPTURE_RUN`` or ``ENABLE``, or when a
-dropped peak stops it. A capture read returns the entry only while capture is
-stopped, and returns 0 while ``CAPTURE_RUN`` is 1 as seen in ``clk_reg``.
-Writes to the window are ignored. The contents survive all resets and are
-undefined after power-up.
+A run ends when firmware clears ``CAPTURE_RUN`` or when a dropped peak stops
+it. Clearing ``ENABLE`` pauses it, and writing resumes at ``CAPTURE_POINTER``
+when ``ENABLE`` is set again. A capture read returns the entry only while
+capture is stopped, and returns 0 while ``CAPTURE_RUN`` is 1 as seen in
+``clk_reg``. Writes to the window are ignored. The contents survive all resets
+and are undefined after power-up.
 
 Stop by a dropped peak
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -920,9 +924,10 @@ rst_reg_n alone
   capture read side are cleared. ``reg_ack`` and ``reg_rdata`` are 0.
 - Core state is unchanged. A pending core write is handled as given under
   `Outcomes where requests meet`_.
-- The port takes requests 6 ``clk_reg`` cycles after ``rst_reg_n`` rises,
-  or 7 if the rise falls close to a ``clk_reg`` edge, also when the other
-  resets rise with it. A request raised earlier waits until then. By then
+- The port takes requests at the first rising ``clk_reg`` edge 6 or more
+  ``clk_reg`` periods after ``rst_reg_n`` rises, or one edge later if the
+  rise falls close to a ``clk_reg`` edge, also when the other resets rise
+  with it. A request raised earlier waits until then. By then
   ``CAPTURE_RUN`` has crossed to ``clk_reg``, so the first capture read
   follows it exactly.
 
@@ -1026,8 +1031,8 @@ each reset pin drives its domain's clears directly, so a domain leaves reset
 at its first clock edge after the pin rises, two cycles earlier than in
 functional operation:
 
-- The register port takes requests 4 ``clk_reg`` cycles after ``rst_reg_n``
-  rises.
+- The register port takes requests at the first rising ``clk_reg`` edge 4
+  or more ``clk_reg`` periods after ``rst_reg_n`` rises.
 - Symbol slots fall in cycles 0, 4, 8 and so on, counted from the cycle that
   ends at the first ``clk_core`` edge after ``rst_core_n`` rises.
 - ``pd_valid`` rises 2 ``clk_dac`` cycles earlier after a ``clk_dac`` reset
@@ -1039,6 +1044,9 @@ write whose performing edge comes after the fall is dropped, unlike in
 functional operation. No write goes to another entry, and no other entry
 changes. While ``scan_en`` is 1 every SRAM is deselected, so shifting leaves
 the pulse tables and the capture buffers as they were.
+
+Apart from the reset timing and write gating given here, the block works as
+in functional operation while ``test_mode`` is 1 and ``scan_en`` is 0.
 
 Outcomes where requests meet
 ============================
@@ -1112,8 +1120,9 @@ Register accesses and resets
   before the reset edge without the acknowledge reaching ``clk_reg``, it is
   performed a second time. Each write in the map gives the same result when
   repeated, and a repeated read returns the value after the reset.
-- A core access raised in the first cycle after ``rst_core_n`` rises is held
-  until the core is out of reset and then performed.
+- A core access raised during ``rst_core_n``, or in the first cycle after it
+  rises, is held until the core is out of reset, performed, and acknowledged
+  within 32 ``clk_reg`` cycles of the release.
 - A ``CTRL`` write performed a second time after the core reset is judged
   against the reset values. ``CAPTURE_TRIGGERED`` is then 0, so the repeated
   write sets ``CAPTURE_RUN`` if it holds a 1 there, although the first could
