@@ -925,9 +925,9 @@ rst_reg_n alone
 - Core state is unchanged. A pending core write is handled as given under
   `Outcomes where requests meet`_.
 - The port takes requests at the first rising ``clk_reg`` edge 6 or more
-  ``clk_reg`` periods after ``rst_reg_n`` rises, or one edge later if the
-  rise falls close to a ``clk_reg`` edge, also when the other resets rise
-  with it. A request raised earlier waits until then. By then
+  ``clk_reg`` periods after ``rst_reg_n`` rises, also when the other resets
+  rise with it. A rise close to a ``clk_reg`` edge may count on either side
+  of it. A request raised earlier waits until then. By then
   ``CAPTURE_RUN`` has crossed to ``clk_reg``, so the first capture read
   follows it exactly.
 
